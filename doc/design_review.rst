@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked concrete cases through it. A second reading of the plan against the
+requirements added cases D1 to D5. Every case below held for the plan and was
+fixed in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - ``tap_tdo`` launched on the falling edge of ``tck`` (25 ns) and sampled
+       at the next rising edge must arrive by 50 - 25 - 1.5 = 23.5 ns, before
+       its own launch. Slack is about -2 ns in every mode.
+     - high
+     - ``tap_tdo`` and ``tap_tdo_en`` launch on the rising edge. The sampled
+       value is unchanged, and the interface specification states the
+       departure from IEEE 1149.1.
+     - bench run ``test=tap`` (TDO sampled at rising edges); ``tap_tdo`` slack
+       at sign-off in every mode
+   * - R2
+     - After power-up the banks read X. The first update writes X + wb = X and
+       the image transform spreads X over every pixel. A reset mid-frame leaves
+       partial sums in the next image.
+     - high
+     - ``frame_ctrl`` writes zero to all 512 words of all eight banks after
+       every release of the switched reset and clears the forwarding valid
+       bits. Scatter waits for the clear.
+     - bench runs with ``rst_n`` and the switched reset mid-frame; power-cycle
+       simulation on the final netlist
+   * - R3
+     - The isolation register is scanned, so in shift it takes its neighbour's
+       bit and clamps every switched chain's ``scan_out`` whenever that bit is
+       1. A 0011 flush fails on every switched chain.
+     - high
+     - The clamp enable is the isolation state and not ``test_mode``, so the
+       clamps are open in test mode.
+     - scan shift simulation of every chain on the final netlist
+   * - R4
+     - At three lanes a row of four taps spans two parities and a bank must
+       read and write in one cycle. At two lanes, splitting rows by column
+       collides when ``fx`` steps by an odd amount.
+     - medium
+     - ``LANES`` is 2 or 4. At two lanes a row is split by bank pair and the
+       parity alternates every cycle.
+     - assertions in ``grid_bank`` and ``gridder`` (no read in a write slot,
+       no lost update) in every bench run; image compared with the model in
+       ``test=overlap`` with odd steps; a two-lane build through the same bench
+   * - R5
+     - Isolation or a switched reset mid-stream breaks both streams. The
+       interrupted ping is stored short or misframes every later header, and
+       dropping ``image_tvalid`` while ``image_tready`` is low breaks
+       AXI4-Stream and truncates the image.
+     - medium
+     - ``echo_rx`` drops the rest of an interrupted ping up to its
+       ``echo_tlast``. Isolation waits until no output pass runs and the image
+       port holds no beat, with a pending status bit.
+     - bench run ``test=power``
+   * - R6
+     - MBIST cannot start from the TAP alone, because after ``rst_n`` the
+       switched domain is isolated and in reset, so the sequencer never runs.
+     - medium
+     - The ``MBIST`` instruction releases isolation and the input hold, and
+       releases ``mbist`` alone. ``VDD_SW`` must be on.
+     - bench run ``test=mbist``; MBIST on the final netlist, once with a faulty
+       macro model
+   * - R7
+     - The west always-on region at 200 x 622 um would hold about 4,165 cells
+       at 79% density against 52% for the block.
+     - medium
+     - The region is about 300 um wide.
+     - region density at the first placement, in the run record
+   * - R8
+     - The VDD taps over the west region land on ``u_bank[0]`` and
+       ``u_bank[4]``, which are on VDD_SW, so the straps cannot stay in their
+       own regions.
+     - medium
+     - The VDD TopMetal1 straps cross those two banks without vias, the one
+       stated exception.
+     - sign-off grid, ir and lvs on both rails; the floorplan check
+   * - R9
+     - The ir check takes the workload's average power, in which scatter is
+       idle about half the time, so 1.6% there is about 2.9% at 1.25 times
+       full-rate gridding.
+     - high
+     - The power window is one steady-state scatter interval of the workload,
+       bounded by ``FIGURE scatter_start_ns`` and ``scatter_end_ns``.
+     - sign-off power and ir with that window
+   * - R10
+     - The locked ``cells = 62000`` is twice the requirement, so a netlist 50%
+       over the plan passes the size check.
+     - high
+     - No change to the limit, which is a ceiling. The count against the
+       planned 31,000 is reported at every synthesis, and ``LANES`` is set to
+       come nearest it.
+     - the cell count in the README's targets table
+   * - D1
+     - Four lanes. A frame's last footprint has its origin at (20, 20), so
+       bank 0 keeps word 181 with sum S and valid set. The image transform and
+       the grid clear write that word through other paths. The next frame's
+       first footprint at (20, 22) reads word 181 first, the match replaces
+       the zero with S, and S plus the new tap is written.
+     - high
+     - The forwarding valid bits are cleared whenever another unit writes the
+       banks: before the image transform and after every grid clear.
+     - bench run ``test=frames`` (case ``two_frames``)
+   * - D2
+     - The output pass has sent 1,000 pixels and ``image_tready`` is held low.
+       A switched reset drops ``image_tvalid`` before the beat is taken, and
+       the classifier is left with a cut image and no ``image_tlast``.
+     - high
+     - A switched reset request is pending, like isolation, until the output
+       pass has ended and the image port is empty, with ``RST_PENDING`` in
+       ``STATUS``. ``rst_n`` stays immediate.
+     - bench run ``test=power``
+   * - D3
+     - The TAP's MBIST instruction runs March C- while the functional logic is
+       live. Echo beats are still taken and their writes lost, and a frame
+       made from overwritten memory is sent as valid.
+     - high
+     - While ``MBIST`` is the instruction the switched functional logic is held
+       in reset (after any leaving image) and the echo port is closed. Leaving
+       it releases the reset and clears the grid.
+     - bench run ``test=mbist`` (MBIST loaded mid-frame, then a clean frame)
+   * - D4
+     - With ``VDD_SW`` off, always-on nets into the switched region stay at
+       1.2 V. An antenna diode to the cell's own supply, which is VDD_SW there,
+       is forward biased and feeds the dead rail. No check of the flow sees it.
+     - medium
+     - Every signal entering the switched domain, its clock included, passes
+       an always-on AND clamp that holds it at 0 while ``PWR_CTRL.HOLD`` is in
+       effect. Test mode overrides the hold.
+     - power-cycle simulation on the final netlist; bench run ``test=power``
+       (hold and release order)
+   * - D5
+     - ``rst_n`` mid-ping clears ``echo_rx``. After release sample 101 is taken
+       as the header, and ``echo_tlast`` comes 155 beats later, so either every
+       later ping is misaligned or a ping with a false angle enters the frame.
+     - medium
+     - The beat after every ``echo_tlast`` and after every reset is a header,
+       and a ping whose ``echo_tlast`` is not on beat 257 is discarded and
+       counted.
+     - bench run ``test=framing``

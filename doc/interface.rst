@@ -1,0 +1,338 @@
+SAS image former: interface
+===========================
+
+This is what ``sas_former`` shows at its ports and registers. The arithmetic
+behind the image is in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - block reset, active low
+   * - ``echo_tdata[31:0]``, ``echo_tvalid``, ``echo_tlast``
+     - in
+     - ``clk``
+     - echo stream (AXI4-Stream)
+   * - ``echo_tready``
+     - out
+     - ``clk``
+     - echo stream ready
+   * - ``cfg_aclk``
+     - out
+     -
+     - control clock, ``clk`` divided by 2, for the AXI4-Lite master
+   * - ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``, ``cfg_r*``
+     - in/out
+     - ``cfg_aclk``
+     - AXI4-Lite slave, 12-bit addresses, 32-bit data, no ``prot`` signals
+   * - ``cfg_irq``
+     - out
+     - ``cfg_aclk``
+     - interrupt, active high, level
+   * - ``tap_tck``, ``tap_tms``, ``tap_tdi``, ``tap_trst_n``
+     - in
+     - ``tck``
+     - IEEE 1149.1 test access port
+   * - ``tap_tdo``, ``tap_tdo_en``
+     - out
+     - ``tck``
+     - test data out and its enable, launched on the rising edge of ``tck``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - scan test controls, 0 in functional use
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in/out
+     - ``clk``
+     - scan chains
+   * - ``image_tdata[31:0]``, ``image_tvalid``, ``image_tlast``, ``image_tuser``
+     - out
+     - ``clk``
+     - image stream (AXI4-Stream)
+   * - ``image_tready``
+     - in
+     - ``clk``
+     - image stream ready
+
+Echo stream
+-----------
+
+A ping is 257 beats: a header, then 256 samples. The header carries ``cos``
+of the look angle in ``echo_tdata[15:0]`` and ``sin`` in ``[31:16]``, both
+signed Q1.15. A sample carries I in ``[15:0]`` and Q in ``[31:16]``, both
+signed 16-bit. ``echo_tlast`` marks the last sample. A beat is taken when
+``echo_tvalid`` and ``echo_tready`` are both high.
+
+The beat after every ``echo_tlast``, and the first beat after any reset, is a
+header. A ping whose ``echo_tlast`` is not on its 257th beat is discarded, and
+is counted in ``DROP_COUNT``. Beats after the 257th up to ``echo_tlast`` are
+taken and dropped. A ping interrupted by the switched reset is dropped in the
+same way up to its ``echo_tlast``, once the switched domain is released.
+
+``echo_tready`` is low while ``rst_n`` is asserted, while the switched domain
+is isolated, in reset or held, while ``CTRL.ENABLE`` is 0 at a header, and
+while no ping buffer is free at a header. Once a header is taken the ping's
+other beats are taken as they come, so the source only waits at headers.
+
+Image stream
+------------
+
+The image of a frame is 4,096 beats, one pixel a beat, in rows ``y = 0`` to
+63 and, within a row, ``x = 0`` to 63. ``image_tdata[15:0]`` is I and
+``[31:16]`` is Q, both signed 16-bit. ``image_tuser`` is high on the first
+pixel of a frame and ``image_tlast`` on the last. ``image_tvalid`` never falls
+before its beat is taken, the switched reset and isolation included (see power
+control). Only ``rst_n`` withdraws a beat.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. ``cfg_wstrb`` selects the bytes
+written. A read of an unmapped address returns 0, and a write to it is
+ignored, both with ``SLVERR`` (``2'b10``). Other accesses return ``OKAY``.
+Unused bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5A5F0001
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0
+     - bit 0 ``ENABLE``: headers are taken
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000015
+     - bit 0 ``ISO_ACTIVE``, bit 1 ``ISO_PENDING``, bit 2 ``RST_ACTIVE``,
+       bit 3 ``RST_PENDING``, bit 4 ``HOLD_ACTIVE``, bit 5 ``MBIST_ACTIVE``,
+       bit 8 ``FRAME_OPEN``, bit 9 ``CLOSING``, bit 10 ``OUTPUT_ACTIVE``,
+       bit 11 ``CLEAR_BUSY``
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0x0
+     - bit 0 ``FRAME_DONE`` (last image beat taken), bit 1 ``PING_DROPPED``
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0
+     - enables of the ``IRQ_STATUS`` bits
+   * - 0x014
+     - ``PWR_CTRL``
+     - RW
+     - 0x7
+     - bit 0 ``ISO`` (isolation request), bit 1 ``SW_RST`` (switched reset
+       request), bit 2 ``HOLD`` (input hold and clock stop request)
+   * - 0x020
+     - ``GRID_SCALE``
+     - RW
+     - 0x1000
+     - bits 15:0, unsigned Q4.12
+   * - 0x024
+     - ``ORIGIN_X``
+     - RW
+     - 0x0
+     - signed Q16.16
+   * - 0x028
+     - ``ORIGIN_Y``
+     - RW
+     - 0x0
+     - signed Q16.16
+   * - 0x02C
+     - ``BIN_RANGE``
+     - RW
+     - 0xFF00
+     - bits 7:0 ``BIN_FIRST``, bits 15:8 ``BIN_LAST``
+   * - 0x030
+     - ``FRAME_LEN``
+     - RW
+     - 0x3
+     - bits 7:0, pings per frame minus 1
+   * - 0x034
+     - ``OUT_SHIFT``
+     - RW
+     - 0x0
+     - bits 3:0
+   * - 0x038
+     - ``FRAME_COUNT``
+     - RO
+     - 0x0
+     - bits 15:0, images sent since ``rst_n``, wrapping
+   * - 0x03C
+     - ``DROP_COUNT``
+     - RO
+     - 0x0
+     - bits 15:0, pings discarded since ``rst_n``, wrapping
+
+``cfg_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered. A status bit that is
+set by an event and cleared by a write in the same cycle stays set. The frame
+configuration registers (0x020 to 0x034) read back what was written at once,
+and the datapath takes them when the next frame opens.
+
+A write address and its data may arrive in either order and are held until
+both are there. The slave takes one write and one read at a time. When a read
+and a write to the same register are taken in the same cycle, the read returns
+the value from before the write.
+
+Power control
+-------------
+
+``PWR_CTRL`` holds three requests. Their states are shown in ``STATUS``.
+
+* The switched reset is active while ``SW_RST`` or ``HOLD`` is set, or while
+  the TAP holds the MBIST instruction. It is asserted only once no output pass
+  runs and the image port holds no beat, and ``RST_PENDING`` is set while it
+  waits. It is released at once when its requests are cleared, after which the
+  grid is cleared (512 cycles, ``CLEAR_BUSY``).
+* Isolation is active while ``ISO`` is set, or while the inputs are held,
+  unless the TAP holds the MBIST instruction. It is asserted only once no
+  output pass runs and the image port holds no beat (``ISO_PENDING`` while it
+  waits) and released at once.
+* The inputs are held, and the switched clock stopped, while ``HOLD`` is set
+  and the switched reset is active, unless the TAP holds the MBIST instruction.
+
+After ``rst_n`` all three are set, so the switched domain is held, in reset and
+isolated. The switched domain is brought up and down in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - power-up
+     - power-down
+   * - 1
+     - ``VDD_SW`` on and settled
+     - write ``PWR_CTRL.ISO`` = 1, wait for ``ISO_ACTIVE``
+   * - 2
+     - write ``PWR_CTRL`` = 0x3 (release the hold)
+     - write ``PWR_CTRL`` = 0x3, wait for ``RST_ACTIVE``
+   * - 3
+     - write ``PWR_CTRL`` = 0x1 (release the reset), wait for ``CLEAR_BUSY`` = 0
+     - write ``PWR_CTRL`` = 0x7 (hold)
+   * - 4
+     - write ``PWR_CTRL`` = 0x0 (release isolation)
+     - ``VDD_SW`` off
+
+While ``VDD_SW`` is off no block output and no always-on register is unknown.
+A frame cut by the switched reset is lost, and the pings that were buffered
+with it. An image that has started is always finished first.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 4 ``clk`` cycles, with ``clk`` running
+     - everything except the TAP; registers take their reset values,
+       ``PWR_CTRL`` = 0x7, the counters restart
+   * - ``tap_trst_n``
+     - 1 ``tck`` cycle and 4 ``clk`` cycles
+     - the TAP (Test-Logic-Reset, ``IDCODE`` selected) and its synchronizers on
+       both sides; a running memory test is left to finish
+   * - switched reset
+     - ``SW_RST`` set for 4 ``clk`` cycles (two register writes always are)
+     - the switched domain: buffered pings, the open frame, the image
+       pipeline, the memory test; the grid is cleared after release
+
+Every reset asserts at once and is released on the clock of each register
+that it clears, through a two-flop synchronizer. While a reset is asserted,
+and until it is released, the port behind it takes no transfer: ``rst_n``
+holds ``echo_tready``, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
+low and ``image_tvalid``, ``cfg_bvalid`` and ``cfg_rvalid`` low. The switched
+reset holds ``echo_tready`` low. An access in the first cycle after a reset
+ends is served normally.
+
+Test access port
+----------------
+
+The TAP has a 4-bit instruction register. Capture-IR loads ``0001``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - ``0001``
+     - 32 bits, 0x15AF0001 (version 1, part 0x5AF0, manufacturer field 0 until
+       the chip assigns one); selected by Test-Logic-Reset
+   * - ``MBIST``
+     - ``1000``
+     - 12 bits; capture: bit 0 done, bit 1 fail, bits 9:2 fail of
+       ``u_bank[0]`` to ``u_bank[7]``, bits 11:10 fail of ``u_ping[0]`` and
+       ``u_ping[1]``; update with bit 0 = 1 starts a test
+   * - ``BYPASS``
+     - ``1111`` and every other code
+     - 1 bit, captures 0
+
+``tap_tdo_en`` is high in Shift-IR and Shift-DR. ``tap_tdo`` and
+``tap_tdo_en`` change after the rising edge of ``tap_tck``, half a period
+later than IEEE 1149.1 asks. A board that samples on the rising edge sees the
+same bits.
+
+While ``MBIST`` is the current instruction the switched functional logic is in
+reset, the echo port is closed, isolation and the input hold are released, and
+the memory test logic is released. ``VDD_SW`` must be on. A test is started by
+an update with bit 0 set and runs about 5,200 ``clk`` cycles. Done and fail
+stay until the next start or until the instruction is left. When the
+instruction is left, the switched reset follows ``PWR_CTRL`` again and the grid
+is cleared after its release.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a frame configuration register written while a frame runs
+     - the register reads back the new value; the running frame keeps its copy
+       and the next frame uses the new value
+   * - ``ISO`` or ``SW_RST`` set while an image is leaving
+     - pending (``ISO_PENDING``, ``RST_PENDING``) until the image's last beat is
+       taken, then active
+   * - ``ISO`` or ``SW_RST`` set mid-ping at the echo port
+     - active at once; the ping is dropped up to its ``echo_tlast`` once the
+       domain is released
+   * - ``MBIST`` loaded while a frame runs
+     - as ``SW_RST``: waits for a leaving image, then the frame and the buffered
+       pings are lost
+   * - two taps of neighbouring bins on one grid word, in flight together
+     - both are added, by forwarding; the result does not depend on the order
+   * - ``IRQ_STATUS`` bit set by an event and cleared by a write in one cycle
+     - stays set
+   * - read and write of one register taken in one cycle
+     - the read returns the old value
+   * - ``rst_n`` while an image is leaving
+     - the image is cut; ``image_tvalid`` falls with the reset
