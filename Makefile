@@ -1,0 +1,119 @@
+# Build of sas_former from RTL to the placed design, and its checks
+
+DESIGN := sas_former
+BUILD := build/$(DESIGN)
+THREADS ?= 4
+# Parameters of the top for trial builds, such as LANES=2; sign-off takes the RTL's defaults.
+PARAMS ?=
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place early eq ci signoff clean FORCE
+
+all: place
+
+include tools/tools.mk
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+PING_MACRO := RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(SRAM_DIR)/lef/$(BANK_MACRO).lef $(SRAM_DIR)/lef/$(PING_MACRO).lef
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(PING_MACRO)_slow_1p08V_125C.lib
+export FLOW_HOME PDK_ROOT PLATFORM_DIR SRAM_DIR
+
+# Sources
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+
+# A content stamp is rewritten only when the hash of its inputs changes. Stages depend on stamps,
+# not on the inputs' dates, because the checkout is laid anew while build/ survives.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(PARAMS) $(SLOW_LIBS))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	SYNTH_DIR=$(@D) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" SYNTH_PARAMS="$(PARAMS)" \
+	SYNTH_RESETS="rst_n tap_trst_n" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/cell_count.txt
+
+# Layout stages. Stage STAGE runs flow/SCRIPT.tcl, which reads the database of the stage before it
+# (the netlist for the floorplan) and writes $(BUILD)/STAGE/STAGE.odb and .def. Every script sees
+# the folders of all stages.
+LAYOUT_STAGES := floorplan scan pdn place
+LAYOUT_ENV = NETLIST=$(NETLIST) SDC=$(SDC) THREADS=$(THREADS) \
+             $(foreach stage,$(LAYOUT_STAGES),$(shell echo $(stage) | tr a-z A-Z)_DIR=$(BUILD)/$(stage))
+
+# $(1) stage, $(2) script, $(3) input
+define layout_stage
+$(1): $(BUILD)/$(1)/$(1).odb
+
+$(BUILD)/$(1)/inputs.sha: FORCE | $(3)
+	$$(call stamp,$(3) flow/$(2).tcl tools/pnr_stage.tcl $(SDC_FILES) $(wildcard flow/*.tcl flow/*.mk),$(PNR_VERSION) $(pnr_checks_$(1)))
+
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
+	$(LAYOUT_ENV) $(call pnr_stage,$(1),flow/$(2).tcl,$(BUILD)/$(1)) \
+	    > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+# flow/flow.mk adds the stages after placement with layout_stage and names the last one in SIGNOFF_STAGE.
+-include flow/flow.mk
+
+$(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,scan,scan_swap,$(BUILD)/floorplan/floorplan.odb))
+$(eval $(call layout_stage,pdn,pdn,$(BUILD)/scan/scan.odb))
+$(eval $(call layout_stage,place,place,$(BUILD)/pdn/pdn.odb))
+
+# Constraints and taps of the placed design
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def
+
+# Equivalence of the placed netlist with the RTL
+eq: place
+	EQ_TOP=$(DESIGN) EQ_RTL="$(RTL)" EQ_PARAMS="$(PARAMS)" EQ_LIBS="$(SLOW_LIBS)" \
+	EQ_CLOCKS="clk tap_tck" EQ_CONSTANTS="scan_en=0 test_mode=0" EQ_REMOVE_PORTS="scan_out" THREADS=$(THREADS) \
+	$(EQUIV_CMD) $(BUILD)/eq $(BUILD)/place/place.v $(BUILD)/synth/stages
+
+# Checks of every landing. Each check runs even after another failed, and the last line counts them.
+# The checks of the placed design count as failed when placement fails.
+ci:
+	@passed=0; failed=0; \
+	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
+	run signoff run signoff/$(DESIGN).toml --only lock,design,bench; \
+	if run $(MAKE) --no-print-directory place; then \
+	    run $(MAKE) --no-print-directory early; \
+	    run $(MAKE) --no-print-directory eq; \
+	    run python3 flow/check_floorplan.py; \
+	else \
+	    failed=$$((failed + 3)); \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off of the finished layout
+SIGNOFF_STAGE ?= final
+signoff: $(SIGNOFF_STAGE)
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

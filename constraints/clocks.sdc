@@ -1,0 +1,47 @@
+# Clocks of sas_former, shared by every mode. The mode file sets sdc_mode first.
+
+# Core clock
+if {$sdc_mode eq "shift"} {
+    set clk_period 50.0
+} else {
+    set clk_period 8.695
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Control clock
+set ctl_gate_out [get_pins u_clock_reset.u_ctl_gate.u_cell/GCLK]
+if {$sdc_mode eq "shift"} {
+    # test_mode holds the control clock gate open, so ctl_clk passes every clk pulse during shift.
+    create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 1 $ctl_gate_out
+} else {
+    # The control clock gate passes every second clk pulse. Its output rises on clk edge 1,
+    # falls on edge 2 and rises again on edge 5, so ctl_clk is a 17.39 ns clock with a short high phase.
+    create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} $ctl_gate_out
+}
+
+# Forwarded control clock
+create_generated_clock -name cfg_aclk -source $ctl_gate_out -master_clock ctl_clk -divide_by 1 [get_ports cfg_aclk]
+
+# TAP clock
+create_clock -name tck -period 50.0 [get_ports tap_tck]
+
+# Uncertainty, 3% of each period for setup
+if {$sdc_mode eq "shift"} {
+    set_clock_uncertainty -setup 1.5 [all_clocks]
+} else {
+    set_clock_uncertainty -setup 0.261 [get_clocks clk]
+    set_clock_uncertainty -setup 0.522 [get_clocks {ctl_clk cfg_aclk}]
+    set_clock_uncertainty -setup 1.5 [get_clocks tck]
+}
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
