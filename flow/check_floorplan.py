@@ -1,0 +1,481 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF of sas_former and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# Targets of the specification
+UTILIZATION_PCT = 52.0
+TOP_SIGNAL_LAYER = "Metal5"
+SUPPLY_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+WEST_PINS = ["clk", "rst_n", "echo_*", "cfg_*", "tap_*", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+EAST_PINS = ["image_*"]
+TAPS = {"VDD": 4, "VDD_SW": 4, "VSS": 6}
+NORTH_ROW = ["bank0", "bank1", "ping0", "bank2", "bank3"]
+SOUTH_ROW = ["bank4", "bank5", "ping1", "bank6", "bank7"]
+AON_UNITS = ["u_clock_reset", "u_cfg_regs", "u_tap", "u_echo_rx",
+             "u_iso_west_in", "u_iso_west_out", "u_iso_east_in", "u_iso_east_out"]
+SCAN_EXCLUDED = ["u_tap"]
+SCAN_CHAINS = 24
+SCAN_CHAIN_LENGTH = 500
+
+# Outline rounding to whole rows and sites, and resizing by the legaliser, move utilization by less than this.
+ROUNDING_PCT = 0.5
+
+
+def read_settings(path):
+    """Every variable of the Tcl settings, as a list of words."""
+    script = (f"source {{{path}}}\n"
+              "foreach name [lsort [info vars]] {\n"
+              "  if {[array exists $name] || $name in {argv argv0 argc env tcl_interactive}} continue\n"
+              "  puts \"$name\\x1f[join [set $name] \\x1e]\"\n"
+              "}\n")
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    settings = {}
+    for line in text.split("\n"):
+        if not line:
+            continue
+        name, _, value = line.partition("\x1f")
+        settings[name] = value.split("\x1e") if value else []
+    return settings
+
+
+def read_lef(paths):
+    """Size, class and signal pin boxes of each macro, and the manufacturing grid."""
+    masters = {}
+    grid = None
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        found = re.search(r"^\s*MANUFACTURINGGRID\s+([\d.]+)", text, re.M)
+        if found:
+            grid = float(found.group(1))
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([^;]+);", body)
+            pins = []
+            for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    continue
+                for box in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body):
+                    pins.append(tuple(float(v) for v in box))
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
+                             "class": " ".join(kind.group(1).split()), "pins": pins}
+    return masters, grid
+
+
+def sections(text):
+    found = {}
+    for name in ("REGIONS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+        match = re.search(rf"^{name} \d+ ;\s*\n(.*?)^END {name}\s*$", text, re.M | re.S)
+        if match:
+            found[name] = match.group(1)
+    return found
+
+
+def statements(body):
+    return [" ".join(part.split()) for part in re.split(r";\s*\n", body) if part.strip().startswith("-")]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {}
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    parts = sections(text)
+
+    design["regions"] = {}
+    for statement in statements(parts.get("REGIONS", "")):
+        tokens = statement.split()
+        boxes = [tuple(int(v) for v in box)
+                 for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)]
+        design["regions"][tokens[1]] = boxes
+
+    design["components"] = {}
+    for statement in statements(parts.get("COMPONENTS", "")):
+        tokens = statement.split()
+        component = {"master": tokens[2], "status": None, "region": None, "halo": None}
+        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if placed:
+            component["status"] = placed.group(1)
+            component["x"], component["y"] = int(placed.group(2)), int(placed.group(3))
+            component["orient"] = placed.group(4)
+        region = re.search(r"\+ REGION (\S+)", statement)
+        if region:
+            component["region"] = region.group(1)
+        halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", statement)
+        if halo:
+            component["halo"] = [int(v) for v in halo.groups()]
+        design["components"][plain(tokens[1])] = component
+
+    design["pins"] = {}
+    for statement in statements(parts.get("PINS", "")):
+        name = plain(statement.split()[1])
+        ports = []
+        for port in re.split(r"\+ PORT", statement)[1:] or [statement]:
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", port)
+            if layer and placed:
+                x, y = int(placed.group(1)), int(placed.group(2))
+                ports.append({"layer": layer.group(1), "x": x, "y": y,
+                              "box": [x + int(layer.group(2)), y + int(layer.group(3)),
+                                      x + int(layer.group(4)), y + int(layer.group(5))]})
+        special = "+ SPECIAL" in statement
+        design["pins"][name] = {"ports": ports, "special": special}
+
+    design["nets"] = {}
+    design["net_layers"] = {}
+    for statement in statements(parts.get("NETS", "")):
+        name = plain(statement.split()[1])
+        head = statement.split("+")[0]
+        design["nets"][name] = [(plain(comp), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        design["net_layers"][name] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+)", statement))
+
+    design["special_layers"] = {}
+    for statement in statements(parts.get("SPECIALNETS", "")):
+        name = plain(statement.split()[1])
+        design["special_layers"][name] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD) (\w+) \d+", statement))
+    return design
+
+
+def unit_of(name):
+    found = re.match(r"^([^./]+)[./]", name)
+    return found.group(1) if found else ""
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, good, detail=""):
+        print(f"{'PASS' if good else 'FAIL'} {name}{': ' + detail if detail else ''}")
+        if not good:
+            self.failed += 1
+
+    def figure(self, name, value):
+        print(f"FIGURE {name} {value}")
+
+
+def placed_box(component, master, units):
+    width = round(master["width"] * units)
+    height = round(master["height"] * units)
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def inside(inner, outer):
+    return inner[0] >= outer[0] and inner[1] >= outer[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def check_settings(report, settings):
+    report.check("settings utilization", abs(float(settings["utilization"][0]) * 100 - UTILIZATION_PCT) < 1e-6,
+                 f"{settings['utilization'][0]}")
+    report.check("settings top signal layer", settings["signal_layer_max"] == [TOP_SIGNAL_LAYER],
+                 " ".join(settings["signal_layer_max"]))
+    report.check("settings lowest signal layer", settings["signal_layer_min"][0] in SIGNAL_LAYERS,
+                 " ".join(settings["signal_layer_min"]))
+    report.check("settings pin layer", settings["pin_layer"][0] in SIGNAL_LAYERS, " ".join(settings["pin_layer"]))
+    report.check("settings west pins", sorted(settings["west_pins"]) == sorted(WEST_PINS),
+                 " ".join(settings["west_pins"]))
+    report.check("settings east pins", sorted(settings["east_pins"]) == sorted(EAST_PINS),
+                 " ".join(settings["east_pins"]))
+    report.check("settings always-on units", sorted(settings["aon_units"]) == sorted(AON_UNITS),
+                 " ".join(settings["aon_units"]))
+    report.check("settings scan exclusions", sorted(settings["scan_exclude"]) == sorted(SCAN_EXCLUDED),
+                 " ".join(settings["scan_exclude"]))
+    report.check("settings macro halo", float(settings["macro_halo"][0]) > 0, settings["macro_halo"][0])
+
+
+def find_macros(design, settings):
+    macros = {}
+    for name, component in design["components"].items():
+        if component["master"] == settings["bank_master"][0]:
+            found = re.search(r"gen_bank\[(\d+)\]", name)
+            if found:
+                macros[f"bank{found.group(1)}"] = name
+        elif component["master"] == settings["ping_master"][0]:
+            found = re.search(r"gen_ping\[(\d+)\]", name)
+            if found:
+                macros[f"ping{found.group(1)}"] = name
+    return macros
+
+
+def check_macros(report, design, settings, masters, grid, core):
+    units = design["units"]
+    macros = find_macros(design, settings)
+    report.check("macros found", len(macros) == 10, f"{len(macros)} of 10")
+    boxes = {}
+    step = round(grid * units) if grid else 1
+    for key, name in sorted(macros.items()):
+        component = design["components"][name]
+        master = masters[component["master"]]
+        if component["status"] is None:
+            report.check(f"macro {key} placed", False, name)
+            continue
+        box = placed_box(component, master, units)
+        boxes[key] = box
+        report.check(f"macro {key} fixed", component["status"] == "FIXED", component["status"])
+        report.check(f"macro {key} inside core", inside(box, core))
+        report.check(f"macro {key} on manufacturing grid",
+                     component["x"] % step == 0 and component["y"] % step == 0,
+                     f"({component['x']}, {component['y']})")
+
+        # The pins sit on one edge of the abstract; the placed orientation decides which way they face.
+        pins_low = max(pin[3] for pin in master["pins"]) < master["height"] / 2
+        facing_south = pins_low == (component["orient"] in ("N", "FN"))
+        if key in NORTH_ROW:
+            report.check(f"macro {key} R0, pins facing the channel", component["orient"] == "N" and facing_south,
+                         component["orient"])
+        else:
+            report.check(f"macro {key} MX, pins facing the channel", component["orient"] == "FS" and not facing_south,
+                         component["orient"])
+
+        halo = component["halo"] or [0, 0, 0, 0]
+        wanted = round(float(settings["macro_halo"][0]) * units)
+        report.check(f"macro {key} halo", min(halo) >= wanted, f"{[v / units for v in halo]} um")
+
+    # Rows flush with the core edges; the ping buffers may stand in the channel instead
+    for key in NORTH_ROW:
+        if key in boxes and key.startswith("bank"):
+            report.check(f"macro {key} flush with the north edge", boxes[key][3] == core[3])
+    for key in SOUTH_ROW:
+        if key in boxes and key.startswith("bank"):
+            report.check(f"macro {key} flush with the south edge", boxes[key][1] == core[1])
+    if "ping0" in boxes and "ping1" in boxes:
+        report.check("ping buffers north and south", boxes["ping0"][1] > boxes["ping1"][3])
+    for first in sorted(boxes):
+        for second in sorted(boxes):
+            if first < second and overlaps(boxes[first], boxes[second]):
+                report.check(f"macros {first} and {second} apart", False)
+    return boxes
+
+
+def check_cells(report, design, settings, masters, boxes, core):
+    units = design["units"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units**2
+    cell_area = 0.0
+    macro_area = 0.0
+    unplaced = 0
+    in_halo = []
+    halo = round(float(settings["macro_halo"][0]) * units)
+    keep_out = {key: [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo] for key, box in boxes.items()}
+    region_area = {name: 0.0 for name in design["regions"]}
+    outside_fence = []
+    intruders = []
+    unit_in_wrong_domain = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            report.check(f"master {component['master']} known", False, name)
+            continue
+        area = master["width"] * master["height"]
+        if master["class"].startswith("BLOCK"):
+            macro_area += area
+            continue
+        if master["class"] in ("CORE SPACER", "CORE WELLTAP"):
+            continue
+        cell_area += area
+        if component["status"] is None:
+            unplaced += 1
+            continue
+        box = placed_box(component, master, units)
+        for key, zone in keep_out.items():
+            if overlaps(box, zone):
+                in_halo.append(f"{name} at {key}")
+        region = component["region"]
+        if region:
+            region_area[region] += area
+            if not any(inside(box, fence) for fence in design["regions"][region]):
+                outside_fence.append(name)
+        else:
+            for fence_name, fences in design["regions"].items():
+                if any(overlaps(box, fence) for fence in fences):
+                    intruders.append(f"{name} in {fence_name}")
+        unit = unit_of(name)
+        if unit in AON_UNITS and not region:
+            unit_in_wrong_domain.append(name)
+        elif unit and unit not in AON_UNITS and region:
+            unit_in_wrong_domain.append(name)
+
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    growth = float(settings["cell_growth"][0]) * 100.0 * cell_area / core_area
+    low = UTILIZATION_PCT - growth - ROUNDING_PCT
+    high = UTILIZATION_PCT + ROUNDING_PCT
+    report.figure("utilization_pct", f"{utilization:.2f}")
+    report.figure("cell_area_um2", f"{cell_area:.0f}")
+    report.figure("macro_area_um2", f"{macro_area:.0f}")
+    report.figure("core_area_um2", f"{core_area:.0f}")
+    report.check("utilization", low <= utilization <= high,
+                 f"{utilization:.2f}% against {low:.2f} to {high:.2f}% (the tree and repairs add up to "
+                 f"{growth:.2f} points more)")
+    report.check("cells placed", unplaced == 0, f"{unplaced} unplaced")
+    report.check("cells clear of macro halos", not in_halo, ", ".join(in_halo[:5]))
+    report.check("always-on cells inside their fences", not outside_fence, ", ".join(outside_fence[:5]))
+    report.check("fences free of switched cells", not intruders, ", ".join(intruders[:5]))
+    report.check("units in their domains", not unit_in_wrong_domain, ", ".join(unit_in_wrong_domain[:5]))
+    for region, fences in sorted(design["regions"].items()):
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in fences) / units**2
+        report.figure(f"density_{region}_pct", f"{100.0 * region_area[region] / area:.1f}")
+
+
+def side_of(port, die):
+    distances = {"west": port["x"] - die[0], "east": die[2] - port["x"],
+                 "south": port["y"] - die[1], "north": die[3] - port["y"]}
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, design):
+    die = design["die"]
+    units = design["units"]
+    wrong = []
+    outside_mouth = []
+    west = design["regions"].get("aon_west", [])
+    east = design["regions"].get("aon_east", [])
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"]:
+            continue
+        for port in pin["ports"]:
+            side = side_of(port, die)
+            wanted = "west" if matches(name, WEST_PINS) else "east" if matches(name, EAST_PINS) else None
+            if wanted is None or side != wanted:
+                wrong.append(f"{name} on {side}")
+            mouth = west if wanted == "west" else east
+            if mouth and not any(box[1] <= port["y"] <= box[3] for box in mouth):
+                outside_mouth.append(name)
+            if port["layer"] not in SIGNAL_LAYERS:
+                wrong.append(f"{name} on {port['layer']}")
+    report.check("signal pins on their edges", not wrong, ", ".join(wrong[:8]))
+    report.check("signal pins beside their always-on region", not outside_mouth, ", ".join(outside_mouth[:8]))
+
+    for net, count in TAPS.items():
+        pin = design["pins"].get(net)
+        ports = pin["ports"] if pin else []
+        edges = [side_of(port, die) for port in ports]
+        layers = {port["layer"] for port in ports}
+        report.check(f"taps {net}", len(ports) == count and set(edges) <= {"north", "south"}
+                     and edges.count("north") == edges.count("south") and layers <= {SUPPLY_LAYER},
+                     f"{len(ports)} on {sorted(set(edges))} {sorted(layers)}")
+    vdd = design["pins"].get("VDD")
+    if vdd and west:
+        report.check("VDD taps over the west region",
+                     all(any(box[0] <= port["x"] <= box[2] for box in west) for port in vdd["ports"]),
+                     ", ".join(f"{port['x'] / units:.1f}" for port in vdd["ports"]))
+
+
+def check_layers(report, design):
+    high = [f"{net} on {sorted(layers - set(SIGNAL_LAYERS))}" for net, layers in design["net_layers"].items()
+            if layers - set(SIGNAL_LAYERS)]
+    report.check(f"signal wiring at or below {TOP_SIGNAL_LAYER}", not high, ", ".join(high[:5]))
+    chip = [net for net, layers in design["special_layers"].items() if CHIP_LAYER in layers]
+    report.check(f"nothing on {CHIP_LAYER}", not chip, ", ".join(chip))
+
+
+def check_scan(report, design, settings):
+    twins = dict(zip(settings["scan_pairs"][0::2], settings["scan_pairs"][1::2]))
+    scan_masters = set(twins.values())
+    plain_flops = [name for name, component in design["components"].items()
+                   if component["master"] in twins and unit_of(name) not in SCAN_EXCLUDED]
+    scanned_tap = [name for name, component in design["components"].items()
+                   if component["master"] in scan_masters and unit_of(name) in SCAN_EXCLUDED]
+    report.check("flops swapped to scan flops", not plain_flops, ", ".join(plain_flops[:5]))
+    report.check("TAP registers left out of scan", not scanned_tap, ", ".join(scanned_tap[:5]))
+    report.figure("scan_flops", sum(1 for component in design["components"].values()
+                                    if component["master"] in scan_masters))
+
+    # Chains, where stitched: from each scan_in port through scan inputs (SCD) to a scan_out port
+    sinks = {}
+    pins_of = {}
+    for net, pins in design["nets"].items():
+        for comp, pin in pins:
+            sinks.setdefault(net, []).append((comp, pin))
+            pins_of.setdefault(comp, {})[pin] = net
+    chains = []
+    for port in sorted(name for name in design["pins"] if name.startswith("scan_in")):
+        net = pins_of.get("PIN", {}).get(port)
+        flops = []
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            following = None
+            for comp, pin in sinks.get(net, []):
+                if pin == "SCD":
+                    flops.append(comp)
+                    following = pins_of[comp].get("Q") or pins_of[comp].get("Q_N")
+                    break
+            if following is None:
+                # through a buffer, a lockup latch or a clamp on the way out
+                for comp, pin in sinks.get(net, []):
+                    if comp == "PIN" or design["components"][comp]["master"] in scan_masters:
+                        continue
+                    outputs = [n for p, n in pins_of[comp].items() if p in ("X", "Y", "Q") and n != net]
+                    if outputs:
+                        following = outputs[0]
+                        break
+            net = following
+        if flops:
+            chains.append((port, flops))
+    if not chains:
+        report.check("scan chains", True, "not stitched yet")
+        return
+    domains_mixed = [port for port, flops in chains
+                     if len({bool(design["components"][flop]["region"]) for flop in flops}) > 1]
+    longest = max((len(flops) for _, flops in chains), default=0)
+    report.figure("scan_chains", len(chains))
+    report.figure("scan_chain_longest", longest)
+    report.check("scan chain count", len(chains) <= SCAN_CHAINS, f"{len(chains)}")
+    report.check("scan chain length", longest <= SCAN_CHAIN_LENGTH, f"{longest}")
+    report.check("scan chains within one domain", not domains_mixed, ", ".join(domains_mixed))
+    on_chain = sum(len(flops) for _, flops in chains)
+    scan_flops = sum(1 for component in design["components"].values() if component["master"] in scan_masters)
+    report.check("scan flops on a chain", on_chain == scan_flops, f"{on_chain} of {scan_flops}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", help="placed DEF",
+                        default=str(Path(__file__).resolve().parent.parent / "build/sas_former/place/place.def"))
+    parser.add_argument("--settings", default=str(Path(__file__).with_name("settings.tcl")))
+    args = parser.parse_args()
+
+    settings = read_settings(Path(args.settings).resolve())
+    masters, grid = read_lef([settings["tech_lef"][0], settings["cell_lef"][0]] + settings["macro_lefs"])
+    design = read_def(args.def_path)
+    units = design["units"]
+    die = design["die"]
+    core = [die[0] + round(float(settings["core_margin_x"][0]) * units),
+            die[1] + round(float(settings["core_margin_y"][0]) * units),
+            die[2] - round(float(settings["core_margin_x"][0]) * units),
+            die[3] - round(float(settings["core_margin_y"][0]) * units)]
+
+    report = Report()
+    check_settings(report, settings)
+    boxes = check_macros(report, design, settings, masters, grid, core)
+    check_cells(report, design, settings, masters, boxes, core)
+    check_pins(report, design)
+    check_layers(report, design)
+    check_scan(report, design, settings)
+    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} check(s) failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,35 @@
+# Global and detailed placement of sas_former
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/domains.tcl
+set out $::env(PLACE_DIR)
+set_thread_count $threads
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $::env(PDN_DIR)/pdn.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set_dont_use $dont_use
+
+# Global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# New buffers join the domain of what they drive, and the always-on ones the nearest always-on area.
+assign_domains
+connect_supplies
+
+detailed_placement
+check_placement -verbose
+foreach name [list $aon_supply $switched_supply $ground] {
+    check_power_grid -net $name
+}
+
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v

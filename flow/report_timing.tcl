@@ -1,0 +1,43 @@
+# Timing of a placed stage of sas_former at the slow corner, ideal clocks
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $threads
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $::env(TIMING_DB)
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# The SDC sets the same derate and uncertainty. They are set again here, so that this report holds to the
+# targets whatever SDC it is given.
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+set report [open $::env(TIMING_REPORT) w]
+puts $report "# [file tail $::env(TIMING_DB)], [file tail $::env(SDC)], slow corner, placement parasitics"
+puts $report [format "# OCV derate %.0f%%, setup uncertainty %.0f%% of each period" \
+    [expr {100 * $ocv_derate}] [expr {100 * $setup_uncertainty}]]
+foreach clock [all_clocks] {
+    set period [get_property $clock period]
+    set_clock_uncertainty -setup [expr {$setup_uncertainty * $period}] $clock
+    puts $report [format "# clock %-9s period %7.3f ns" [get_name $clock] $period]
+}
+
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+puts $report [format "WNS %.3f ns" $wns]
+puts $report [format "TNS %.1f ns" $tns]
+puts $report [format "hold WNS %.3f ns (ideal clocks)" $hold]
+puts $report ""
+with_output_to_variable paths {
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+        -format full_clock_expanded -digits 3
+}
+puts $report $paths
+puts $report "# end"
+close $report
+puts [format "Placed timing: WNS %.3f ns, TNS %.1f ns" $wns $tns]

@@ -1,0 +1,115 @@
+# Layout settings of sas_former, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ping_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_lefs [list $sram_dir/lef/$bank_master.lef $sram_dir/lef/$ping_master.lef]
+# The kit's own SRAM views, because the platform's copy of the bank's Liberty gives A_DOUT a load limit of
+# 6.4e-14 pF.
+set slow_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib \
+    $sram_dir/lib/${ping_master}_slow_1p08V_125C.lib]
+set typical_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib \
+    $sram_dir/lib/${ping_master}_typ_1p20V_25C.lib]
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set threads 8
+if {[info exists ::env(THREADS)]} {
+    set threads [expr {min($::env(THREADS), $threads)}]
+}
+
+# Floorplan
+set top sas_former
+set utilization 0.52
+set aspect_ratio 4.0
+# Area that the clock tree and the repairs after placement add to the cells (15 to 20% on this kit).
+set cell_growth 0.15
+# An outline fixed at RTL freeze, {width height} of the core in um, replaces the derived one.
+set core_size {}
+set core_margin_x [expr {10 * $site_width}]
+set core_margin_y $row_height
+set macro_halo 40.0
+set macro_gap_min 20.0
+# Row pieces narrower than the TopMetal1 mesh pitch may meet no strap of their net.
+set row_min_width 120.0
+set bank_row_north {0 1 ping0 2 3}
+set bank_row_south {4 5 ping1 6 7}
+
+# Always-on regions
+# The always-on units are the elements of PD_AON in the power intent.
+set upf [open [file join [file dirname [file normalize [info script]]] .. constraints sas_former.upf]]
+regexp {create_power_domain PD_AON -elements \{([^\}]*)\}} [read $upf] -> aon_units
+close $upf
+set aon_units [list {*}$aon_units]
+set aon_east_units {u_iso_east_in u_iso_east_out}
+set output_clamp_units {u_iso_west_out u_iso_east_out}
+set clamp_data_pin A
+set aon_density 0.5
+set aon_west_min_width 100.0
+set aon_east_width 40.0
+set aon_east_rows 24
+set aon_corridor_rows 2
+# Rows of the two domains stay this far apart, so that their rails never touch.
+set domain_gap [expr {4 * $site_width}]
+
+# Pins
+set west_pins {clk rst_n echo_* cfg_* tap_* test_mode scan_en scan_in* scan_out*}
+set east_pins {image_*}
+set pin_layer Metal3
+set pin_spacing_tracks 3
+
+# Scan
+set scan_exclude {u_tap}
+set scan_pairs {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+
+# Power grid
+# The first placement drew 116 mW from VDD_SW at the typical corner with every data net toggling once in
+# five cycles (76 mW of it in the SRAMs, which draw it on every clock), and 4.5 mW from VDD. That is 97 mA
+# on VDD_SW and VSS, against a drop of 1.6% of 1.2 V, 19.2 mV, per rail.
+# VDD_SW enters only at 2/6 and 4/6 of the width, so a third of its current runs up to 1.3 mm east on
+# Metal5 (0.103 ohm/sq). With W of strap width across the core that drops I R / 2 = 32 mA x 0.103 x 1300 /
+# W / 2, 7 mV for W = 300 um: 2.6 um straps in four of every eight rail gaps of the channel give 200 um, and
+# 4 um straps every 15.12 um over the SRAM rows, where Metal5 carries no signals, give 100 um.
+# Each VDD_SW tap carries 24 mA down about 500 um of its 30 um TopMetal1 strap (0.021 ohm/sq): 4 mV.
+# VSS has six taps and half the run, so one gap in eight does. flow/ir_estimate.tcl measured 12.3 mV on
+# VDD_SW, 10.4 mV on VSS and 3.4 mV on VDD, away from the switched clock gate, which drives the whole clock
+# net until the tree is built.
+set aon_supply VDD
+set switched_supply VDD_SW
+set ground VSS
+set rail_width 0.44
+set m5_width 2.6
+set macro_m5_width 4.0
+set macro_m5_pitch 15.12
+set tm1_width 4.0
+set tm1_tap_width 30.0
+set tm1_aon_tap_width 10.0
+set tm1_tap_length 10.0
+set tm1_mesh_factor 6
+set mesh_margin 30.0
+set ir_activity 0.2
+
+# Placement and routing layers
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set place_density 0.60
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp
+              sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Timing
+set ocv_derate 0.05
+set setup_uncertainty 0.03
