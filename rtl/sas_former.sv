@@ -697,7 +697,9 @@ module sas_former #(
   logic [WEST_OUT_WIDTH-1:0] west_out_sw;
   logic [WEST_OUT_WIDTH-1:0] west_out_aon;
 
-  assign out_busy_sw = pass_busy || port_busy;
+  // The output stays busy through the frame-done pulse, so that isolation or
+  // the switched reset never clamps the pulse before the registers see it.
+  assign out_busy_sw = pass_busy || frame_done || port_busy;
 
   assign west_out_sw = {
     mbist_fail,
