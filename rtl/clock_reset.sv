@@ -33,6 +33,7 @@ module clock_reset (
   logic ctl_synced_n;
   logic ctl_phase;
   logic reset_request;
+  logic hold_settled;
 
   // Reset synchronizers
   sync_2ff u_clk_reset_sync (
@@ -82,32 +83,37 @@ module clock_reset (
   // Power control
   assign reset_request = pwr_sw_rst || pwr_hold || mbist_select;
 
+  // The switched clock runs for two cycles after the hold ends before any
+  // reset or clamp of the switched domain is released, so that every switched
+  // register has been clocked in reset before its outputs are seen.
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       rst_active   <= 1'b1;
       hold_active  <= 1'b1;
+      hold_settled <= 1'b0;
       iso_active   <= 1'b1;
       mbist_active <= 1'b0;
     end else begin
-      if (!reset_request) begin
+      if (!reset_request && hold_settled) begin
         rst_active <= 1'b0;
-      end else if (!out_busy) begin
+      end else if (reset_request && !out_busy) begin
         rst_active <= 1'b1;
       end
 
       hold_active <= pwr_hold && rst_active && !mbist_select;
+      hold_settled <= !hold_active && !(pwr_hold && rst_active && !mbist_select);
 
-      if (mbist_select) begin
+      if (mbist_select && hold_settled) begin
         iso_active <= 1'b0;
       end else if (hold_active) begin
         iso_active <= 1'b1;
-      end else if (!pwr_iso) begin
+      end else if (!pwr_iso && !mbist_select && hold_settled) begin
         iso_active <= 1'b0;
-      end else if (!out_busy) begin
+      end else if (pwr_iso && !mbist_select && !out_busy) begin
         iso_active <= 1'b1;
       end
 
-      mbist_active <= mbist_select && rst_active;
+      mbist_active <= mbist_select && rst_active && hold_settled;
     end
   end
 

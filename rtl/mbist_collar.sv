@@ -111,7 +111,7 @@ module mbist_collar #(
     end
   end
 
-  no_read_with_write: assert property (@(posedge clk) !(pin_write && pin_read));
+  no_read_with_write: assert property (@(posedge clk) disable iff (!rst_n) !(pin_write && pin_read));
 
   assign bist_a_enable = pin_enable;
   assign bist_a_write  = pin_write;
