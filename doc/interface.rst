@@ -212,6 +212,9 @@ Power control
   unless the TAP holds the MBIST instruction. It is asserted only once no
   output pass runs and the image port holds no beat (``ISO_PENDING`` while it
   waits) and released at once.
+* While isolation is active the image port shows no beat and takes none. An
+  image that becomes ready meanwhile waits for the release, or is lost to a
+  switched reset.
 * The inputs are held, and the switched clock stopped, while ``HOLD`` is set
   and the switched reset is active, unless the TAP holds the MBIST instruction.
 
@@ -231,11 +234,15 @@ isolated. The switched domain is brought up and down in this order:
      - write ``PWR_CTRL`` = 0x3 (release the hold)
      - write ``PWR_CTRL`` = 0x3, wait for ``RST_ACTIVE``
    * - 3
-     - write ``PWR_CTRL`` = 0x1 (release the reset), wait for ``CLEAR_BUSY`` = 0
+     - write ``PWR_CTRL`` = 0x1 (release the reset)
      - write ``PWR_CTRL`` = 0x7 (hold)
    * - 4
      - write ``PWR_CTRL`` = 0x0 (release isolation)
      - ``VDD_SW`` off
+
+The grid clear that follows the release of the reset cannot be seen while
+isolation is still active, because ``CLEAR_BUSY`` comes through a clamp. Pings
+may be sent at once. Scatter waits for the clear inside the block.
 
 While ``VDD_SW`` is off no block output and no always-on register is unknown.
 A frame cut by the switched reset is lost, and the pings that were buffered
@@ -264,7 +271,9 @@ Resets
        pipeline, the memory test; the grid is cleared after release
 
 Every reset asserts at once and is released on the clock of each register
-that it clears, through a two-flop synchronizer. While a reset is asserted,
+that it clears, through a two-flop synchronizer. The TAP's own ``tck``
+registers are the exception: as in IEEE 1149.1 they are released directly by
+``tap_trst_n``, which must rise while ``tap_tck`` is low and quiet. While a reset is asserted,
 and until it is released, the port behind it takes no transfer: ``rst_n``
 holds ``echo_tready``, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
 low and ``image_tvalid``, ``cfg_bvalid`` and ``cfg_rvalid`` low. The switched

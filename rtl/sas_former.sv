@@ -627,11 +627,13 @@ module sas_former #(
   logic        image_tuser_sw;
   logic        port_busy;
 
+  // tready is clamped with the outputs, so that no beat is taken while the
+  // port is isolated and shows none.
   iso_clamp #(
     .WIDTH (1)
   ) u_iso_east_in (
     .data_in  (image_tready),
-    .enable   (input_pass),
+    .enable   (output_pass),
     .data_out (image_tready_sw)
   );
 
