@@ -33,8 +33,8 @@ fixed in the specification before the RTL was written.
      - ``frame_ctrl`` writes zero to all 512 words of all eight banks after
        every release of the switched reset and clears the forwarding valid
        bits. Scatter waits for the clear.
-     - bench runs with ``rst_n`` and the switched reset mid-frame; power-cycle
-       simulation on the final netlist
+     - bench runs ``test=resets`` and ``test=switched`` (resets mid-frame, then
+       a clean frame); power-cycle simulation on the final netlist
    * - R3
      - The isolation register is scanned, so in shift it takes its neighbour's
        bit and clamps every switched chain's ``scan_out`` whenever that bit is
@@ -49,10 +49,12 @@ fixed in the specification before the RTL was written.
        collides when ``fx`` steps by an odd amount.
      - medium
      - ``LANES`` is 2 or 4. At two lanes a row is split by bank pair and the
-       parity alternates every cycle.
+       parity alternates every cycle. The block is built with two lanes.
      - assertions in ``grid_bank`` and ``gridder`` (no read in a write slot,
-       no lost update) in every bench run; image compared with the model in
-       ``test=overlap`` with odd steps; a two-lane build through the same bench
+       no lost update) in every bench run; the image compared with the model
+       with odd steps (``test=stalls``, case ``overlap``); the four-lane build
+       through the same bench (``make bench-lanes4``); the gridder unit bench
+       at both lane counts
    * - R5
      - Isolation or a switched reset mid-stream breaks both streams. The
        interrupted ping is stored short or misframes every later header, and
@@ -62,7 +64,7 @@ fixed in the specification before the RTL was written.
      - ``echo_rx`` drops the rest of an interrupted ping up to its
        ``echo_tlast``. Isolation waits until no output pass runs and the image
        port holds no beat, with a pending status bit.
-     - bench run ``test=power``
+     - bench runs ``test=isolation`` and ``test=switched``
    * - R6
      - MBIST cannot start from the TAP alone, because after ``rst_n`` the
        switched domain is isolated and in reset, so the sequencer never runs.
@@ -110,7 +112,8 @@ fixed in the specification before the RTL was written.
      - high
      - The forwarding valid bits are cleared whenever another unit writes the
        banks: before the image transform and after every grid clear.
-     - bench run ``test=frames`` (case ``two_frames``)
+     - bench run ``test=two_frames``, at four lanes (``make bench-lanes4``),
+       where the forwarding path is built
    * - D2
      - The output pass has sent 1,000 pixels and ``image_tready`` is held low.
        A switched reset drops ``image_tvalid`` before the beat is taken, and
@@ -119,7 +122,8 @@ fixed in the specification before the RTL was written.
      - A switched reset request is pending, like isolation, until the output
        pass has ended and the image port is empty, with ``RST_PENDING`` in
        ``STATUS``. ``rst_n`` stays immediate.
-     - bench run ``test=power``
+     - bench run ``test=switched`` (reset pending while ``image_tready`` is
+       held low)
    * - D3
      - The TAP's MBIST instruction runs March C- while the functional logic is
        live. Echo beats are still taken and their writes lost, and a frame
@@ -137,8 +141,8 @@ fixed in the specification before the RTL was written.
      - Every signal entering the switched domain, its clock included, passes
        an always-on AND clamp that holds it at 0 while ``PWR_CTRL.HOLD`` is in
        effect. Test mode overrides the hold.
-     - power-cycle simulation on the final netlist; bench run ``test=power``
-       (hold and release order)
+     - power-cycle simulation on the final netlist; bench run
+       ``test=isolation`` (hold and release order)
    * - D5
      - ``rst_n`` mid-ping clears ``echo_rx``. After release sample 101 is taken
        as the header, and ``echo_tlast`` comes 155 beats later, so either every

@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow
+corner with 5% OCV and 3% setup uncertainty, in ns. Placed runs use ideal
+clocks and placement parasitics, so hold there is only a guide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-lanes
+     - 7d065c4
+     - synthesis, both lane counts
+     - -1.50 (fan-out wires)
+     - -121.8
+     -
+     -
+     -
+     - 1,928,090 with macros
+     - ``synth-lanes.rst``
+   * - place-01
+     - before 7d065c4
+     - placement
+     - -0.368
+     - -9.9
+     -
+     -
+     -
+     - 531,236 before the scan swap
+     - ``place-01.rst``
+   * - place-02
+     - 7d065c4
+     - placement
+     - +0.160
+     - 0.0
+     - -0.550
+     -
+     -
+     -
+     - ``place-01.rst``
+   * - place-03
+     - 456b263 with scan stitching
+     - placement, 24 chains
+     - -0.037
+     - -0.3
+     - -0.491
+     -
+     -
+     - 665,306
+     - ``place-03.rst``
+   * - bench-01
+     - 456b263
+     - testbench, 12 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-01.rst``
+   * - mutants-01
+     - 456b263
+     - mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-01.rst``
