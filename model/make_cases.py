@@ -77,6 +77,14 @@ CASES = [
                         BIN_RANGE=0xFF00, FRAME_LEN=0, OUT_SHIFT=3),
          pings=[look(60.0)]),
 
+    # One ping a frame and eight bins a ping. The scatter is short, so a ping
+    # that arrives during the grid clear is still in its transform when the
+    # frame before it closes.
+    dict(name="narrow", seed=8,
+         registers=dict(GRID_SCALE=0x0200, ORIGIN_X=cells(30.0), ORIGIN_Y=cells(34.0),
+                        BIN_RANGE=(103 << 8) | 96, FRAME_LEN=0, OUT_SHIFT=0),
+         pings=[look(35.0), look(160.0), look(290.0)]),
+
     # Every bin of 16 impulse echoes on one footprint, so that the pixels
     # near (0, 0) clip at the output
     dict(name="saturation", seed=7,

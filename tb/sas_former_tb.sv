@@ -671,6 +671,19 @@ module sas_former_tb;
     reset_both();
     power_up();
     run_case("two_frames");
+
+    // One ping a frame. The third ping is sent once the first image has left,
+    // so the engine is still transforming it when the second frame closes.
+    load_case("narrow");
+    configure_case();
+    expect_image(0, frame_count);
+    push_echo(0, ping_start(2));
+    wait_image_frames(image.frames_done + 1, 90000, "narrow, first image");
+    push_echo(ping_start(2), beat_count - ping_start(2));
+    wait_image_frames(image.frames_done + frame_count - 1, (frame_count - 1) * 90000, "narrow, later images");
+    frames_sent += frame_count;
+    wait_status(32'hFFFF_FFFF, 32'h0, 3000, "narrow idle after its images");
+    check_counters("narrow");
   endtask
 
   // Short, long and header-only pings, after rst_n cut a good ping whose
@@ -701,13 +714,15 @@ module sas_former_tb;
     longint start;
     tap.shift_dr(64'h1, 12, bits);
     start = cycle;
-    do begin
+    tap.shift_dr('0, 12, bits);
+    check(bits[0] === 1'b0, $sformatf("%s: MBIST done is still set after the start", what));
+    while (!bits[0]) begin
       tap.shift_dr('0, 12, bits);
       if (cycle - start > 8000) begin
         error($sformatf("%s: memory test not done after %0d cycles", what, cycle - start));
         return;
       end
-    end while (!bits[0]);
+    end
     $display("%s: memory test done within %0d cycles", what, cycle - start);
     check(bits[11:1] === '0, $sformatf("%s: memory test fail bits 0x%03x", what, bits[11:1]));
     tap.shift_dr('0, 12, bits);
@@ -725,6 +740,7 @@ module sas_former_tb;
     tap.shift_dr('0, 12, bits);
     check(bits[0] === 1'b0, "MBIST done is set before any test");
     mbist_run("from rst_n");
+    mbist_run("second test in one instruction");
 
     // tap_trst_n at its minimum length while a test runs
     tap.shift_dr(64'h1, 12, bits);
@@ -784,9 +800,18 @@ module sas_former_tb;
     check(bits[31:0] === IDCODE_VALUE, $sformatf("IDCODE after tap_trst_n is 0x%08x", bits[31:0]));
     check(bits[47:32] === pattern[15:0], "IDCODE register is not 32 bits long");
 
+    // IDCODE again, shifted in two parts around Pause-DR
+    tap.shift_dr_paused(pattern, 48, 13, 3, 1'b0, bits);
+    check(bits[31:0] === IDCODE_VALUE, $sformatf("IDCODE shifted around Pause-DR is 0x%08x", bits[31:0]));
+    check(bits[47:32] === pattern[15:0], "IDCODE shifted around Pause-DR lost bits of TDI");
+
     tap.shift_ir(IR_BYPASS, captured);
     check(captured === 4'b0001, $sformatf("Capture-IR gave %b", captured));
     expect_bypass("BYPASS");
+    pattern = {$urandom, $urandom};
+    tap.shift_dr_paused(pattern, 17, 5, 1, 1'b1, bits);
+    check(bits[0] === 1'b0 && bits[16:1] === pattern[15:0],
+          $sformatf("BYPASS around Pause-DR gave 0x%05x for 0x%04x", bits[16:0], pattern[15:0]));
 
     // Test-Logic-Reset by TMS selects IDCODE again
     tap.reset_by_tms();
@@ -806,7 +831,7 @@ module sas_former_tb;
     wait_status(32'h3F, RST_ACTIVE | MBIST_ACTIVE, 200, "MBIST instruction");
     image.armed = 1'b1;
     pattern = {52'h0, 12'hABC};
-    tap.shift_dr(pattern, 24, bits);
+    tap.shift_dr_paused(pattern, 24, 6, 2, 1'b1, bits);
     check(bits[23:12] === 12'hABC, $sformatf("MBIST register is not 12 bits long (0x%03x)", bits[23:12]));
     tap.shift_dr('0, 12, bits);
     check(bits[0] === 1'b0, "MBIST done is set though no test was started");
@@ -1034,7 +1059,7 @@ module sas_former_tb;
       "switched":   limit_us = 1500.0;
       "isolation":  limit_us = 1500.0;
       "footprints": limit_us = 1500.0;
-      "two_frames": limit_us = 1500.0;
+      "two_frames": limit_us = 3500.0;
       "framing":    limit_us = 900.0;
       "mbist":      limit_us = 1200.0;
       "case":       limit_us = 1500.0;

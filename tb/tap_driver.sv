@@ -159,6 +159,36 @@ module tap_driver (
     clocks(1'b0, 1);
   endtask
 
+  // From Exit1 through Pause for count clocks to Exit2
+  task automatic pause(input int count);
+    clocks(1'b0, count);
+    clocks(1'b1, 1);
+  endtask
+
+  // As shift_dr, but Shift-DR is left for Pause-DR after first_part bits and
+  // entered again from Exit2-DR. With pause_at_end the update also comes
+  // from Exit2-DR.
+  task automatic shift_dr_paused(input logic [63:0] data_in, input int length, input int first_part,
+                                 input int pause_clocks, input bit pause_at_end, output logic [63:0] data_out);
+    logic seen;
+    go_idle();
+    clocks(1'b1, 1);
+    clocks(1'b0, 2);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      clock(i == first_part - 1 || i == length - 1, data_in[i], seen);
+      data_out[i] = seen;
+      if (i == first_part - 1 && i != length - 1) begin
+        pause(pause_clocks);
+        clocks(1'b0, 1);
+      end
+    end
+    if (pause_at_end)
+      pause(pause_clocks);
+    clocks(1'b1, 1);
+    clocks(1'b0, 1);
+  endtask
+
   // Enter Shift-DR and shift only count bits, staying in Shift-DR
   task automatic shift_dr_partial(input int count);
     logic seen;
