@@ -1,5 +1,26 @@
 # One layout stage: names the checks that end the run, then runs the stage's script
-if {[llength $::env(PNR_CHECKS)]} {
-    check_run $::env(PNR_CHECKS)
+
+# Messages that the stages pass:
+# - STA-9719 and STA-1556: the stages after placement read the libraries of several corners and time a
+#   scene for each mode and corner, which names its own libraries. Commands and end checks that name no
+#   scene take the first, the functional mode at the slow corner.
+# - DRT-9890: the detailed router names the technology LEF's density, current and preferred enclosure
+#   rules, which no step of ours holds. Sign-off reads density and current itself.
+# - LPN-0006: a timing view leaves out the exceptions that end inside the block, which here are the
+#   crossings between tck and clk and touch no port.
+check_run -allow {STA-9719 STA-1556 DRT-9890 LPN-0006} $::env(PNR_CHECKS)
+
+# Options of the router's own that the stage scripts add to OpenROAD's commands. The tree builder spends
+# skew on setup unless it is bounded, and that skew would move the port registers away from the mean.
+proc tool_options {command} {
+    switch $command {
+        clock_tree_synthesis {
+            return [list -max_skew $::cts_max_skew]
+        }
+        default {
+            return {}
+        }
+    }
 }
+
 source $::env(PNR_SCRIPT)

@@ -15,6 +15,9 @@ PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(THREADS) --no-guess
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 pnr_checks_pdn = power_grid
 pnr_checks_place = placement power_grid clocked
+pnr_checks_cts = placement power_grid clocked
+pnr_checks_route = placement power_grid routed route_violations antennas
+pnr_checks_final = placement power_grid routed route_violations antennas clocked
 # $(1) stage, $(2) script, $(3) folder of the run record
 pnr_stage = PNR_SCRIPT=$(2) PNR_CHECKS="$(pnr_checks_$(1))" $(PNR_CMD) --run-record $(3)/run.json tools/pnr_stage.tcl
 
@@ -22,6 +25,9 @@ pnr_stage = PNR_SCRIPT=$(2) PNR_CHECKS="$(pnr_checks_$(1))" $(PNR_CMD) --run-rec
 SIM = poppy
 SIM_CMD = $(SIM) sim
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
+# Netlist benches run the kit's cell and SRAM models without their timing. The caller puts the bench's
+# top and its file list in place of {top} and {files}.
+SIM_NETLIST_CMD = $(SIM_CMD) -nospecify -DFUNCTIONAL --timescale 1ns/1ps --top {top} -f {files}
 
 # Equivalence of a netlist with the RTL
 EQUIV = eqcheck
