@@ -57,8 +57,10 @@ if {$sdc_mode eq "shift"} {
     set_output_delay -clock cfg_aclk -max 8.7 $cfg_out
     set_output_delay -clock cfg_aclk -min 0.0 $cfg_out
 
-    # The tester uses the scan ports only during shift. Here they get the whole period, so that their
-    # paths stay timed without an exception.
-    set_input_delay {*}$clk_edge 0.0 $scan_in
-    set_output_delay {*}$clk_edge 0.0 $scan_out
+    # Scan ports, with half the period outside as in shift
+    set scan_outside [expr {0.5 * $clk_period}]
+    set_input_delay {*}$clk_edge -max $scan_outside $scan_in
+    set_input_delay {*}$clk_edge -min 0.0 $scan_in
+    set_output_delay {*}$clk_edge -max $scan_outside $scan_out
+    set_output_delay {*}$clk_edge -min 0.0 $scan_out
 }

@@ -401,36 +401,46 @@ def check_scan(report, design, settings):
     report.figure("scan_flops", sum(1 for component in design["components"].values()
                                     if component["master"] in scan_masters))
 
-    # Chains, where stitched: from each scan_in port through scan inputs (SCD) to a scan_out port
+    # Chains, where stitched: from each scan_in port through scan inputs (SCD) to a scan_out port. A link
+    # may pass buffers and the scan clamps, whose data input is A, but no other logic.
     sinks = {}
     pins_of = {}
     for net, pins in design["nets"].items():
         for comp, pin in pins:
             sinks.setdefault(net, []).append((comp, pin))
             pins_of.setdefault(comp, {})[pin] = net
+
+    def passes(comp, pin):
+        master = design["components"][comp]["master"]
+        return pin == "A" and (master.startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+                               or (master.startswith("sg13g2_and2_") and "scan_iso" in comp))
+
+    def next_flop(net):
+        """The scan flop that a net reaches through buffers and clamps, or None at a port."""
+        work = [net]
+        seen = set()
+        while work:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for comp, pin in sinks.get(net, []):
+                if comp == "PIN":
+                    continue
+                if pin == "SCD":
+                    return comp
+                if passes(comp, pin):
+                    work.append(pins_of[comp].get("X"))
+        return None
+
     chains = []
     for port in sorted(name for name in design["pins"] if name.startswith("scan_in")):
         net = pins_of.get("PIN", {}).get(port)
         flops = []
-        seen = set()
-        while net and net not in seen:
-            seen.add(net)
-            following = None
-            for comp, pin in sinks.get(net, []):
-                if pin == "SCD":
-                    flops.append(comp)
-                    following = pins_of[comp].get("Q") or pins_of[comp].get("Q_N")
-                    break
-            if following is None:
-                # through a buffer, a lockup latch or a clamp on the way out
-                for comp, pin in sinks.get(net, []):
-                    if comp == "PIN" or design["components"][comp]["master"] in scan_masters:
-                        continue
-                    outputs = [n for p, n in pins_of[comp].items() if p in ("X", "Y", "Q") and n != net]
-                    if outputs:
-                        following = outputs[0]
-                        break
-            net = following
+        flop = next_flop(net) if net else None
+        while flop and flop not in flops:
+            flops.append(flop)
+            flop = next_flop(pins_of[flop].get("Q"))
         if flops:
             chains.append((port, flops))
     if not chains:

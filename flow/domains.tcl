@@ -35,6 +35,21 @@ proc region_of {inst} {
     return [$region getName]
 }
 
+# Region whose area holds the cell's centre, whatever its membership
+proc region_at {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach area [$region getBoundaries] {
+            if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+                return [$region getName]
+            }
+        }
+    }
+    return ""
+}
+
 proc nearest_aon_region {inst} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
@@ -212,5 +227,25 @@ proc connect_supplies {} {
     }
     if {$open} {
         error "$open instances have no supply pin"
+    }
+}
+
+# Detailed placement that keeps other cells out of every always-on area. The legalizer honours a fence only
+# while the fence has members, so an area that holds no cell yet (the corridor, until the isolation enable
+# gets repeaters there) is blocked while it runs. The blockage is taken away again, so that a later stage
+# can still put always-on cells there.
+proc fenced_detailed_placement {} {
+    set block [ord::get_db_block]
+    set blockages {}
+    foreach region [$block getRegions] {
+        if {[llength [$region getRegionInsts]] == 0} {
+            foreach area [$region getBoundaries] {
+                lappend blockages [odb::dbBlockage_create $block [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+            }
+        }
+    }
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
     }
 }

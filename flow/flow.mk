@@ -33,3 +33,63 @@ $(BUILD)/place/place.png: $(BUILD)/place/place.odb flow/picture.tcl
 
 check-floorplan: $(BUILD)/place/place.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/place.def
+
+# Stages after placement
+LAYOUT_STAGES += cts route final
+SIGNOFF_STAGE = final
+
+$(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb))
+$(eval $(call layout_stage,route,route,$(BUILD)/cts/cts.odb))
+$(eval $(call layout_stage,final,final,$(BUILD)/route/route.odb))
+
+# GDS, streamed by KLayout from the DEF's folder with the kit's cell and SRAM layouts
+KLAYOUT ?= klayout
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(BANK_MACRO).gds $(SRAM_DIR)/gds/$(PING_MACRO).gds
+.PHONY: gds
+gds: $(BUILD)/final/final.gds
+final: $(BUILD)/final/final.gds
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/gds.py
+	cd $(@D) && $(KLAYOUT) -zz -r $(CURDIR)/flow/gds.py -rd def_file=final.def -rd gds_file=final.gds -rd top=$(DESIGN) \
+	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd cell_files="$(CELL_GDS)" \
+	    > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	@grep '^Ports\|^Cells\|^Macro' $(@D)/gds.log
+
+# Hand-off views. Each corner's timing view is written in a session of its own, and the constraints leave out
+# the drivers of the inputs, which the top provides.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+.PHONY: views
+VIEW_MODES := func shift mbist
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).upf $(VIEWS)/$(DESIGN).gds
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/final.odb
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(BUILD)/final/final_$*.sdc > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/final.odb $(VIEWS)/$(DESIGN)_func.sdc flow/views.tcl
+	@mkdir -p $(VIEWS)/$*
+	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* FINAL_DIR=$(BUILD)/final THREADS=$(THREADS) \
+	    $(call pnr_stage,views,flow/views.tcl,$(VIEWS)/$*) > $(VIEWS)/$*/views.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$*/views.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_$(firstword $(VIEW_CORNERS)).lib
+	test -f $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/final_$*.spef $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/final.v $@
+
+$(VIEWS)/$(DESIGN).upf: constraints/$(DESIGN).upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final/final.gds
+	@mkdir -p $(@D)
+	cp $< $@

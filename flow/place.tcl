@@ -17,6 +17,10 @@ set_dont_use $dont_use
 
 # Global placement
 global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+source $flow_dir/scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 
@@ -24,7 +28,7 @@ repair_design
 assign_domains
 connect_supplies
 
-detailed_placement
+fenced_detailed_placement
 check_placement -verbose
 foreach name [list $aon_supply $switched_supply $ground] {
     check_power_grid -net $name

@@ -18,6 +18,10 @@ set typical_libs [list \
     $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib \
     $sram_dir/lib/${ping_master}_typ_1p20V_25C.lib]
+set fast_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
+    $sram_dir/lib/${ping_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -67,6 +71,9 @@ set pin_layer Metal3
 set pin_spacing_tracks 3
 
 # Scan
+# The TAP's registers set the test modes, so u_tap stays off the chains. Its clk-side synchronizers and
+# start detector stay off too, because they carry mbist_select into the power control and are reset by
+# tap_trst_n alone, which test_mode does not replace with rst_n as it does every other reset.
 set scan_exclude {u_tap}
 set scan_pairs {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
@@ -75,6 +82,21 @@ set scan_pairs {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
+set scan_chain_count 24
+set scan_chain_length_max 500
+# Flops are ordered up and down columns of this width, west to east, and each chain takes a run of them.
+# Columns of 20 to 30 um gave the shortest links on the first placement, about 103 mm over the switched
+# chains against 116 mm at 40 um and 170 mm at 80 um.
+set scan_column_width 25.0
+# Gate whose output is ctl_clk. Every other scanned flop traces back to the clk port.
+set scan_ctl_clock_gate u_clock_reset.u_ctl_gate.u_cell
+# First stages of the two-flop synchronizers, which must never end a chain
+set scan_sync_first_stage {*_sync.stage1_q*}
+# Switched chains enter and leave through clamps of the west input and output groups.
+set scan_input_clamp_unit u_iso_west_in
+set scan_output_clamp_unit u_iso_west_out
+set scan_clamp_master sg13g2_and2_1
+set scan_clamp_enable_pin B
 
 # Power grid
 # The first placement drew 116 mW from VDD_SW at the typical corner with every data net toggling once in
@@ -113,3 +135,30 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Timing
 set ocv_derate 0.05
 set setup_uncertainty 0.03
+set modes {func shift mbist}
+set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
+# Repairs time the slow and fast corners. The final stage adds the typical one, at which sign-off judges
+# clock slew.
+set repair_corners {slow fast}
+set signoff_corners {slow typical fast}
+# The kit's extraction rules are nominal. Its other rule sets spread capacitance by about 12% either way, which
+# the slow and fast parasitics take.
+set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
+
+# Clock tree
+# The kit's Liberty allows a fanout of 8, clock nets included.
+set cts_cluster_size 8
+set cts_cluster_diameter 100.0
+# Repeaters along the root at least every 600 um. At 160 um the tree grew to 43 levels and 760 ps of skew.
+set cts_buffer_distance 600.0
+set cts_max_skew 0.2
+# The SRAMs' hold checks at the fast corner are not met reliably without this margin.
+set hold_margin 0.1
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 20
+
+# Final
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

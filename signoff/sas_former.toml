@@ -79,11 +79,19 @@ reason = "fail bits are stable while the synchronized done bit is high, and the 
 
 # Scan
 
+# The scan ports carry data only in shift, where the tester takes half of its period. The specification
+# budgets them in no other mode, so func and mbist give the outside the same half of the core period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan, and the chains and the clamps of the switched chains are added after placement"
 
 # Power window: one steady-state scatter interval of the workload run
 
@@ -91,3 +99,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 mode = "func"
 from_ns = "scatter_start_ns"
 to_ns = "scatter_end_ns"
+
+# Register matching against the RTL
+# The RTL reader counts the bits of an unpacked array over the whole array and merges registers that
+# are equal from reset on, while synthesis keeps every register under its declared element name. The
+# equivalence checker proves the placed netlist equal to the RTL (make eq), so these modules rest on
+# that proof and on the random runs.
+[[retimed]]
+registers = ["u_fft_engine.*", "u_ping_store.*", "u_bank_xbar.*"]
+reason = "unpacked arrays (past_grid, past_ping, a_addr) and equal command registers are named or merged apart by the RTL reader; proved by the equivalence checker"
