@@ -76,6 +76,10 @@ endef
 
 # flow/flow.mk adds the stages after placement with layout_stage and names the last one in SIGNOFF_STAGE.
 -include flow/flow.mk
+include tb/unit/unit.mk
+include tb/lanes.mk
+include verify/scan.mk
+include verify/verify.mk
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan,scan_swap,$(BUILD)/floorplan/floorplan.odb))
@@ -97,7 +101,7 @@ eq: place
 ci:
 	@passed=0; failed=0; \
 	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
-	run signoff run signoff/$(DESIGN).toml --only lock,design,bench; \
+	run signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants; \
 	if run $(MAKE) --no-print-directory place; then \
 	    run $(MAKE) --no-print-directory early; \
 	    run $(MAKE) --no-print-directory eq; \
@@ -108,10 +112,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the finished layout
+# Sign-off of the finished layout, and the netlist simulations of its netlist. Both run, whatever the
+# other gives.
 SIGNOFF_STAGE ?= final
 signoff: $(SIGNOFF_STAGE)
-	signoff run signoff/$(DESIGN).toml
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory verify VERIFY_NETLIST=$(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).v || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

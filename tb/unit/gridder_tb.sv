@@ -624,8 +624,16 @@ module gridder_tb #(
     $finish;
   end
 
-  // An engine read issued right after the last scatter request meets the write slots of the
-  // updates still in flight, which the banks must report.
+  // Engine reads of a bank just after its last scatter request meet that update's write
+  // slot, which the bank must report.
+  logic [7:0] last_requests;
+
+  always @(posedge clk) begin
+    if (req_valid != '0) begin
+      last_requests <= req_valid;
+    end
+  end
+
   task automatic collide();
     owner <= OWNER_GRIDDER;
     feed_first <= 0;
@@ -640,12 +648,14 @@ module gridder_tb #(
       @(posedge clk);
     end
     owner <= OWNER_ENGINE;
-    for (int n = 0; n < 8; n++) begin
-      rd_valid <= 1'b1;
-      rd_bank <= 3'(n);
-      rd_addr <= 9'd0;
-      @(posedge clk);
+    for (int b = 7; b >= 0; b--) begin
+      if (last_requests[b]) begin
+        rd_bank <= 3'(b);
+      end
     end
+    rd_addr <= 9'd0;
+    rd_valid <= 1'b1;
+    wait_cycles(3);
     rd_valid <= 1'b0;
     wait_cycles(10);
   endtask
