@@ -402,7 +402,8 @@ def check_scan(report, design, settings):
                                     if component["master"] in scan_masters))
 
     # Chains, where stitched: from each scan_in port through scan inputs (SCD) to a scan_out port. A link
-    # may pass buffers and the scan clamps, whose data input is A, but no other logic.
+    # may pass buffers, the inverter pairs that repair builds, and the scan clamps, whose data input is A,
+    # but no other logic. Polarity is left to the scan shift simulation.
     sinks = {}
     pins_of = {}
     for net, pins in design["nets"].items():
@@ -412,7 +413,7 @@ def check_scan(report, design, settings):
 
     def passes(comp, pin):
         master = design["components"][comp]["master"]
-        return pin == "A" and (master.startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+        return pin == "A" and (master.startswith(("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_"))
                                or (master.startswith("sg13g2_and2_") and "scan_iso" in comp))
 
     def next_flop(net):
@@ -430,7 +431,7 @@ def check_scan(report, design, settings):
                 if pin == "SCD":
                     return comp
                 if passes(comp, pin):
-                    work.append(pins_of[comp].get("X"))
+                    work.append(pins_of[comp].get("X", pins_of[comp].get("Y")))
         return None
 
     chains = []
