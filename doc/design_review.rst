@@ -77,8 +77,10 @@ fixed in the specification before the RTL was written.
      - The west always-on region at 200 x 622 um would hold about 4,165 cells
        at 79% density against 52% for the block.
      - medium
-     - The region is about 300 um wide.
-     - region density at the first placement, in the run record
+     - The region is sized for its cells at 50% density. The always-on logic
+       came to about 2,100 cells, so it is about 160 um wide.
+     - region density by the floorplan check (51% after routing,
+       ``runs/route-01.rst``)
    * - R8
      - The VDD taps over the west region land on ``u_bank[0]`` and
        ``u_bank[4]``, which are on VDD_SW, so the straps cannot stay in their

@@ -36,8 +36,10 @@ set utilization 0.52
 set aspect_ratio 4.0
 # Area that the clock tree and the repairs after placement add to the cells (15 to 20% on this kit).
 set cell_growth 0.15
-# An outline fixed at RTL freeze, {width height} of the core in um, replaces the derived one.
-set core_size {}
+# The outline fixed at RTL freeze, {width height} of the core in um, replaces the derived one. The routed
+# design of the frozen RTL had 725,370 um2 of cells without fill and 1,393,352 um2 of macros, so a core of
+# 2,118,722 / 0.52 = 4,074,465 um2 in a 4:1 strip, rounded to whole sites and rows (8,411 x 267).
+set core_size {4037.28 1009.26}
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height
 set macro_halo 40.0
