@@ -101,7 +101,7 @@ eq: place
 ci:
 	@passed=0; failed=0; \
 	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
-	run signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants; \
+	run signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage; \
 	if run $(MAKE) --no-print-directory place; then \
 	    run $(MAKE) --no-print-directory early; \
 	    run $(MAKE) --no-print-directory eq; \
