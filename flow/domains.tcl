@@ -249,3 +249,49 @@ proc fenced_detailed_placement {} {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+# The kit's diode has a p+ junction to the well of its row, so a diode on a net that can be high while VDD_SW
+# is off must sit on VDD. That holds for nets of always-on drivers and inputs, but not for those of the input
+# clamps, which are low then. Every other diode stays in the domain of its rows. Returns the count of diodes
+# that must move to an always-on area.
+proc diode_domains {} {
+    set count 0
+    set moved 0
+    foreach diode [[ord::get_db_block] getInsts] {
+        if {[[$diode getMaster] getName] ne $::diode_cell} {
+            continue
+        }
+        incr count
+        set net [[$diode findITerm A] getNet]
+        set high_when_off 0
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [region_of $driver] ne ""
+                && [unit_of [$driver getName]] ni {u_iso_west_in u_iso_east_in}} {
+                set high_when_off 1
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set high_when_off 1
+            }
+        }
+        set here [region_at $diode]
+        set wanted $here
+        if {$high_when_off && $here eq ""} {
+            set wanted [nearest_aon_region $diode]
+            incr moved
+        }
+        move_to_region $diode $wanted
+    }
+    puts "Diodes: $count, $moved to move to an always-on area"
+    return $moved
+}
+
+# The router cures antennas of long nets with diodes of its own, and those cannot move any more.
+proc check_diodes {} {
+    if {[diode_domains]} {
+        error "diodes added in detailed routing stand on VDD_SW on nets that stay high while it is off"
+    }
+    connect_supplies
+}

@@ -12,7 +12,7 @@ foreach corner $signoff_corners {
         read_liberty $lib
     }
 }
-read_db $::env(ROUTE_DIR)/route.odb
+read_db $::env(ECO_DIR)/eco.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 time_modes $modes $signoff_corners

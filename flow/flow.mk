@@ -35,12 +35,13 @@ check-floorplan: $(BUILD)/place/place.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/place.def
 
 # Stages after placement
-LAYOUT_STAGES += cts route final
+LAYOUT_STAGES += cts route eco final
 SIGNOFF_STAGE = final
 
 $(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb))
 $(eval $(call layout_stage,route,route,$(BUILD)/cts/cts.odb))
-$(eval $(call layout_stage,final,final,$(BUILD)/route/route.odb))
+$(eval $(call layout_stage,eco,eco,$(BUILD)/route/route.odb))
+$(eval $(call layout_stage,final,final,$(BUILD)/eco/eco.odb))
 
 # GDS, streamed by KLayout from the DEF's folder with the kit's cell and SRAM layouts
 KLAYOUT ?= klayout

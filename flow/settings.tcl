@@ -162,5 +162,10 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 20
 
+# ECO
+# Setup slack that the repair on the routed database aims for. The changed nets are timed on estimates until
+# they are routed and extracted again.
+set eco_setup_margin 0.05
+
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

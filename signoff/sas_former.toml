@@ -108,3 +108,8 @@ to_ns = "scatter_end_ns"
 [[retimed]]
 registers = ["u_fft_engine.*", "u_ping_store.*", "u_bank_xbar.*"]
 reason = "unpacked arrays (past_grid, past_ping, a_addr) and equal command registers are named or merged apart by the RTL reader; proved by the equivalence checker"
+
+# The kit's extra DRC rules run on one core and take most of a whole run at this size. A release of
+# over 10,000 cells leaves them out too, so every run does as a release does.
+[decks]
+extra_rules = false
