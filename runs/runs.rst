@@ -78,3 +78,23 @@ clocks and placement parasitics, so hold there is only a guide.
      -
      -
      - ``bench-01.rst``
+   * - route-01
+     - 2fcdfc3
+     - routed, GDS, whole sign-off
+     - +0.696
+     - 0.0
+     - +0.031
+     - 179 tracks (global route)
+     - 0
+     - 725,370
+     - ``route-01.rst``
+   * - route-02
+     - f12ce41
+     - frozen outline, ECO, whole sign-off: SIGNOFF PASS
+     - +0.175
+     - 0.0
+     - +0.112
+     -
+     - 0
+     - 708,298
+     - ``route-02.rst``
