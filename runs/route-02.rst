@@ -56,6 +56,12 @@ The whole sign-off on this layout (``signoff run signoff/sas_former.toml
     PASS  rtl      7 of 7 items
     SIGNOFF PASS sas_former: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The worst setup paths at sign-off are still the butterfly's, now with margin::
+
+    slack  0.175  u_fft_engine.u_butterfly.marker[4] -> u_fft_engine.u_butterfly.sum_high[31]
+    slack  0.186  u_fft_engine.u_butterfly.marker[4] -> u_fft_engine.u_butterfly.sum_low[18]
+    slack  0.187  u_fft_engine.u_butterfly.marker[4] -> u_fft_engine.u_butterfly.sum_low[19]
+
 The project's own simulations on ``final.v`` (``make verify scan-sim``) all
 passed, each fault case failing as it should:
 
@@ -78,3 +84,8 @@ passed, each fault case failing as it should:
 Note that ``scan_out`` is unknown in functional mode after isolation is
 released, because some chain-end flops (the banks' read registers) have no
 reset. It is a test output with no functional meaning.
+
+The forwarding clear after a frame (review case D1) was checked once against
+a bad input: with the gridder's ``fwd_clear`` tied low in a copy of the
+four-lane RTL, ``test=two_frames`` failed at beat 8 of the second image
+(``got 0x004c009a, expected 0x00320053``). With the clear it passes.
