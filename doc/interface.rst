@@ -79,8 +79,10 @@ signed 16-bit. ``echo_tlast`` marks the last sample. A beat is taken when
 The beat after every ``echo_tlast``, and the first beat after any reset, is a
 header. A ping whose ``echo_tlast`` is not on its 257th beat is discarded, and
 is counted in ``DROP_COUNT``. Beats after the 257th up to ``echo_tlast`` are
-taken and dropped. A ping interrupted by the switched reset is dropped in the
-same way up to its ``echo_tlast``, once the switched domain is released.
+taken and dropped. A ping interrupted by the switched reset or by isolation
+is dropped in the same way up to its ``echo_tlast``, once the switched domain
+is released, and counts once in ``DROP_COUNT``. Complete pings that were
+buffered when a switched reset came are lost without being counted.
 
 ``echo_tready`` is low while ``rst_n`` is asserted, while the switched domain
 is isolated, in reset or held, while ``CTRL.ENABLE`` is 0 at a header, and
@@ -264,7 +266,8 @@ Resets
    * - ``tap_trst_n``
      - 1 ``tck`` cycle and 4 ``clk`` cycles
      - the TAP (Test-Logic-Reset, ``IDCODE`` selected) and its synchronizers on
-       both sides; a running memory test is left to finish
+       both sides; a running memory test stops, as when the ``MBIST``
+       instruction is left
    * - switched reset
      - ``SW_RST`` set for 4 ``clk`` cycles (two register writes always are)
      - the switched domain: buffered pings, the open frame, the image
