@@ -89,3 +89,13 @@ The forwarding clear after a frame (review case D1) was checked once against
 a bad input: with the gridder's ``fwd_clear`` tied low in a copy of the
 four-lane RTL, ``test=two_frames`` failed at beat 8 of the second image
 (``got 0x004c009a, expected 0x00320053``). With the clear it passes.
+
+``make signoff THREADS=8`` was then run in a fresh clone of commit b3a3a89,
+with an empty ``build/``. It rebuilt every stage from the RTL, and gave::
+
+    PASS  record      19 of 19 items passed
+    SIGNOFF PASS sas_former: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+followed by the same results of the netlist simulations and the scan flush
+(power cycle 537 s, MBIST register 0x001, every chain flushed), with exit
+status 0.

@@ -98,3 +98,13 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 708,298
      - ``route-02.rst``
+   * - signoff-clean
+     - b3a3a89
+     - make signoff from a fresh clone: SIGNOFF PASS, own simulations pass
+     - +0.175
+     - 0.0
+     - +0.112
+     -
+     - 0
+     - 708,298
+     - ``route-02.rst``
