@@ -18,11 +18,13 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs $::env(SYNTH_RESETS)
 
+# Bits of unpacked arrays are named over the whole array, as the RTL reader of the register-by-register
+# comparison names them (past_grid[0] to past_grid[13] for past_grid [1:14]).
 set rtl_options {}
 foreach parameter $::env(SYNTH_PARAMS) {
     lappend rtl_options -parameter $parameter
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$rtl_options {*}$::env(SYNTH_RTL)
+read_rtl -arrays bits -top $::env(SYNTH_TOP) {*}$rtl_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # The clock gates and clamps are placed by hand in the RTL, and a gate whose enable is constant would
