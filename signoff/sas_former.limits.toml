@@ -100,3 +100,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_ping_cycles"
 max = 3072
+
+# Outline, fixed at RTL freeze for 52% utilization: a core of
+# 4,037.28 x 1,009.26 um inside a die of 4,046.88 x 1,016.82 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4114950

@@ -100,15 +100,6 @@ mode = "func"
 from_ns = "scatter_start_ns"
 to_ns = "scatter_end_ns"
 
-# Register matching against the RTL
-# The RTL reader counts the bits of an unpacked array over the whole array and merges registers that
-# are equal from reset on, while synthesis keeps every register under its declared element name. The
-# equivalence checker proves the placed netlist equal to the RTL (make eq), so these modules rest on
-# that proof and on the random runs.
-[[retimed]]
-registers = ["u_fft_engine.*", "u_ping_store.*", "u_bank_xbar.*"]
-reason = "unpacked arrays (past_grid, past_ping, a_addr) and equal command registers are named or merged apart by the RTL reader; proved by the equivalence checker"
-
 # The kit's extra DRC rules run on one core and take most of a whole run at this size. A release of
 # over 10,000 cells leaves them out too, so every run does as a release does.
 [decks]
