@@ -10,7 +10,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # The TAP holds its MBIST instruction, which releases the memory test logic and isolation.
-set_case_analysis 1 [get_pins {u_tap.u_select_sync.stage2_q*/Q}]
+set_case_analysis 1 [get_pins {u_tap.u_select_sync.data_out*/Q}]
 
 source [file join $sdc_dir ports.sdc]
 source [file join $sdc_dir crossings.sdc]

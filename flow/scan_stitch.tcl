@@ -127,8 +127,9 @@ proc clamp_enable {unit x y} {
     return [[$best findITerm $::scan_clamp_enable_pin] getNet]
 }
 
-# Clamp at the east edge of the west region, level with the point it serves
-proc add_clamp {name data output y} {
+# Clamp at the east edge of the west region, level with the point it serves. Without an enable net
+# it takes the enable of its clamp group.
+proc add_clamp {name data output y {enable ""}} {
     set region [$::block findRegion aon_west]
     set area [lindex [$region getBoundaries] 0]
     set master [$::db findMaster $::scan_clamp_master]
@@ -136,7 +137,10 @@ proc add_clamp {name data output y} {
     set y [expr {min(max($y, [$area yMin]), [$area yMax] - [$master getHeight])}]
     set clamp [odb::dbInst_create $::block $master $name]
     [$clamp findITerm A] connect $data
-    [$clamp findITerm $::scan_clamp_enable_pin] connect [clamp_enable [unit_of $name] $x $y]
+    if {$enable eq ""} {
+        set enable [clamp_enable [unit_of $name] $x $y]
+    }
+    [$clamp findITerm $::scan_clamp_enable_pin] connect $enable
     [$clamp findITerm X] connect $output
     $clamp setLocation $x $y
     $clamp setPlacementStatus PLACED
@@ -213,11 +217,16 @@ dict for {key flops} $groups {
         if {![string match $scan_sync_first_stage [plain_name $name]]} {
             continue
         }
-        set second [$block findInst [string map {stage1_q stage2_q} $name]]
-        set at [lsearch -exact $order $second]
-        if {$second eq "NULL" || $at < 0} {
-            continue
+        set second ""
+        foreach load [[[$inst findITerm Q] getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [lsearch -exact $order [$load getInst]] >= 0} {
+                set second [$load getInst]
+            }
         }
+        if {$second eq ""} {
+            error "no second stage after the synchronizer stage $name"
+        }
+        set at [lsearch -exact $order $second]
         set order [lreplace $order $at $at]
         set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
     }
@@ -238,6 +247,22 @@ dict for {key flops} $groups {
 
 # Stitching
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set test_mode_port_net [[$block findBTerm $test_mode_port] getNet]
+
+# test_mode reaches the scan_out gates through a buffer of its own, because repair skips the nets of
+# ports under case analysis and the gates would put test_mode over the fanout limit.
+set test_mode [odb::dbNet_create $block test_mode_scan_out]
+set master [$db findMaster $scan_test_mode_buffer]
+set buffer [odb::dbInst_create $block $master $scan_output_clamp_unit.scan_out_test_mode]
+[$buffer findITerm A] connect $test_mode_port_net
+[$buffer findITerm X] connect $test_mode
+set region [$block findRegion aon_west]
+set area [lindex [$region getBoundaries] 0]
+set pin_box [[lindex [[$block findBTerm $test_mode_port] getBPins] 0] getBBox]
+set y [expr {min(max([$pin_box yMin], [$area yMin]), [$area yMax] - [$master getHeight])}]
+$buffer setLocation [expr {[$area xMax] - [$master getWidth] - [dbu 6.0]}] $y
+$buffer setPlacementStatus PLACED
+$region addInst $buffer
 set switched_enable ""
 set clamps 0
 set port 0
@@ -291,11 +316,16 @@ foreach chain $chains {
     remove_unloaded [list $tied]
     if {$domain eq "switched"} {
         set clamped $data
-        set data [odb::dbNet_create $block [expr {[$block findNet $tied] eq "NULL" ? $tied : "scan_out_sw_$port"}]]
+        set data [odb::dbNet_create $block scan_out_sw_$port]
         add_clamp $scan_output_clamp_unit.scan_iso_out_$port $clamped $data [lindex [centre $last] 1]
         incr clamps
     }
-    $output connect $data
+
+    # Chains end on registers without a reset, so scan_out is held low outside test mode.
+    set gated [odb::dbNet_create $block [expr {[$block findNet $tied] eq "NULL" ? $tied : "scan_out_gated_$port"}]]
+    add_clamp $scan_output_clamp_unit.scan_out_gate_$port $data $gated [lindex [centre $last] 1] $test_mode
+    incr clamps
+    $output connect $gated
 
     lappend listed [list $port $domain $clock $flops]
     incr port

@@ -84,6 +84,7 @@ set scan_pairs {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set scan_chain_count 24
 set scan_chain_length_max 500
 # Flops are ordered up and down columns of this width, west to east, and each chain takes a run of them.
@@ -99,6 +100,7 @@ set scan_input_clamp_unit u_iso_west_in
 set scan_output_clamp_unit u_iso_west_out
 set scan_clamp_master sg13g2_and2_1
 set scan_clamp_enable_pin B
+set scan_test_mode_buffer sg13g2_buf_4
 
 # Power grid
 # The first placement drew 116 mW from VDD_SW at the typical corner with every data net toggling once in
@@ -147,6 +149,10 @@ set signoff_corners {slow typical fast}
 # the slow and fast parasitics take.
 set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
 
+# Port buffers
+set port_buffer_master sg13g2_buf_1
+set port_buffer_pattern sg13g2_buf_*
+
 # Clock tree
 # The kit's Liberty allows a fanout of 8, clock nets included.
 set cts_cluster_size 8
@@ -154,6 +160,8 @@ set cts_cluster_diameter 100.0
 # Repeaters along the root at least every 600 um. At 160 um the tree grew to 43 levels and 760 ps of skew.
 set cts_buffer_distance 600.0
 set cts_max_skew 0.2
+set clock_ports {clk tap_tck}
+set clock_root_buffer sg13g2_buf_4
 # The SRAMs' hold checks at the fast corner are not met reliably without this margin.
 set hold_margin 0.1
 
