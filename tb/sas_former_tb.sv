@@ -709,11 +709,17 @@ module sas_former_tb;
     run_case("framing");
   endtask
 
-  task automatic mbist_run(input string what);
+  // A request other than all ones is written to PWR_CTRL while the test runs.
+  task automatic mbist_run(input string what, input logic [31:0] request = '1);
     logic [63:0] bits;
     longint start;
     tap.shift_dr(64'h1, 12, bits);
     start = cycle;
+    if (request !== '1) begin
+      cfg_master.write(PWR_CTRL_ADDR, request);
+      expect_status(32'h3F, RST_ACTIVE | MBIST_ACTIVE,
+                    $sformatf("%s: PWR_CTRL 0x%0x written while the test runs", what, request));
+    end
     tap.shift_dr('0, 12, bits);
     check(bits[0] === 1'b0, $sformatf("%s: MBIST done is still set after the start", what));
     while (!bits[0]) begin
@@ -741,6 +747,10 @@ module sas_former_tb;
     check(bits[0] === 1'b0, "MBIST done is set before any test");
     mbist_run("from rst_n");
     mbist_run("second test in one instruction");
+
+    // Isolation and the hold stay released whatever PWR_CTRL asks
+    mbist_run("power requests cleared", 32'h0);
+    mbist_run("power requests set again", 32'h7);
 
     // tap_trst_n at its minimum length while a test runs
     tap.shift_dr(64'h1, 12, bits);
