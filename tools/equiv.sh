@@ -22,8 +22,8 @@ for port in $EQ_REMOVE_PORTS; do
     removed+=(--remove-port "$port")
 done
 
-# Reference from the RTL
-gatesyn ref --top "$EQ_TOP" "${libs[@]}" "${params[@]}" "${removed[@]}" --threads "$THREADS" \
+# Reference from the RTL, with array bits named as synthesis names them (read_rtl -arrays bits)
+gatesyn ref --top "$EQ_TOP" --names slang "${libs[@]}" "${params[@]}" "${removed[@]}" --threads "$THREADS" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQ_RTL > "$work/ref.log" 2>&1
 
 # Netlist without the ports that the reference lacks; they become plain wires.
