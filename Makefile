@@ -115,7 +115,7 @@ ci:
 # Sign-off of the finished layout, and the netlist simulations of its netlist. Both run, whatever the
 # other gives.
 SIGNOFF_STAGE ?= final
-signoff: $(SIGNOFF_STAGE)
+signoff: $(SIGNOFF_STAGE) views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory verify VERIFY_NETLIST=$(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).v || status=1; \

@@ -94,3 +94,31 @@ $(VIEWS)/$(DESIGN).upf: constraints/$(DESIGN).upf
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Committed copies of the abstract and the timing models, with the mark that the build writes
+VIEWS_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+.PHONY: views-commit
+views-commit: $(VIEWS_COMMITTED)
+	@mkdir -p views
+	cp $^ views/
+
+# Read-back of the views as the top level reads them. The router links each corner's model with the abstract
+# under a top, one corner a session, and the GDS is then compared with the abstract. The router runs with
+# OpenROAD's options alone, because with those of the stages it stops at the pins that the functional models
+# leave without arcs (scan_out), which the script lists itself.
+READBACK_LEF ?= $(VIEWS)/$(DESIGN).lef
+READBACK_LIBS ?= $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+READBACK_GDS ?= $(VIEWS)/$(DESIGN).gds
+PYTHON_EXE ?= python3
+.PHONY: views-check
+views-check: $(READBACK_LEF) $(READBACK_LIBS) $(READBACK_GDS) views/readback.tcl views/readback.py
+	@mkdir -p $(VIEWS)/readback
+	@status=0; \
+	for lib in $(READBACK_LIBS); do \
+	    log=$(VIEWS)/readback/$$(basename $$lib .lib).log; \
+	    READBACK_LEF=$(READBACK_LEF) READBACK_LIB=$$lib READBACK_TOP=tests/cases/views/$(DESIGN)_top.v THREADS=$(THREADS) \
+	        $(PNR) -exit -no_init -no_splash -threads $(THREADS) views/readback.tcl > $$log 2>&1 || status=1; \
+	    grep '^Pins\|^FAIL\|setup slack\|^Read-back' $$log; \
+	done; \
+	$(PYTHON_EXE) views/readback.py --lef $(READBACK_LEF) --gds $(READBACK_GDS) --map $(PLATFORM_DIR)/sg13g2.map || status=1; \
+	exit $$status
