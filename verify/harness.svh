@@ -113,10 +113,9 @@ end
 always @(posedge clk)
   cycle <= cycle + 1;
 
-// Output ports by name. The first twelve are the control outputs, and all but scan_out are defined by reset.
+// Output ports by name. The first twelve are the control outputs.
 localparam int OUTPUTS = 18;
 localparam int CONTROL_OUTPUTS = 12;
-localparam int RESET_OUTPUTS = 17;
 logic [31:0] output_value [OUTPUTS];
 string output_name [OUTPUTS] = '{
   "echo_tready", "cfg_awready", "cfg_wready", "cfg_bvalid", "cfg_arready", "cfg_rvalid", "cfg_irq", "cfg_aclk",
@@ -185,6 +184,26 @@ task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, in
       return;
     end
   end
+endtask
+
+// Power-up and power-down order of the switched domain through PWR_CTRL
+task automatic power_up(input string what);
+  wait_status(32'h3F, ISO_ACTIVE | RST_ACTIVE | HOLD_ACTIVE, 100, {what, ": before power-up"});
+  cfg_master.write(PWR_CTRL_ADDR, 32'h3);
+  wait_status(32'h3F, ISO_ACTIVE | RST_ACTIVE, 100, {what, ": hold released"});
+  cfg_master.write(PWR_CTRL_ADDR, 32'h1);
+  wait_status(32'h3F, ISO_ACTIVE, 100, {what, ": switched reset released"});
+  cfg_master.write(PWR_CTRL_ADDR, 32'h0);
+  wait_status(32'hFFFF_FFFF, 32'h0, 2000, {what, ": isolation released and grid cleared"});
+endtask
+
+task automatic power_down();
+  cfg_master.write(PWR_CTRL_ADDR, 32'h1);
+  wait_status(ISO_ACTIVE, ISO_ACTIVE, 2000, "power-down: isolation");
+  cfg_master.write(PWR_CTRL_ADDR, 32'h3);
+  wait_status(RST_ACTIVE, RST_ACTIVE, 2000, "power-down: switched reset");
+  cfg_master.write(PWR_CTRL_ADDR, 32'h7);
+  wait_status(32'h3F, ISO_ACTIVE | RST_ACTIVE | HOLD_ACTIVE, 100, "power-down: hold");
 endtask
 
 // Ends the run with its verdict

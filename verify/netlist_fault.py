@@ -10,7 +10,8 @@ from netlist import plain_name, read_netlist
 
 
 def read_fault(path):
-    """Fields of a fault file: instance (a plain name, where * stands for any text), pin, net and expect."""
+    """Fields of a fault file: instance (a plain name, where * stands for any text), pin, net and expect,
+    and optionally 'every yes' to change every instance that the name matches."""
     fields = {}
     for line in Path(path).read_text().splitlines():
         line = line.strip()
@@ -46,29 +47,30 @@ def main():
     netlist = read_netlist(args.netlist)
     pattern = re.compile(re.escape(fault["instance"]).replace(r"\*", ".*"))
     matches = [instance for instance in netlist.instances if pattern.fullmatch(plain_name(instance.name))]
-    if len(matches) != 1:
+    every = fault.get("every") == "yes"
+    if not matches or (len(matches) != 1 and not every):
         sys.exit(f"{fault['instance']} matches {len(matches)} instances of {args.netlist}")
-    instance = matches[0]
-    if fault["pin"] not in instance.pins:
-        sys.exit(f"{instance.name} has no connected pin {fault['pin']}")
 
     text = args.netlist.read_text()
-    name = re.escape(instance.name + " " if instance.name.startswith("\\") else instance.name)
-    start = re.search(rf"^\s*{re.escape(instance.cell)}\s+{name}\s*\(", text, re.M)
-    if start is None:
-        sys.exit(f"{instance.name} not found in the text of {args.netlist}")
-    end = closing_parenthesis(text, start.end() - 1)
-    pin = re.compile(rf"\.{fault['pin']}\s*\(")
-    found = pin.search(text, start.end(), end)
-    if found is None:
-        sys.exit(f"pin {fault['pin']} of {instance.name} not found")
-    pin_end = closing_parenthesis(text, found.end() - 1)
-    old = text[found.end():pin_end].strip()
-    text = text[:found.end()] + fault["net"] + text[pin_end:]
+    for instance in matches:
+        if fault["pin"] not in instance.pins:
+            sys.exit(f"{instance.name} has no connected pin {fault['pin']}")
+        name = re.escape(instance.name + " " if instance.name.startswith("\\") else instance.name)
+        start = re.search(rf"^\s*{re.escape(instance.cell)}\s+{name}\s*\(", text, re.M)
+        if start is None:
+            sys.exit(f"{instance.name} not found in the text of {args.netlist}")
+        end = closing_parenthesis(text, start.end() - 1)
+        pin = re.compile(rf"\.{fault['pin']}\s*\(")
+        found = pin.search(text, start.end(), end)
+        if found is None:
+            sys.exit(f"pin {fault['pin']} of {instance.name} not found")
+        pin_end = closing_parenthesis(text, found.end() - 1)
+        old = text[found.end():pin_end].strip()
+        text = text[:found.end()] + fault["net"] + text[pin_end:]
+        print(f"{plain_name(instance.name)} ({instance.cell}) pin {fault['pin']}: {old} replaced by {fault['net']}")
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
-    print(f"{plain_name(instance.name)} ({instance.cell}) pin {fault['pin']}: {old} replaced by {fault['net']}")
 
 
 if __name__ == "__main__":

@@ -36,9 +36,7 @@ module power_cycle_tb;
     end
   endtask
 
-  // Supply and watch. Every port is watched from VDD_SW off to the release of isolation, because a
-  // chain's last register, which scan_out shows, need not be defined by reset. The control outputs are
-  // watched from the resets on.
+  // Supply and watch. Every port and always-on register is watched from the resets on.
   bit supply_on = 1'b1;
   int watched_outputs = 0;
   bit watch_state = 1'b0;
@@ -86,27 +84,6 @@ module power_cycle_tb;
       error("echo_tready is not low while VDD_SW is off");
   end
 
-  // Power-up order of the switched domain, from PWR_CTRL = 0x7
-  task automatic power_up(input string what);
-    wait_status(32'h3F, ISO_ACTIVE | RST_ACTIVE | HOLD_ACTIVE, 100, {what, ": before power-up"});
-    cfg_master.write(PWR_CTRL_ADDR, 32'h3);
-    wait_status(32'h3F, ISO_ACTIVE | RST_ACTIVE, 100, {what, ": hold released"});
-    cfg_master.write(PWR_CTRL_ADDR, 32'h1);
-    wait_status(32'h3F, ISO_ACTIVE, 100, {what, ": switched reset released"});
-    watched_outputs = CONTROL_OUTPUTS;
-    cfg_master.write(PWR_CTRL_ADDR, 32'h0);
-    wait_status(32'hFFFF_FFFF, 32'h0, 2000, {what, ": isolation released and grid cleared"});
-  endtask
-
-  task automatic power_down();
-    cfg_master.write(PWR_CTRL_ADDR, 32'h1);
-    wait_status(ISO_ACTIVE, ISO_ACTIVE, 2000, "power-down: isolation");
-    cfg_master.write(PWR_CTRL_ADDR, 32'h3);
-    wait_status(RST_ACTIVE, RST_ACTIVE, 2000, "power-down: switched reset");
-    cfg_master.write(PWR_CTRL_ADDR, 32'h7);
-    wait_status(32'h3F, ISO_ACTIVE | RST_ACTIVE | HOLD_ACTIVE, 100, "power-down: hold");
-  endtask
-
   initial begin
     logic [63:0] bits;
     longint start;
@@ -123,7 +100,7 @@ module power_cycle_tb;
 
     // Resets, power-up and the first ping of a frame, which the power cycle cuts
     apply_resets();
-    watched_outputs = CONTROL_OUTPUTS;
+    watched_outputs = OUTPUTS;
     watch_state = 1'b1;
     tap.shift_dr('0, 32, bits);
     power_up("first power-up");

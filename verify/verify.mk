@@ -27,7 +27,7 @@ VERIFY_MODELS := $(VERIFY_CELLS)/sg13g2_udp.v $(VERIFY_CELLS)/sg13g2_stdcell.v \
 VERIFY_DRIVERS := tb/tb_pkg.sv tb/axi_lite_master.sv tb/tap_driver.sv tb/echo_source.sv tb/image_sink.sv
 
 # Bad inputs that each bench must fail on, and the cell that the memory test must flag
-VERIFY_FAULTS_reset_x := reset_tied_off
+VERIFY_FAULTS_reset_x := reset_tied_off scan_out_ungated
 VERIFY_FAULTS_power_cycle := clamp_bypassed status_clamp_bypassed
 VERIFY_FAULT_FILE = tests/cases/netlist_faults/$(1).txt
 VERIFY_STUCK := +stuck_macro=3 +stuck_address=77 +stuck_bit=5 +stuck_value=0
