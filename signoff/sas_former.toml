@@ -100,6 +100,15 @@ mode = "func"
 from_ns = "scatter_start_ns"
 to_ns = "scatter_end_ns"
 
+# Hand-off views, committed as built (make views-commit)
+[[rebuilt]]
+committed = "views/sas_former.lef"
+built = "build/sas_former/views/sas_former.lef"
+
+[[rebuilt]]
+committed = "views/sas_former_*.lib"
+built = "build/sas_former/views/sas_former_*.lib"
+
 # The kit's extra DRC rules run on one core and take most of a whole run at this size. A release of
 # over 10,000 cells leaves them out too, so every run does as a release does.
 [decks]
