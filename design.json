@@ -54,7 +54,7 @@
       "+test=two_frames",
       "+test=framing",
       "+test=mbist",
-      "+test=tap",
+      "+test=tap +stuck_cell=gen_bank[1].u_bank.u_sram.u_macro:300:37:0",
       "+test=registers"
     ]
   },

@@ -20,9 +20,11 @@ sdc = ["constraints/mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_1p_512x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/sram_2p_256x32_model.sv"]
 
 # Registers sit at word addresses, so the byte offset of an AXI4-Lite address is not read.
 [[allow]]

@@ -798,6 +798,43 @@ module sas_former_tb;
     check(bits[16:1] === pattern[15:0], $sformatf("%s: BYPASS gave 0x%04x for 0x%04x", what, bits[16:1], pattern[15:0]));
   endtask
 
+  // MBIST register that a test must end with, given the macro named by +stuck_cell
+  function automatic logic [11:0] expected_mbist();
+    string spec;
+    string prefix[2] = '{"gen_bank[", "gen_ping["};
+    int first_bit[2] = '{2, 10};
+    int index;
+    if (!$value$plusargs("stuck_cell=%s", spec))
+      return 12'h001;
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i + prefix[kind].len() < spec.len(); i++)
+        if (spec.substr(i, i + prefix[kind].len() - 1) == prefix[kind]) begin
+          index = spec.getc(i + prefix[kind].len()) - 8'h30;
+          return 12'h003 | (12'h001 << (first_bit[kind] + index));
+        end
+    error($sformatf("stuck_cell=%s names no grid bank or ping store macro", spec));
+    return 12'h001;
+  endfunction
+
+  task automatic tap_memory_test(input logic [11:0] expected);
+    logic [63:0] bits;
+    longint start;
+    tap.shift_dr(64'h1, 12, bits);
+    start = cycle;
+    do begin
+      tap.shift_dr('0, 12, bits);
+      if (cycle - start > 8000) begin
+        error($sformatf("memory test through the TAP not done after %0d cycles", cycle - start));
+        return;
+      end
+    end while (!bits[0]);
+    check(bits[11:0] === expected,
+          $sformatf("memory test through the TAP ended with MBIST register 0x%03x, expected 0x%03x", bits[11:0], expected));
+    tap.shift_dr('0, 12, bits);
+    check(bits[11:0] === expected,
+          $sformatf("MBIST register 0x%03x on the next capture, expected 0x%03x", bits[11:0], expected));
+  endtask
+
   task automatic test_tap();
     logic [63:0] bits;
     logic [63:0] pattern;
@@ -845,6 +882,9 @@ module sas_former_tb;
     check(bits[23:12] === 12'hABC, $sformatf("MBIST register is not 12 bits long (0x%03x)", bits[23:12]));
     tap.shift_dr('0, 12, bits);
     check(bits[0] === 1'b0, "MBIST done is set though no test was started");
+
+    // Memory test, failing only the macro that +stuck_cell names
+    tap_memory_test(expected_mbist());
     tap.load_ir(IR_IDCODE);
     tap.shift_dr('0, 32, bits);
     check(bits[31:0] === IDCODE_VALUE, $sformatf("IDCODE selected by its code is 0x%08x", bits[31:0]));
