@@ -80,6 +80,7 @@ include tb/unit/unit.mk
 include tb/lanes.mk
 include verify/scan.mk
 include verify/verify.mk
+include doc/doc.mk
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan,scan_swap,$(BUILD)/floorplan/floorplan.odb))

@@ -1,0 +1,661 @@
+.. Sign-off figures of the released layout, from the whole sign-off run in runs/close-01.rst,
+.. each set here once and used below
+
+.. |POWER_MW| replace:: 80.6 mW
+.. |IR_VDD_MV| replace:: 0.44 mV (0.04%)
+.. |IR_VDD_SW_MV| replace:: 3.52 mV (0.29%)
+.. |IR_VSS_MV| replace:: 3.17 mV (0.26%)
+.. |IR_CHIP_VDD_MV| replace:: 23.5 mV
+.. |IR_CHIP_VDD_SW_MV| replace:: 19.6 mV
+.. |IR_CHIP_VSS_MV| replace:: 20.0 mV
+.. |SETUP_FUNC_NS| replace:: +0.404 ns
+.. |SETUP_MBIST_NS| replace:: +0.404 ns
+.. |SETUP_SHIFT_NS| replace:: +1.640 ns
+.. |HOLD_NS| replace:: +0.109 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.22 ns at the slow corner
+.. |PORT_SKEW_NS| replace:: 0.35 ns
+
+SAS image former: integration notes
+===================================
+
+``sas_former`` is the wavenumber-domain image former of a circular synthetic
+aperture sonar. It is one flat hard block in IHP SG13G2 with a 115 MHz core
+clock and ten SRAM macros. It sits on two supplies. VDD is always on and
+carries the registers, the TAP, the port logic and the isolation clamps.
+VDD_SW carries the datapath, the memory test and all ten macros, and the power
+board switches it off in transit. Echoes enter at the west edge and
+the image leaves at the east edge. The long north and south edges, towards the
+navigation block and the memory controller, carry only the supply taps.
+
+What the block does at its ports and registers is given in the interface
+specification, and how it is built in the specification. The layout figures
+below (outline, regions, macros, taps, pins and scan chains) are written from
+the routed layout by ``doc/integration_tables.py`` (``make
+integration-tables``), and the figures of the sign-off run are marked as
+such.
+
+The hand-off views are written by ``make views`` into
+``build/sas_former/views``. The LEF and the three Liberty models are also
+committed in ``views/``, and every sign-off run compares them with those just
+built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``sas_former.gds``
+     - the layout, with the kit's cell and SRAM layouts merged
+   * - ``sas_former.lef``
+     - the abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+   * - ``sas_former_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the func mode at 1.08 V and 125 C, 1.2 V and 25 C, and
+       1.32 V and -40 C (the SRAMs' fast view is at -55 C)
+   * - ``sas_former_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - the extracted parasitics of each corner
+   * - ``sas_former.v``
+     - the final netlist, without fill cells
+   * - ``sas_former.upf``
+     - the power intent, a copy of ``constraints/sas_former.upf``
+   * - ``sas_former_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - the constraints of each mode, as the final layout was timed
+
+Outline and pins
+----------------
+
+The block is a strip four times as long as it is tall. Two rows of five
+macros stand flush with the north and south edges of the core, with their pins
+facing the channel between them. The always-on logic sits in a region at the
+west end of the channel, a small region at the east end holds the image
+port's clamps, and a corridor of two rows along the channel joins them.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+.. include:: integration_tables.rst
+   :start-after: .. begin regions
+   :end-before: .. end regions
+
+.. include:: integration_tables.rst
+   :start-after: .. begin macros
+   :end-before: .. end macros
+
+Signal pins stand on the west and east edges only. The west edge carries the
+clock, reset, echo, AXI4-Lite, TAP and test pins across the mouth of the west
+region, and the east edge carries the image port beside the east region. The
+floorplan placed the pins of each edge in the order that shortens the wires
+inside, so the bits of a bus are not in order along the edge. The first table
+gives each port's edge, layer and span, and the second the order of the pins.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Supply taps and TopMetal2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's grid has TopMetal1 straps from edge to edge, north to south, and
+each strap that reaches the die edge ends in a TopMetal1 pin on both the north
+and the south edge. Along each long edge, west to east, the taps are VDD and
+VDD over the west region, then VSS, VDD_SW, VSS, VDD_SW and VSS at about one
+sixth to five sixths of the width. The VDD straps from the two west taps cross
+``u_bank[0]`` and ``u_bank[4]`` without vias. VDD enters only at the west end
+and reaches the east region along the corridor, so there is no VDD tap to
+feed at the east end.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin taps
+   :end-before: .. end taps
+
+The static drop below was measured with each tap held at its rail, so the
+chip must feed all of them.
+
+TopMetal2 is left to the chip. The block draws no shape on it and its
+abstract has no TopMetal2 obstruction, so the chip's straps may cross the
+block anywhere and land on the taps through TopVia2. The chip's TopMetal2
+lines must keep rule TM2.bR of the SG13G2 Layout Rules (Rev. 0.4, section
+5.25, TopMetal2). It asks for at least 5.0 um between two lines where one of
+them is wider than 5.0 um and they run side by side for more than 50.0 um.
+The rule holds for power straps and rings as for any other line, and the kit
+leaves it unchecked inside IND regions only. Note that the block's DRC
+cannot exercise it, because the block has no TopMetal2. The kit's DRC deck
+checks it with its main rules and not the extra ones, but only while its
+recommended rules are on (the deck's default, which ``--no_recommended``
+turns off) and not in its precheck mode.
+
+Supplies
+--------
+
+Both rails are 1.2 V and share VSS. There is no power switch on the block and
+no level shifter, because the power board switches VDD_SW and both domains
+run at the same voltage. The power intent is ``constraints/sas_former.upf``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - supply
+     - contents
+   * - ``PD_AON``
+     - VDD
+     - ``u_clock_reset`` (control clock, switched clock gate, reset
+       synchronizers, power control), ``u_cfg_regs``, ``u_tap``, ``u_echo_rx``
+       and the clamp groups ``u_iso_west_in``, ``u_iso_west_out``,
+       ``u_iso_east_in`` and ``u_iso_east_out``
+   * - ``PD_SW``
+     - VDD_SW
+     - everything else: the ping buffers, the FFT engine, the mapper, the
+       gridder, the grid banks, frame control, the image output, the memory
+       test, and all ten SRAM macros
+
+The signals that leave the switched domain pass clamps to 0 at the west and
+east ends of the strip. The signals that enter it, its clock included, are
+held at 0 by always-on gates while the inputs are held, so that no always-on
+net drives the unpowered rail and the inputs are low while VDD_SW comes up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strategy
+     - applies to
+     - clamp
+     - enable
+     - clamp groups
+   * - ``iso_sw_outputs``
+     - outputs of ``PD_SW``
+     - 0
+     - ``output_pass`` low
+     - ``u_iso_west_out``, ``u_iso_east_out``
+   * - ``iso_sw_inputs``
+     - inputs of ``PD_SW``
+     - 0
+     - ``input_pass`` low
+     - ``u_iso_west_in``, ``u_iso_east_in``
+
+The clamps are ``sg13g2_and2_1`` gates on VDD. The RTL places them, and the
+scan stitching adds those of the scan ports to the same groups. The UPF names
+them with ``use_interface_cell``, so a power-aware flow at the top must take
+them as the isolation and add no clamps. ``output_pass`` is
+the isolation state from ``PWR_CTRL``, and ``input_pass`` the input hold.
+``test_mode`` opens both.
+
+Static drop
+~~~~~~~~~~~
+
+The requirement is a static drop of at most 2% per rail (24 mV) at 1.25 times
+the power of full-rate gridding. The drops of the block's grid and the chip's
+grid add, so the 24 mV are shared between them. Sign-off measured the block's
+part from the taps to the cells, at the typical corner and at the power of
+one steady-state scatter interval of the workload, which is full-rate
+gridding (|POWER_MW|). Static drop is linear in current, so at 1.25 times that
+power the block takes 1.25 times its measured drop and the chip's grid, from
+its supply to the taps, is left with the rest. For example, a block drop of
+3.5 mV leaves 24 - 1.25 x 3.5 = 19.6 mV to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block drop at full-rate gridding (sign-off)
+     - left to the chip's grid at 1.25 times
+   * - VDD
+     - |IR_VDD_MV|
+     - |IR_CHIP_VDD_MV|
+   * - VDD_SW
+     - |IR_VDD_SW_MV|
+     - |IR_CHIP_VDD_SW_MV|
+   * - VSS
+     - |IR_VSS_MV|
+     - |IR_CHIP_VSS_MV|
+
+Power-up and power-down
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` the switched domain is held, in reset and isolated
+(``PWR_CTRL`` = 0x7, ``STATUS`` = 0x015). Software brings it up and down by
+writing ``PWR_CTRL`` (0x014) and polling ``STATUS`` (0x008), whose fields the
+interface specification gives in its sections Registers and Power control.
+The power-cycle simulation of the final netlist (``make verify``) takes the
+domain down in the middle of a frame, turns VDD_SW off and on, and brings it
+up again in this order.
+
+.. list-table:: Power-up
+   :header-rows: 1
+
+   * - step
+     - action
+     - poll until
+     - effect
+   * - 1
+     - VDD_SW on and settled
+     -
+     - while the inputs are held, the signals into the switched domain are 0
+       and its clock is stopped
+   * - 2
+     - write ``PWR_CTRL`` = 0x3
+     - ``STATUS[5:0]`` = 0x05
+     - the hold ends, so the input clamps open and the switched clock runs
+   * - 3
+     - write ``PWR_CTRL`` = 0x1
+     - ``STATUS[5:0]`` = 0x01
+     - the switched reset is released
+   * - 4
+     - write ``PWR_CTRL`` = 0x0
+     - ``STATUS`` = 0x000, if no ping has been sent
+     - isolation is released, then ``CLEAR_BUSY`` (bit 11) shows the grid
+       clear and falls after it
+
+.. list-table:: Power-down
+   :header-rows: 1
+
+   * - step
+     - action
+     - poll until
+     - effect
+   * - 1
+     - write ``PWR_CTRL`` = 0x1
+     - ``ISO_ACTIVE`` (bit 0) = 1
+     - the outputs are clamped to 0, once no image is leaving
+   * - 2
+     - write ``PWR_CTRL`` = 0x3
+     - ``RST_ACTIVE`` (bit 2) = 1
+     - the switched domain is in reset, and the frame and the buffered pings
+       are lost
+   * - 3
+     - write ``PWR_CTRL`` = 0x7
+     - ``STATUS[5:0]`` = 0x15
+     - the inputs are held at 0 and the switched clock stops
+   * - 4
+     - VDD_SW off
+     -
+     -
+
+A request takes effect at the first ``clk`` edge after ``PWR_CTRL`` changes,
+and ``STATUS``, which is sampled at each control clock edge, shows it one
+control clock cycle later. Two requests wait instead. Isolation and the
+switched reset are held off while an output pass runs or the image port holds
+a beat, with ``ISO_PENDING`` (bit 1) or ``RST_PENDING`` (bit 3) set, so a
+power-down can wait for a whole image (4,096 beats and any time that
+``image_tready`` is low). After the hold ends, the switched clock runs for two
+``clk`` cycles before the switched reset or the clamps can be released, so that
+each switched register has been clocked in reset. The switched reset needs 4
+``clk`` cycles, which two register writes always take. The grid clear after
+its release takes 512 ``clk`` cycles, and ``CLEAR_BUSY`` comes through a
+clamp, so it is seen only from step 4. Pings may be sent as soon as isolation
+is released, because scatter waits for the clear inside the block. The
+simulation allows 100 ``clk`` cycles for the status of power-up steps 2 and
+3, and 2,000 for step 4.
+
+While the TAP holds its ``MBIST`` instruction, the switched reset is active
+and the hold and isolation are released whatever ``PWR_CTRL`` asks, so the
+domain must not be powered down then.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - use
+   * - ``clk``
+     - input ``clk``
+     - 8.695 ns (115 MHz) in func and mbist, 50 ns in shift
+     - the datapath, the echo port, the power control, and the switched
+       domain through its own clock gate
+   * - ``ctl_clk``
+     - none, the gate ``u_clock_reset.u_ctl_gate`` on ``clk``
+     - 17.39 ns, one ``clk`` pulse in two, high for one ``clk`` half period
+       (in test mode each ``clk`` pulse)
+     - the registers and the AXI4-Lite slave
+   * - ``cfg_aclk``
+     - output ``cfg_aclk``
+     - as ``ctl_clk``
+     - the AXI4-Lite master outside
+   * - ``tck``
+     - input ``tap_tck``
+     - 50 ns (20 MHz) at most, asynchronous to ``clk``
+     - the TAP
+
+The chip drives ``clk`` and ``tap_tck``. The control clock shares the core
+clock's tree, so ``clk`` and ``ctl_clk`` are timed as related clocks and no
+synchronizer sits between them. The block forwards ``ctl_clk`` on
+``cfg_aclk``, and the AXI4-Lite master outside must run on it, because the
+AXI4-Lite budgets count from ``cfg_aclk`` at its pin. A master on any other
+clock needs a clock-domain bridge in the chip. Only the rising edge of
+``cfg_aclk`` is timed, and its high phase is a quarter of its period.
+
+``tap_tdo`` and ``tap_tdo_en`` change after the rising edge of ``tap_tck``,
+half a period later than IEEE 1149.1 asks, because the falling edge would
+leave no time for the 25 ns output budget. A board, or a TAP further along a
+chain, that samples at the next rising edge sees the same bits. For a chain
+of TAPs, the block's instruction register is 4 bits long and captures
+``0001``, and ``BYPASS`` is 1 bit. ``IDCODE`` is 0x15AF0001, with a
+manufacturer field of 0 until the chip assigns one, which is a change of the
+TAP's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles, with ``clk`` running
+     - Resets everything but the TAP. The registers take their reset values
+       and the counters restart. ``PWR_CTRL`` returns to 0x7, so the switched
+       domain is held, in reset and isolated again. An image that is leaving
+       is cut. The TAP keeps its instruction.
+   * - ``tap_trst_n``
+     - 1 ``tck`` cycle and 4 ``clk`` cycles
+     - Resets the TAP to Test-Logic-Reset with ``IDCODE`` selected, and its
+       synchronizers on both clocks. A running memory test stops, as when the
+       ``MBIST`` instruction is left. The functional logic runs on.
+   * - switched reset
+     - ``SW_RST`` set for 4 ``clk`` cycles
+     - Resets the switched domain alone. The buffered pings, the open frame,
+       the image pipeline and the memory test are lost, and the grid is
+       cleared after the release. The registers and counters of the
+       always-on domain keep their values. The reset waits for a leaving
+       image.
+
+Every reset asserts at once and is released through a two-flop synchronizer
+on each clock of the registers that it clears. The TAP's own ``tck``
+registers are the exception, as in IEEE 1149.1, so ``tap_trst_n`` must rise
+while ``tap_tck`` is low and quiet. While a reset is asserted, the ports
+behind it take no transfer. ``rst_n`` holds ``echo_tready``, ``cfg_awready``,
+``cfg_wready``, ``cfg_arready``, ``image_tvalid``, ``cfg_bvalid`` and
+``cfg_rvalid`` low, and the switched reset holds ``echo_tready`` low. An
+access in the first cycle after a reset ends is served normally.
+
+Timing at the boundary
+----------------------
+
+The constraints of each mode are ``constraints/func.sdc``, ``shift.sdc`` and
+``mbist.sdc``. Each sets its mode and case analysis and sources the clocks
+(``clocks.sdc``), the ports (``ports.sdc``) and the crossings
+(``crossings.sdc``). The budgets below are the time left outside the block,
+for input and output delays alike, and each port also has a minimum delay of
+0 ns for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - mbist
+     - shift
+   * - ``echo_tdata``, ``echo_tvalid``, ``echo_tlast`` in, ``echo_tready``
+       out
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+     - 25 ns
+   * - ``image_tready`` in, ``image_tdata``, ``image_tvalid``,
+       ``image_tlast``, ``image_tuser`` out
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+     - 25 ns
+   * - ``cfg_*`` in and out, ``cfg_irq`` out
+     - ``cfg_aclk`` at its pin (``ctl_clk`` in shift)
+     - 8.7 ns
+     - 8.7 ns
+     - 25 ns
+   * - ``tap_tms``, ``tap_tdi`` in, ``tap_tdo``, ``tap_tdo_en`` out
+     - ``tck``, rising edge
+     - 25 ns
+     - 25 ns
+     - 25 ns
+   * - ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - 4.3475 ns (half the period)
+     - 4.3475 ns
+     - 25 ns
+   * - ``rst_n``, ``tap_trst_n``
+     - none
+     - 8.695 ns to their loads, no hold check
+     - as func
+     - as func
+   * - ``test_mode``, ``scan_en``
+     - static
+     - 0 and 0
+     - 0 and 0
+     - 1 and 1
+
+In shift the tester drives and strobes all ports at 20 MHz and takes half of
+its period. The scan ports carry no data in func and mbist, and get half the
+core clock period there so that no port is left unconstrained.
+
+The budgets on ``clk`` and ``tck``, and on ``ctl_clk`` in shift, count from
+the clock edge as it reaches the block's registers, at their mean arrival.
+The constraints name one register clock pin at that arrival as the reference
+(``-reference_pin``). The
+mean latency of ``clk`` at the block's registers is |CLK_LATENCY_NS|, and the
+registers on the ports lie within |PORT_SKEW_NS| of it. The chip's registers
+on these ports should therefore be clocked at about the same time as the
+block's, with the chip's tree balanced to that latency and not to the ``clk``
+pin. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
+chip times its master against the forwarded clock as it leaves the block.
+
+The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with
+20 fF, and sign-off held the ports to that driver and load. The view SDCs
+leave the driving cells out, so that the chip's drivers count, and keep the
+20 fF load, which the chip replaces by its wire and pin loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view SDC
+     - mode
+     - case analysis
+   * - ``sas_former_func.sdc``
+     - functional use, ``clk`` at 8.695 ns
+     - ``test_mode`` 0, ``scan_en`` 0, the TAP's MBIST select 0
+   * - ``sas_former_mbist.sdc``
+     - memory test, ``clk`` at 8.695 ns
+     - ``test_mode`` 0, ``scan_en`` 0, the TAP's MBIST select 1
+   * - ``sas_former_shift.sdc``
+     - scan shift, ``clk`` at 50 ns and ``ctl_clk`` equal to it
+     - ``test_mode`` 1, ``scan_en`` 1
+
+The view SDCs are the mode constraints as the router wrote them for the final
+layout, with propagated clocks, 3% setup uncertainty, 50 ps hold uncertainty,
+5% derates and the bounds of the crossings between ``tck`` and ``clk``. The
+Liberty views model the func mode only, so shift and mbist must be timed at
+the top with the netlist, the SPEF of each corner and the mode's SDC.
+
+.. list-table:: Slack at sign-off, with extracted parasitics and 5% OCV
+   :header-rows: 1
+
+   * - check
+     - slack
+   * - setup, func, slow corner
+     - |SETUP_FUNC_NS|
+   * - setup, mbist, slow corner
+     - |SETUP_MBIST_NS|
+   * - setup, shift, slow corner
+     - |SETUP_SHIFT_NS|
+   * - hold, every mode and corner
+     - |HOLD_NS|
+
+Test
+----
+
+Scan
+~~~~
+
+Every register is on a scan chain except the TAP's, which set up the test
+modes. ``test_mode`` opens the clock gates, so ``ctl_clk`` passes each
+``clk`` pulse and all chains shift on ``clk``. It also opens the clamps in
+both directions, and takes each reset but ``tap_trst_n`` straight from
+``rst_n``, past its synchronizer. ``scan_en`` selects shift (1) or capture
+(0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - functional use
+     - scan test
+   * - ``test_mode``
+     - 0
+     - 1 for the whole test
+   * - ``scan_en``
+     - 0
+     - 1 to shift, 0 to capture
+   * - ``rst_n``
+     - as the chip needs
+     - high and steady while the chains shift, because it is then the reset
+       of every register
+   * - ``tap_trst_n``
+     - as the chip needs
+     - low, so that the TAP and its synchronizers stay in reset
+   * - ``clk``
+     - 115 MHz
+     - 20 MHz at most in shift
+   * - ``scan_in``
+     - driven low
+     - the chain inputs
+   * - ``scan_out``
+     - 0
+     - the chain outputs
+   * - VDD_SW
+     - on or off
+     - on, because the switched chains run through the open clamps
+
+Each ``scan_out`` is gated by ``test_mode`` and is 0 outside test mode,
+because the last flop of a chain may have no reset and would otherwise show
+an unknown value in functional use. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. No chain crosses a power domain or a clock, and the
+``scan_in`` and ``scan_out`` of a switched chain pass clamps of the west
+groups.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+The scan shift simulation (``make scan-sim``) shifts a 0011 pattern and its
+complement through all chains at once on the final netlist, and checks that
+each ``scan_out`` shows it after the length of its chain, to the cycle. It
+holds ``test_mode``, ``scan_en`` and ``rst_n`` high and ``tap_trst_n`` low,
+clocks at 50 ns, changes ``scan_in`` while ``clk`` is low and strobes
+``scan_out`` 5 ns before the rising edge.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- on all ten macros at once through their BIST
+ports at the core clock. It is started and read through the TAP alone. VDD_SW
+must be on and ``rst_n`` released, and ``PWR_CTRL`` may keep its reset value,
+because the ``MBIST`` instruction releases the hold, isolation and the memory
+test logic itself, and holds the switched functional logic in reset
+(``STATUS.MBIST_ACTIVE``, bit 5). If an image is leaving, the instruction
+waits for its last beat, as a switched reset does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TAP
+     - result
+   * - 1
+     - Test-Logic-Reset
+     - ``IDCODE`` is selected
+   * - 2
+     - shift ``1000`` into the instruction register
+     - ``MBIST`` is the instruction
+   * - 3
+     - shift 12 bits with bit 0 set into the data register, then Update-DR
+     - the test starts
+   * - 4
+     - shift 12 zero bits, and repeat until bit 0 reads 1
+     - the captured register gives done and the fail bits
+   * - 5
+     - leave the instruction
+     - the switched reset follows ``PWR_CTRL`` again and the grid is cleared
+       after its release
+
+Shift zeros while polling, because an update with bit 0 set starts a new
+test. The captured register reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - meaning
+   * - 0
+     - done
+   * - 1
+     - fail, set when any macro fails
+   * - 9:2
+     - fail of ``u_bank[0]`` to ``u_bank[7]``
+   * - 11:10
+     - fail of ``u_ping[0]`` and ``u_ping[1]``
+
+A clean run reads 0x001. A failing macro sets its bit and bit 1, so a
+stuck cell in ``u_bank[3]`` reads 0x023. Done and fail stay until the next
+start or until the instruction is left. The test makes 10 accesses to each of
+512 words plus the pipeline, about 5,200 ``clk`` cycles. In the netlist
+simulation of the memory test (``make verify-mbist``) done was read within
+5,278 ``clk`` cycles of the start, polling at 20 MHz, both for the clean
+macros (0x001) and with a stuck cell in ``u_bank[3]`` (0x023).
+
+Not checked at block level
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - what was not checked
+     - what stands in, or what the chip must do
+   * - The TAP's registers are on no scan chain.
+     - They can be tested through the TAP itself (``IDCODE``, ``BYPASS``, the
+       memory test). The chip's test must keep ``tap_trst_n`` low during scan.
+   * - Capture (``test_mode`` 1, ``scan_en`` 0) is neither timed as a mode nor
+       simulated, and no test patterns or fault coverage were made.
+     - Only shift is timed and flushed. The capture paths are the functional
+       ones timed in func, except that ``test_mode`` changes the resets and
+       clock gates. Patterns and coverage come from the chip's test
+       generation.
+   * - ``test_mode`` and ``scan_en`` are constants in each mode, so their
+       changes are not timed.
+     - Change them with ``clk`` stopped, and leave time for the ``scan_en``
+       tree to settle before the next edge.
+   * - The kit's extra DRC rules were left out, as at a release.
+     - Sign-off runs the main rules. A chip-level run with the extra rules
+       covers the block.
+   * - TM2.bR cannot be checked in the block, which has no TopMetal2.
+     - The chip's DRC.
+   * - The netlist simulations run without timing and with the kit's
+       functional SRAM models.
+     - Static timing of each mode covers the delays. The macros' behaviour
+       and timing rest on the kit's models and Liberty, and on the memory
+       test in silicon.
+   * - VDD_SW off is simulated as unknown values on all switched cells and
+       macros. Inrush, the rail's ramp, leakage into the unpowered rail and
+       current through antenna diodes were not analyzed.
+     - The power board's ramp and a chip-level electrical check of the
+       domain boundary.
+   * - No check reads the UPF. The clamps are in the RTL, and the layout
+       takes only the members of ``PD_AON`` from it.
+     - A power-aware check at the top, with the clamps taken as existing
+       isolation.
+   * - The drop is static. Current density and dynamic drop were not judged.
+     - The chip's grid analysis, with the block's currents.
+   * - The Liberty views were not compared with flat timing of the layout.
+     - Time the block flat at least once, and always for shift and mbist.
+   * - Three crossings are safe by protocol and are not verified by their
+       structure: ``rst_n`` in shift, ``tap_trst_n``, and the isolation state
+       into the TAP (the specification, section Clocks, resets and power).
+     - The testbench runs named there. The chip must keep the protocol:
+       ``rst_n`` steady while the chains shift, and ``tap_trst_n`` released
+       while ``tap_tck`` is quiet.
