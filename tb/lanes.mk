@@ -16,11 +16,9 @@ LANES4_TOP := $(LANES4_BUILD)/sas_former.sv
 LANES4_RTL = $(filter-out rtl/sas_former.sv,$(sort $(wildcard rtl/*.sv))) $(LANES4_TOP)
 LANES4_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LANES4_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-LANES4_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# The SRAM models are the bench's own, as in sign-off, because one run holds a stuck cell in them.
 LANES4_MODELS := $(LANES4_CELLS)/sg13g2_udp.v $(LANES4_CELLS)/sg13g2_stdcell.v \
-                 $(LANES4_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(LANES4_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-                 $(LANES4_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                 $(LANES4_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+                 tb/models/sram_1p_512x64_model.sv tb/models/sram_2p_256x32_model.sv
 LANES4_OPT ?= -O1
 LANES4_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL \
                 --x-initial unique --x-assign unique \
