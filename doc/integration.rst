@@ -635,11 +635,12 @@ Not checked at block level
        covers the block.
    * - TM2.bR cannot be checked in the block, which has no TopMetal2.
      - The chip's DRC.
-   * - The netlist simulations run without timing and with the kit's
-       functional SRAM models.
+   * - The netlist simulations run without timing and with functional SRAM
+       models: the kit's in the project's own simulations, and the project's
+       (``tb/models``) in the sign-off testbench.
      - Static timing of each mode covers the delays. The macros' behaviour
-       and timing rest on the kit's models and Liberty, and on the memory
-       test in silicon.
+       and timing rest on the kit's models and Liberty, and on running the
+       memory test on each part.
    * - VDD_SW off is simulated as unknown values on all switched cells and
        macros. Inrush, the rail's ramp, leakage into the unpowered rail and
        current through antenna diodes were not analyzed.

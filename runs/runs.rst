@@ -108,3 +108,23 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 708,298
      - ``route-02.rst``
+   * - close-01
+     - 101bae2
+     - array names, gated scan_out, whole sign-off with --record: SIGNOFF PASS
+     - +0.404
+     - 0.0
+     - +0.109
+     -
+     - 0
+     - 722,534
+     - ``close-01.rst``
+   * - signoff-clean-2
+     - 4c62ba6
+     - make signoff from a fresh clone: SIGNOFF PASS, 31 checks, own simulations pass
+     - +0.404
+     - 0.0
+     - +0.109
+     -
+     - 0
+     - 722,534
+     - ``close-01.rst``
