@@ -128,3 +128,13 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 722,534
      - ``close-01.rst``
+   * - release-1.0
+     - 4c62ba6 layout
+     - whole sign-off with --release: SIGNOFF PASS, nothing open
+     - +0.404
+     - 0.0
+     - +0.109
+     -
+     - 0
+     - 722,534
+     - ``release-1.0.rst``
