@@ -15,3 +15,25 @@ of 4c62ba6::
 
 Nothing is open: ``signoff/`` holds no pending item, and every check that
 applies passed. The figures equal those of ``runs/signoff.csv``.
+
+The release commit then went through the checks a new user would run, on
+commit 2920ef5, which holds the release's README, note and records. Each ran
+in a fresh clone with no ``../shared`` beside it, as ``env -i
+HOME=<empty folder> PATH=... LANG=C.UTF-8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make ci`` (the README's test command)
+     - 5 passed, 0 failed, exit 0, in 3 min 40 s; ``lock`` not applicable
+       ("there is no ../shared/lock, so nothing was compared"), design, bench,
+       coverage and mutants passed, then placement, the early run,
+       equivalence and the floorplan check
+   * - ``.ci/run``
+     - the same, after its package installation: 5 passed, 0 failed, exit 0,
+       in 3 min 41 s
+   * - ``make final THREADS=8``
+     - exit 0; ``final.def`` and ``final.gds`` have the same MD5 sums
+       (09e389e6..., f998b7ee...) as those of the fresh clone of 4c62ba6
