@@ -57,7 +57,7 @@ Ports
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in/out
      - ``clk``
-     - scan chains
+     - scan chains; ``scan_out`` is 0 while ``test_mode`` is low
    * - ``image_tdata[31:0]``, ``image_tvalid``, ``image_tlast``, ``image_tuser``
      - out
      - ``clk``
