@@ -32,6 +32,14 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(BUILD)/synth/$(DESIGN).v
+SYNTH_SDC := constraints/synth.sdc
+
+# Clock gating by synthesis: the kit's gate with a test enable, the fewest and most registers behind one
+# gate, and the registers that keep their multiplexers (doc/specification.rst, "Clock gating").
+GATE_CELL := sg13g2_slgcp_1
+GATE_MIN_BITS := 4
+GATE_MAX_BITS := 64
+GATE_EXCEPT := u_tap.*
 
 # A content stamp is rewritten only when the hash of its inputs changes. Stages depend on stamps,
 # not on the inputs' dates, because the checkout is laid anew while build/ survives.
@@ -45,13 +53,15 @@ endef
 synth: $(NETLIST)
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(PARAMS) $(SLOW_LIBS))
+	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(PARAMS) $(SLOW_LIBS) $(GATE_CELL) $(GATE_MIN_BITS) $(GATE_MAX_BITS) $(GATE_EXCEPT))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	SYNTH_DIR=$(@D) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" SYNTH_PARAMS="$(PARAMS)" \
 	SYNTH_RESETS="rst_n tap_trst_n" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
-	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
+	SYNTH_GATE_CELL=$(GATE_CELL) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(GATE_MAX_BITS) \
+	SYNTH_GATE_EXCEPT="$(GATE_EXCEPT)" \
 	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cell_count.txt
 
@@ -96,6 +106,14 @@ eq: place
 	EQ_TOP=$(DESIGN) EQ_RTL="$(RTL)" EQ_PARAMS="$(PARAMS)" EQ_LIBS="$(SLOW_LIBS)" \
 	EQ_CLOCKS="clk tap_tck" EQ_CONSTANTS="scan_en=0 test_mode=0" EQ_REMOVE_PORTS="scan_out" THREADS=$(THREADS) \
 	$(EQUIV_CMD) $(BUILD)/eq $(BUILD)/place/place.v $(BUILD)/synth/stages
+
+# The floorplan check on copies of the placed DEF, each with one fault of tests/cases/def_faults/ that it must
+# report. The target sits here rather than in flow/flow.mk, whose changes start every layout stage again.
+.PHONY: check-floorplan-faults
+FAULTS_DEF ?= $(BUILD)/place/place.def
+check-floorplan-faults: $(BUILD)/place/place.odb
+	python3 flow/floorplan_faults.py --def $(FAULTS_DEF) --out $(BUILD)/floorplan_faults \
+	    $(sort $(wildcard tests/cases/def_faults/*.txt))
 
 # Checks of every landing. Each check runs even after another failed, and the last line counts them.
 # The checks of the placed design count as failed when placement fails.

@@ -119,7 +119,7 @@ estimate_parasitics -placement
 
 # Repair
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 assign_domains
 connect_supplies
 detailed_placement

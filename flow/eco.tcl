@@ -52,7 +52,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
     {*}[tool_options repair_timing]
 repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options repair_timing]
-repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_timing]
+repair_hold {*}[tool_options repair_timing]
+write_hold_slacks $out/hold_seen.txt [scenes $modes $signoff_corners] $hold_report_bound
 
 # Legalize the new and resized cells alone. The other cells are locked while the legalizer runs, because
 # it would otherwise shift neighbours whose wires are kept.

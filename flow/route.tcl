@@ -31,7 +31,7 @@ report_stage global_route $out [scenes $modes $repair_corners]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 assign_domains
 connect_supplies
 detailed_placement

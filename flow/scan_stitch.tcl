@@ -331,6 +331,32 @@ foreach chain $chains {
     incr port
 }
 
+# Clock gates of synthesis
+# Every gate that synthesis inferred takes its domain's scan enable as test enable, so that shift clocks every
+# flop behind it while capture runs through the functional enables. The gates that the RTL places keep
+# test_mode. A switched gate takes the clamped copy of the switched chains.
+set inferred_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $inferred_gate_master || [string match $instantiated_gate_pattern [plain_name [$inst getName]]]} {
+        continue
+    }
+    set pin [$inst findITerm $gate_test_enable_pin]
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+        dict set old_nets [$net getName] 1
+    }
+    if {[region_of $inst] eq ""} {
+        if {$switched_enable eq ""} {
+            error "the switched clock gate [$inst getName] has no switched scan enable"
+        }
+        connect_pin $pin $switched_enable
+    } else {
+        connect_pin $pin $scan_enable
+    }
+    incr inferred_gates
+}
+puts "Scan: $inferred_gates inferred clock gates take the scan enable of their domain"
+
 # The old scan enable tree, which also held the scan inputs
 set removed [remove_unloaded [dict keys $old_nets]]
 

@@ -101,6 +101,10 @@ set scan_output_clamp_unit u_iso_west_out
 set scan_clamp_master sg13g2_and2_1
 set scan_clamp_enable_pin B
 set scan_test_mode_buffer sg13g2_buf_4
+# Clock gates that synthesis infers, told from those that the RTL places by their name, and their test enable
+set inferred_gate_master sg13g2_slgcp_1
+set instantiated_gate_pattern {*.u_cell}
+set gate_test_enable_pin SCE
 
 # Power grid
 # The first placement drew 116 mW from VDD_SW at the typical corner with every data net toggling once in
@@ -162,8 +166,13 @@ set cts_buffer_distance 600.0
 set cts_max_skew 0.2
 set clock_ports {clk tap_tck}
 set clock_root_buffer sg13g2_buf_4
-# The SRAMs' hold checks at the fast corner are not met reliably without this margin.
-set hold_margin 0.1
+# Hold repair: the kit's delay cells, freed for hold repair alone, and the margins of single endpoints. The
+# hold uncertainty is that of constraints/clocks.sdc, which an endpoint's margin adds to.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_uncertainty 0.05
+set hold_margin_file [file join [file dirname [file normalize [info script]]] hold_margins.tcl]
+# Endpoints whose hold slack the ECO and final stages write, for the margins of the next run
+set hold_report_bound 0.3
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

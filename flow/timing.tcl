@@ -1,9 +1,13 @@
 # Modes, corners and reports of the layout stages after placement
 
 # A scene for each mode and corner, named MODE_CORNER. The mode files sit beside the main SDC.
+set loaded_modes {}
 proc time_modes {modes corners} {
     set folder [file dirname $::env(SDC)]
     foreach mode $modes {
+        if {$mode ni $::loaded_modes} {
+            lappend ::loaded_modes $mode
+        }
         set_mode $mode
         foreach corner $corners {
             define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner]
@@ -92,4 +96,91 @@ proc report_stage {stage folder scenes} {
         puts $report $text
     }
     close $report
+}
+
+# Hold repair
+# The kit's delay cells are freed around the hold repair alone: everywhere else they stay dont-use, because
+# the resizer would take them for buffers on setup-critical nets. An endpoint keeps a hold margin above the
+# clock uncertainty only where an earlier run's extracted hold slack fell below the slack that its last hold
+# repair saw, and by that difference (flow/hold_margins.tcl, written by flow/hold_margins.py). The margin
+# is a larger hold uncertainty on the capturing clock pin, set in every mode for the repair and taken back
+# after it, so that no written constraint holds it.
+proc repair_hold {args} {
+    source $::hold_margin_file
+    set margins $hold_margins
+    set current [lindex $::modes 0]
+    set pins {}
+    foreach {pin margin} $margins {
+        set found [get_pins -quiet $pin]
+        if {[llength $found] == 0} {
+            puts "Hold margin: $pin is not in this netlist"
+            continue
+        }
+        lappend pins $found [expr {$::hold_uncertainty + $margin}]
+    }
+    foreach mode $::loaded_modes {
+        set_mode $mode
+        foreach {pin uncertainty} $pins {
+            set_clock_uncertainty -hold $uncertainty $pin
+        }
+    }
+    set_mode $current
+    puts "Hold margin on [expr {[llength $pins] / 2}] clock pins"
+
+    # Hold repair also sizes buffers that other repairs placed into delay cells. Those take a hold name too,
+    # so that every delay cell in the layout carries the name of the hold repair that chose it.
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    unset_dont_use $::hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::dont_use
+    set renamed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] ni $::hold_cells || [string match hold* $name]} {
+            continue
+        }
+        if {[dict exists $before $name] && [dict get $before $name] in $::hold_cells} {
+            continue
+        }
+        $inst rename hold_$name
+        incr renamed
+    }
+    puts "Hold repair: $renamed buffers sized into delay cells take a hold name"
+
+    foreach mode $::loaded_modes {
+        set_mode $mode
+        foreach {pin uncertainty} $pins {
+            unset_clock_uncertainty -hold $pin
+        }
+    }
+    set_mode $current
+}
+
+# Hold slack of every endpoint under the given bound, worst over the scenes, as "pin slack" lines
+proc write_hold_slacks {file scenes bound} {
+    set worst [dict create]
+    foreach scene $scenes {
+        with_output_to_variable text {
+            report_checks -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $bound -format end -digits 4
+        }
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\S+)\s+(?:\(\S+\)\s+)?[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+\((?:MET|VIOLATED)\)\s*$} $line -> pin slack]} {
+                if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                    dict set worst $pin $slack
+                }
+            }
+        }
+    }
+    set out [open $file w]
+    puts $out "# hold slack in ns at each endpoint under $bound ns, worst of [join $scenes {, }]"
+    dict for {pin slack} $worst {
+        puts $out "$pin $slack"
+    }
+    close $out
+    puts "Hold slacks: [dict size $worst] endpoints under $bound ns in $file"
 }
