@@ -8,8 +8,9 @@ foreach lib $::env(SYNTH_LIBS) {
 }
 read_lef $::env(SYNTH_LEFS)
 
-# Cells left to the RTL and the layout steps. sg13g2_dfrbp_2 is barred as in the kit's own flow.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
+# Cells left to the RTL and the layout steps. sg13g2_dfrbp_2 is barred as in the kit's own flow. The clock
+# gate with a test enable is barred by its library alone, which leaves it to the clock gating below.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
               sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Registers keep their names, values and polarity, so that the netlist pairs with the RTL register by register.
@@ -31,9 +32,20 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # otherwise be dropped.
 set_dont_touch [get_cells -hierarchical {*.u_cell *.gen_bit*.u_and}]
 
+# Clock gating: every group of at least SYNTH_GATE_MIN_BITS registers that load under one enable on one clock
+# gets a gate of the kit in place of its recirculation multiplexers, up to SYNTH_GATE_MAX_BITS behind one gate;
+# the registers of SYNTH_GATE_EXCEPT keep their multiplexers. The gates' test enables are tied low here and
+# are connected to the scan enable of their domain when the chains are stitched.
+set gating [list -cells $::env(SYNTH_GATE_CELL) -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits $::env(SYNTH_GATE_MAX_BITS)]
+if {[llength $::env(SYNTH_GATE_EXCEPT)]} {
+    lappend gating -except $::env(SYNTH_GATE_EXCEPT)
+}
+set_clock_gating {*}$gating
+
 synthesize -stages $out/stages
 
 report_results > $out/results.txt
+write_register_record $out/registers.txt
 report_cell_usage > $out/cell_usage.txt
 write_netlist $out/$::env(SYNTH_TOP).v
 
