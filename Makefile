@@ -125,8 +125,9 @@ ci:
 	    run $(MAKE) --no-print-directory early; \
 	    run $(MAKE) --no-print-directory eq; \
 	    run python3 flow/check_floorplan.py; \
+	    run $(MAKE) --no-print-directory check-floorplan-faults; \
 	else \
-	    failed=$$((failed + 3)); \
+	    failed=$$((failed + 4)); \
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

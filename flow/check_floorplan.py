@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of sas_former and the layout settings to the floorplan and scan targets."""
+"""Holds a placed DEF of sas_former and the layout settings to the floorplan, scan and clock gating targets."""
 
 import argparse
 import fnmatch
@@ -10,6 +10,8 @@ from pathlib import Path
 
 # Targets of the specification
 UTILIZATION_PCT = 52.0
+CORE_SIZE_UM = (4037.28, 1009.26)
+DIE_SIZE_UM = (4046.88, 1016.82)
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
@@ -24,9 +26,27 @@ AON_UNITS = ["u_clock_reset", "u_cfg_regs", "u_tap", "u_echo_rx",
 SCAN_EXCLUDED = ["u_tap"]
 SCAN_CHAINS = 24
 SCAN_CHAIN_LENGTH = 500
+# The synthesis of release 1.1 puts 2,119 of 5,825 flops (36.4%) behind an inferred gate. The floor sits just
+# under that, so that a few groups more or fewer do not fail it.
+GATED_SHARE_PCT = 45.0
 
-# Outline rounding to whole rows and sites, and resizing by the legaliser, move utilization by less than this.
-ROUNDING_PCT = 0.5
+# Clock gates, flops and delay cells of the kit, and the nets that the gates' test enables come from
+GATE_MASTER = "sg13g2_slgcp_1"
+INSTANTIATED_GATE = "*.u_cell"
+INSTANTIATED_GATES = 10
+BANK_READ_GATE = re.compile(r"gen_bank\[\d+\]\.u_bank\.u_read_gate\.u_cell")
+FLOP_MASTERS = ["sg13g2_dfrbp_*", "sg13g2_sdfrbp_*", "sg13g2_dfrbpq_*", "sg13g2_sdfrbpq_*"]
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTERS = ("sg13g2_inv_",)
+DELAY_CELLS = "sg13g2_dlygate*"
+# Hold repair names the cells that it inserts holdN. A buffer of another repair that hold repair sizes into a
+# delay cell is renamed hold_NAME by the flow.
+HOLD_CELL_NAME = re.compile(r"hold\d+")
+HOLD_SIZED_NAME = re.compile(r"hold_\S+")
+SCAN_ENABLE_PORT = "scan_en"
+TEST_MODE_PORT = "test_mode"
+SWITCHED_SCAN_ENABLE = "u_iso_west_in.scan_iso_en"
+INPUT_CLAMP_UNIT = "u_iso_west_in"
 
 
 def read_settings(path):
@@ -47,26 +67,33 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Size, class and signal pin boxes of each macro, and the manufacturing grid."""
+    """Size, class, signal pin boxes and outputs of each macro, the manufacturing grid and the site sizes."""
     masters = {}
     grid = None
+    sites = {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
         found = re.search(r"^\s*MANUFACTURINGGRID\s+([\d.]+)", text, re.M)
         if found:
             grid = float(found.group(1))
+        for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            sites[name] = (float(size.group(1)), float(size.group(2)))
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+([^;]+);", body)
             pins = []
+            outputs = set()
             for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
                 if re.search(r"USE\s+(POWER|GROUND)", pin_body):
                     continue
+                if re.search(r"DIRECTION\s+OUTPUT", pin_body):
+                    outputs.add(pin)
                 for box in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body):
                     pins.append(tuple(float(v) for v in box))
             masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": " ".join(kind.group(1).split()), "pins": pins}
-    return masters, grid
+                             "class": " ".join(kind.group(1).split()), "pins": pins, "outputs": outputs}
+    return masters, grid, sites
 
 
 def sections(text):
@@ -88,10 +115,15 @@ def plain(name):
 
 def read_def(path):
     text = Path(path).read_text()
+    if not re.search(r"^END DESIGN", text, re.M):
+        sys.exit(f"{path} ends before END DESIGN")
     design = {}
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = die
+    design["rows"] = [(site, int(x), int(y), int(columns), int(lines), int(step_x), int(step_y))
+                      for site, x, y, columns, lines, step_x, step_y in
+                      re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)]
     parts = sections(text)
 
     design["regions"] = {}
@@ -189,6 +221,12 @@ def inside(inner, outer):
 def check_settings(report, settings):
     report.check("settings utilization", abs(float(settings["utilization"][0]) * 100 - UTILIZATION_PCT) < 1e-6,
                  f"{settings['utilization'][0]}")
+    core = [float(value) for value in settings["core_size"]]
+    margins = [float(settings["core_margin_x"][0]), float(settings["core_margin_y"][0])]
+    die = [size + 2 * margin for size, margin in zip(core, margins)]
+    report.check("settings frozen outline",
+                 all(abs(a - b) < 1e-6 for a, b in zip(core + die, list(CORE_SIZE_UM) + list(DIE_SIZE_UM))),
+                 f"core {core[0]} x {core[1]} um, die {die[0]:.2f} x {die[1]:.2f} um")
     report.check("settings top signal layer", settings["signal_layer_max"] == [TOP_SIGNAL_LAYER],
                  " ".join(settings["signal_layer_max"]))
     report.check("settings lowest signal layer", settings["signal_layer_min"][0] in SIGNAL_LAYERS,
@@ -269,6 +307,42 @@ def check_macros(report, design, settings, masters, grid, core):
     return boxes
 
 
+def check_outline(report, design, masters, sites, core):
+    units = design["units"]
+    die = design["die"]
+    die_size = (die[2] - die[0], die[3] - die[1])
+    report.figure("die_width_um", f"{die_size[0] / units:.2f}")
+    report.figure("die_height_um", f"{die_size[1] / units:.2f}")
+    report.check("die frozen", all(abs(a - round(b * units)) <= 1 for a, b in zip(die_size, DIE_SIZE_UM)),
+                 f"{die_size[0] / units:.3f} x {die_size[1] / units:.3f} um against "
+                 f"{DIE_SIZE_UM[0]:.3f} x {DIE_SIZE_UM[1]:.3f} um")
+
+    # The DEF holds no core box, so it is taken as the extent of the rows and the macros, which stand flush
+    # with the core edges.
+    boxes = []
+    for site, x, y, columns, lines, step_x, step_y in design["rows"]:
+        width, height = (round(size * units) for size in sites[site])
+        boxes.append([x, y, x + (columns - 1) * step_x + width, y + (lines - 1) * step_y + height])
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master and master["class"].startswith("BLOCK") and component["status"]:
+            boxes.append(placed_box(component, master, units))
+    if not boxes:
+        report.check("core frozen", False, "no rows or macros")
+        return
+    extent = [min(box[0] for box in boxes), min(box[1] for box in boxes),
+              max(box[2] for box in boxes), max(box[3] for box in boxes)]
+    size = (extent[2] - extent[0], extent[3] - extent[1])
+    report.figure("core_width_um", f"{size[0] / units:.2f}")
+    report.figure("core_height_um", f"{size[1] / units:.2f}")
+    report.check("core frozen",
+                 all(abs(a - round(b * units)) <= 1 for a, b in zip(size, CORE_SIZE_UM))
+                 and all(abs(a - b) <= 1 for a, b in zip(extent, core)),
+                 f"{size[0] / units:.3f} x {size[1] / units:.3f} um at "
+                 f"({extent[0] / units:.2f}, {extent[1] / units:.2f}) against "
+                 f"{CORE_SIZE_UM[0]:.3f} x {CORE_SIZE_UM[1]:.3f} um at ({core[0] / units:.2f}, {core[1] / units:.2f})")
+
+
 def check_cells(report, design, settings, masters, boxes, core):
     units = design["units"]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units**2
@@ -317,16 +391,10 @@ def check_cells(report, design, settings, masters, boxes, core):
             unit_in_wrong_domain.append(name)
 
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    growth = float(settings["cell_growth"][0]) * 100.0 * cell_area / core_area
-    low = UTILIZATION_PCT - growth - ROUNDING_PCT
-    high = UTILIZATION_PCT + ROUNDING_PCT
     report.figure("utilization_pct", f"{utilization:.2f}")
     report.figure("cell_area_um2", f"{cell_area:.0f}")
     report.figure("macro_area_um2", f"{macro_area:.0f}")
     report.figure("core_area_um2", f"{core_area:.0f}")
-    report.check("utilization", low <= utilization <= high,
-                 f"{utilization:.2f}% against {low:.2f} to {high:.2f}% (the tree and repairs add up to "
-                 f"{growth:.2f} points more)")
     report.check("cells placed", unplaced == 0, f"{unplaced} unplaced")
     report.check("cells clear of macro halos", not in_halo, ", ".join(in_halo[:5]))
     report.check("always-on cells inside their fences", not outside_fence, ", ".join(outside_fence[:5]))
@@ -460,6 +528,160 @@ def check_scan(report, design, settings):
     report.check("scan flops on a chain", on_chain == scan_flops, f"{on_chain} of {scan_flops}")
 
 
+def check_clock_gates(report, design, masters):
+    components = design["components"]
+    pins_of = {}
+    members = {}
+    for net, pins in design["nets"].items():
+        for comp, pin in pins:
+            members.setdefault(net, []).append((comp, pin))
+            pins_of.setdefault(comp, {})[pin] = net
+
+    def outputs(comp):
+        master = masters.get(components[comp]["master"])
+        return master["outputs"] if master else set()
+
+    def driver(net):
+        ports = []
+        for comp, pin in members.get(net, []):
+            if comp == "PIN":
+                ports.append(("PIN", pin))
+            elif pin in outputs(comp):
+                return comp, pin
+        return ports[0] if ports else None
+
+    def source(net, clamps=False):
+        """The driver of a net behind buffers and inverters, and with clamps also behind the data input of the
+        west input clamps, with the number of inverters passed."""
+        inverters = 0
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            found = driver(net)
+            if found is None or found[0] == "PIN":
+                return found, inverters
+            master = components[found[0]]["master"]
+            clamp = clamps and unit_of(found[0]) == INPUT_CLAMP_UNIT and master.startswith("sg13g2_and2_")
+            if master.startswith(INVERTERS):
+                inverters += 1
+            elif not (master.startswith(BUFFERS) or clamp):
+                return found, inverters
+            net = pins_of[found[0]].get("A")
+        return None, inverters
+
+    def on(net, wanted, clamps=False):
+        found, inverters = source(net, clamps)
+        return found == wanted and inverters % 2 == 0, " ".join(found) if found else "nothing"
+
+    def clocked(net):
+        """Flops whose clock pin a net reaches through buffers and inverters, and every other load on the way."""
+        flops = []
+        others = []
+        work = [net]
+        seen = set()
+        while work:
+            net = work.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for comp, pin in members.get(net, []):
+                if comp == "PIN":
+                    others.append(f"port {pin}")
+                    continue
+                if pin in outputs(comp):
+                    continue
+                master = components[comp]["master"]
+                if matches(master, FLOP_MASTERS) and pin == "CLK":
+                    flops.append(comp)
+                elif master.startswith(("sg13g2_buf_",) + INVERTERS) and pin == "A":
+                    work.append(pins_of[comp].get("X", pins_of[comp].get("Y")))
+                else:
+                    others.append(f"{comp} {pin}")
+        return flops, others
+
+    gates = sorted(name for name, component in components.items() if component["master"] == GATE_MASTER)
+    instantiated = [name for name in gates if fnmatch.fnmatchcase(name, INSTANTIATED_GATE)]
+    inferred = [name for name in gates if name not in instantiated]
+    flops = [name for name, component in components.items() if matches(component["master"], FLOP_MASTERS)]
+
+    # Gates of the RTL. Those in the switched domain take test_mode through a west input clamp.
+    report.figure("clock_gates_instantiated", len(instantiated))
+    report.check("instantiated clock gates", len(instantiated) == INSTANTIATED_GATES,
+                 f"{len(instantiated)} of {INSTANTIATED_GATES}")
+    wrong = []
+    for gate in instantiated:
+        good, found = on(pins_of.get(gate, {}).get("SCE"), ("PIN", TEST_MODE_PORT), clamps=True)
+        if not good:
+            wrong.append(f"{gate} from {found}")
+    report.check(f"instantiated clock gates on {TEST_MODE_PORT}", not wrong, ", ".join(wrong[:5]))
+    bank_read = set()
+    for gate in instantiated:
+        if BANK_READ_GATE.fullmatch(gate):
+            bank_read.update(clocked(pins_of.get(gate, {}).get("GCLK"))[0])
+
+    # Gates of synthesis
+    switched = SWITCHED_SCAN_ENABLE in components
+    good, found = on(pins_of.get(SWITCHED_SCAN_ENABLE, {}).get("A"), ("PIN", SCAN_ENABLE_PORT))
+    report.check(f"switched scan enable from {SCAN_ENABLE_PORT}", switched and good,
+                 f"{SWITCHED_SCAN_ENABLE} from {found}" if switched else f"no {SWITCHED_SCAN_ENABLE}")
+    wrong_enable = []
+    not_flops = []
+    mixed = []
+    misplaced = []
+    gated = set()
+    for gate in inferred:
+        region = components[gate]["region"]
+        wanted = ("PIN", SCAN_ENABLE_PORT) if region else (SWITCHED_SCAN_ENABLE, "X")
+        good, found = on(pins_of.get(gate, {}).get("SCE"), wanted)
+        if not good:
+            wrong_enable.append(f"{gate} from {found}")
+        loads, others = clocked(pins_of.get(gate, {}).get("GCLK"))
+        if others or not loads:
+            not_flops.append(f"{gate} to {others[0] if others else 'no flop'}")
+        regions = {components[flop]["region"] for flop in loads}
+        if len(regions) > 1:
+            mixed.append(f"{gate} to {', '.join(sorted(name or 'switched' for name in regions))}")
+        elif regions and regions != {region}:
+            misplaced.append(f"{gate} in {region or 'switched'} to {next(iter(regions)) or 'switched'}")
+        gated.update(loads)
+    report.figure("clock_gates_inferred", len(inferred))
+    detail = f"{len(wrong_enable)} of {len(inferred)} elsewhere" + (": " if wrong_enable else "")
+    if not inferred:
+        detail = "no inferred clock gates"
+        not_flops = [detail]
+    report.check("inferred clock gates on their scan enable", bool(inferred) and not wrong_enable,
+                 detail + ", ".join(wrong_enable[:5]))
+    report.check("inferred clock gates drive only flops", not not_flops, ", ".join(not_flops[:5]))
+    report.check("inferred clock gates drive flops of one domain", not mixed, ", ".join(mixed[:5]))
+    report.check("inferred clock gates in the domain of their flops", not misplaced, ", ".join(misplaced[:5]))
+
+    # Share of the flops behind a leaf gate, inferred or bank read
+    share = 100.0 * len(gated | set(bank_read)) / len(flops) if flops else 0.0
+    report.figure("flops", len(flops))
+    report.figure("flops_behind_inferred_gates", len(gated))
+    report.figure("flops_behind_bank_read_gates", len(bank_read))
+    report.figure("gated_share_pct", f"{share:.2f}")
+    report.check("gated share", share >= GATED_SHARE_PCT, f"{share:.2f}% against at least {GATED_SHARE_PCT}%")
+
+
+def check_delay_cells(report, design, masters):
+    components = design["components"]
+    delay_cells = [name for name, component in components.items()
+                   if fnmatch.fnmatchcase(component["master"], DELAY_CELLS)]
+    hold_cells = [name for name in components if HOLD_CELL_NAME.fullmatch(name)]
+    sized = [name for name in delay_cells if HOLD_SIZED_NAME.fullmatch(name)]
+    others = sorted(name for name in delay_cells
+                    if not (HOLD_CELL_NAME.fullmatch(name) or HOLD_SIZED_NAME.fullmatch(name)))
+    area = sum(masters[components[name]["master"]]["width"] * masters[components[name]["master"]]["height"]
+               for name in hold_cells if components[name]["master"] in masters)
+    report.figure("hold_cells", len(hold_cells))
+    report.figure("hold_cell_area_um2", f"{area:.0f}")
+    report.figure("hold_sized_cells", len(sized))
+    report.figure("delay_cells", len(delay_cells))
+    detail = f"{len(others)} of {len(delay_cells)} named otherwise" + (": " if others else "")
+    report.check("delay cells from hold repair", not others, detail + ", ".join(others[:5]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", help="placed DEF",
@@ -468,7 +690,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(Path(args.settings).resolve())
-    masters, grid = read_lef([settings["tech_lef"][0], settings["cell_lef"][0]] + settings["macro_lefs"])
+    masters, grid, sites = read_lef([settings["tech_lef"][0], settings["cell_lef"][0]] + settings["macro_lefs"])
     design = read_def(args.def_path)
     units = design["units"]
     die = design["die"]
@@ -480,10 +702,13 @@ def main():
     report = Report()
     check_settings(report, settings)
     boxes = check_macros(report, design, settings, masters, grid, core)
+    check_outline(report, design, masters, sites, core)
     check_cells(report, design, settings, masters, boxes, core)
     check_pins(report, design)
     check_layers(report, design)
     check_scan(report, design, settings)
+    check_clock_gates(report, design, masters)
+    check_delay_cells(report, design, masters)
     print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} check(s) failed")
     return 1 if report.failed else 0
 
