@@ -118,8 +118,9 @@ time_modes {shift mbist} $repair_corners
 estimate_parasitics -placement
 
 # Repair
-repair_timing -setup
+# Hold goes first, because the setup repair mends any hold miss that it meets with plain buffers.
 repair_hold
+repair_timing -setup
 assign_domains
 connect_supplies
 detailed_placement

@@ -34,6 +34,12 @@ $(BUILD)/place/place.png: $(BUILD)/place/place.odb flow/picture.tcl
 check-floorplan: $(BUILD)/place/place.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/place.def
 
+# Hold margins of single endpoints for the next run, from this run's ECO and final stages
+.PHONY: hold-margins
+hold-margins: $(BUILD)/final/final.odb flow/hold_margins.py
+	python3 flow/hold_margins.py --seen $(BUILD)/eco/hold_seen.txt --final $(BUILD)/final/hold_final.txt \
+	    --run "$(HOLD_MARGIN_RUN)" --out flow/hold_margins.tcl
+
 # Stages after placement
 LAYOUT_STAGES += cts route eco final
 SIGNOFF_STAGE = final

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--seen", help="slacks right after the last hold repair of the earlier run")
     parser.add_argument("--final", help="extracted slacks of the same run's final layout")
     parser.add_argument("--none", action="store_true", help="write a file without margins")
+    parser.add_argument("--run", default="", help="the run that the slacks come from, for the file's header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -67,7 +68,7 @@ def main():
             sys.exit("give --seen and --final, or --none")
         seen = read_slacks(args.seen)
         final = read_slacks(args.final)
-        source = f"{args.seen} and {args.final}"
+        source = f"{args.seen} and {args.final}" + (f" of {args.run}" if args.run else "")
         for endpoint, slack in final.items():
             if endpoint not in seen:
                 # The repair saw more slack than the bound, and the final layout lost it below the bound.

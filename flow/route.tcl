@@ -30,8 +30,8 @@ report_stage global_route $out [scenes $modes $repair_corners]
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
 repair_hold
+repair_timing -setup
 assign_domains
 connect_supplies
 detailed_placement

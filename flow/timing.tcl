@@ -134,8 +134,10 @@ proc repair_hold {args} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
+    # The router's hold repair also pads ends that meet hold narrowly; -hold_missed_only leaves those to the
+    # margins above.
     unset_dont_use $::hold_cells
-    repair_timing -hold {*}$args
+    repair_timing -hold -hold_missed_only {*}$args
     set_dont_use $::dont_use
     set renamed 0
     foreach inst [$block getInsts] {
@@ -183,4 +185,53 @@ proc write_hold_slacks {file scenes bound} {
     }
     close $out
     puts "Hold slacks: [dict size $worst] endpoints under $bound ns in $file"
+}
+
+# Clock-gating checks: the worst setup and hold path into the enable of every clock gate, by scene
+proc report_gating {file scenes} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::inferred_gate_master} {
+            lappend gates [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/GATE]
+        }
+    }
+    set report [open $file w]
+    puts $report "# clock-gating checks on the enables of [llength $gates] clock gates"
+    foreach scene $scenes {
+        with_output_to_variable setup {
+            report_checks -path_delay max -scenes $scene -to $gates -format end -digits 3
+        }
+        with_output_to_variable hold {
+            report_checks -path_delay min -scenes $scene -to $gates -format end -digits 3
+        }
+        puts $report "# $scene"
+        puts $report $setup
+        puts $report $hold
+    }
+    with_output_to_variable text {
+        report_checks -path_delay max -scenes [lindex $scenes 0] -to $gates -format full_clock_expanded -digits 3
+    }
+    puts $report "# worst enable path in [lindex $scenes 0]"
+    puts $report $text
+    close $report
+}
+
+# Clock arrival at each macro against the registers that drive it: the worst hold path into each macro,
+# with its launch and capture clock latency
+proc report_macro_clocks {file scene} {
+    set report [open $file w]
+    puts $report [format "# %-48s %8s %8s %8s  (ns, %s)" macro launch capture slack $scene]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [string map {[ \\[ ] \\]} [$inst getName]]
+        with_output_to_variable text {
+            report_checks -path_delay min -scenes $scene -to [get_pins $name/*] -format full -digits 3
+        }
+        set latencies [regexp -all -inline {([-\d.]+)\s+[-\d.]+\s+clock network delay} $text]
+        regexp {([-\d.]+)\s+slack} $text -> slack
+        puts $report [format "%-50s %8.3f %8.3f %8.3f" [$inst getName] [lindex $latencies 1] [lindex $latencies 3] $slack]
+    }
+    close $report
 }
