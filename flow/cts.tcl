@@ -13,7 +13,7 @@ foreach corner $repair_corners {
     }
 }
 read_db $::env(PLACE_DIR)/place.odb
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 time_modes func $repair_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use

@@ -13,7 +13,7 @@ foreach corner $signoff_corners {
     }
 }
 read_db $::env(ECO_DIR)/eco.odb
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 time_modes $modes $signoff_corners
 set block [ord::get_db_block]

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Writes flow/hold_margins.tcl, the hold margins of single endpoints for the hold repairs of the layout.
 
-An endpoint keeps a margin only where the extracted hold slack of an earlier run (the final stage's, on its
-own extraction at every corner) fell below the slack that the run's last hold repair saw (the ECO stage's,
+An endpoint keeps a margin only where the extracted hold slack of an earlier run (sign-off's, or the final
+stage's on its own extraction at every corner) fell below the slack that the run's last hold repair saw (the ECO stage's,
 right after it), and the margin is that difference. The margin is set on the clock pin that captures at the
 endpoint, as the largest of its endpoints' differences. Both inputs are the "pin slack" files that
 write_hold_slacks in flow/timing.tcl writes; an endpoint missing from either had more slack than its bound.
 
     python3 flow/hold_margins.py --seen build/sas_former/eco/hold_seen.txt \
         --final build/sas_former/final/hold_final.txt --out flow/hold_margins.tcl
+    python3 flow/hold_margins.py --seen build/sas_former/eco/hold_seen.txt \
+        --signoff build/signoff/sas_former/timing/*/*/sta.tsv --out flow/hold_margins.tcl
     python3 flow/hold_margins.py --none --out flow/hold_margins.tcl
 """
 
@@ -18,6 +20,14 @@ import sys
 
 # Differences under this are the rounding of the reports.
 RESOLUTION_NS = 0.001
+
+
+def read_bound(path):
+    with open(path) as file:
+        found = re.match(r"# hold slack in ns at each endpoint under ([\d.]+) ns", file.readline())
+    if not found:
+        sys.exit(f"{path}: not a hold slack file")
+    return float(found.group(1))
 
 
 def read_slacks(path):
@@ -34,6 +44,28 @@ def read_slacks(path):
             slacks[words[0]] = float(words[1])
         except ValueError:
             sys.exit(f"{path}:{number}: cannot read '{line}'")
+    return slacks
+
+
+def read_signoff_slacks(paths):
+    """Worst hold slack of each endpoint over sign-off's timing tables (timing/MODE/CORNER/sta.tsv)."""
+    slacks = {}
+    for path in paths:
+        count = 0
+        with open(path) as file:
+            for number, line in enumerate(file, 1):
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] != "slack" or len(fields) < 6 or fields[1] != "min":
+                    continue
+                try:
+                    slack = float(fields[4])
+                except ValueError:
+                    sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
+                endpoint = fields[5]
+                slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
+                count += 1
+        if count == 0:
+            sys.exit(f"{path}: no hold slacks")
     return slacks
 
 
@@ -56,6 +88,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--seen", help="slacks right after the last hold repair of the earlier run")
     parser.add_argument("--final", help="extracted slacks of the same run's final layout")
+    parser.add_argument("--signoff", nargs="+", help="sign-off's timing tables of the same run, in place of --final")
     parser.add_argument("--none", action="store_true", help="write a file without margins")
     parser.add_argument("--run", default="", help="the run that the slacks come from, for the file's header")
     parser.add_argument("--out", required=True)
@@ -64,11 +97,17 @@ def main():
     margins = {}
     source = "no earlier run"
     if not args.none:
-        if not args.seen or not args.final:
-            sys.exit("give --seen and --final, or --none")
+        if not args.seen or not (args.final or args.signoff):
+            sys.exit("give --seen and --final or --signoff, or --none")
         seen = read_slacks(args.seen)
-        final = read_slacks(args.final)
-        source = f"{args.seen} and {args.final}" + (f" of {args.run}" if args.run else "")
+        if args.signoff:
+            bound = read_bound(args.seen)
+            final = {endpoint: slack for endpoint, slack in read_signoff_slacks(args.signoff).items() if slack < bound}
+            reference = "sign-off's timing tables"
+        else:
+            final = read_slacks(args.final)
+            reference = args.final
+        source = f"{args.seen} and {reference}" + (f" of {args.run}" if args.run else "")
         for endpoint, slack in final.items():
             if endpoint not in seen:
                 # The repair saw more slack than the bound, and the final layout lost it below the bound.

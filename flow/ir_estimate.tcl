@@ -11,7 +11,7 @@ foreach lib $typical_libs {
 }
 read_db $::env(TIMING_DB)
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 estimate_parasitics -placement
 
 # Without the workload, every data net toggles in one cycle of ir_activity, which is more than the

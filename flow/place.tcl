@@ -11,7 +11,7 @@ foreach lib $slow_libs {
 }
 read_db $::env(PDN_DIR)/pdn.odb
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
 

@@ -9,7 +9,7 @@ foreach lib $slow_libs {
 }
 read_db $::env(TIMING_DB)
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 estimate_parasitics -placement
 
 # The SDC sets the same derate and uncertainty. They are set again here, so that this report holds to the

@@ -13,7 +13,7 @@ foreach corner $repair_corners {
     }
 }
 read_db $::env(CTS_DIR)/cts.odb
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 time_modes $modes $repair_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max

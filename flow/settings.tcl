@@ -137,6 +137,8 @@ set ir_activity 0.2
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set place_density 0.60
+# Cut resistance in ohms, as the technology LEF gives it (flow/rc.tcl)
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp
               sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 
