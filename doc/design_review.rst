@@ -154,3 +154,76 @@ fixed in the specification before the RTL was written.
        and a ping whose ``echo_tlast`` is not on beat 257 is discarded and
        counted.
      - bench run ``test=framing``
+
+Release 1.1
+-----------
+
+The plan for clock gating throughout and the new hold repair was read against
+the requirements in the same way. Each case below was fixed before the layout
+of release 1.1, and each has the check or run that covers it in that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R11
+     - Inferred gates with their test enable on ``test_mode`` clock every flop
+       in capture too. A 32-bit register loaded under its valid then captures
+       D whatever the valid is, so a stuck-at fault on the valid or its cone
+       no longer changes the captured word. In release 1.0 the recirculation
+       multiplexer made such a fault visible.
+     - medium
+     - The inferred gates take their domain's ``scan_en`` as test enable, and
+       the ten placed gates keep ``test_mode``.
+     - ``flow/check_floorplan.py`` on the placed and final DEF (every inferred
+       gate's SCE traced to its domain's scan enable), seen to fail on the
+       cases ``gate_enable_tied_low`` and ``gate_enable_on_test_mode``; scan
+       flush of every chain on the final netlist
+   * - R12
+     - With the delay cells allowed for the whole flow, the resizer takes
+       ``sg13g2_dlygate4sd*`` for buffers, so design repair or setup repair
+       can rebuffer a setup-critical net with a cell made to add delay.
+     - medium
+     - The delay cells stay dont-use everywhere and are freed only around each
+       hold repair. A buffer that hold repair sizes into a delay cell takes a
+       hold name, and the floorplan check fails on a delay cell with any other
+       name.
+     - ``flow/check_floorplan.py`` on the final DEF, seen to fail on the case
+       ``delay_cell_outside_hold_repair``; setup slack by mode at sign-off
+   * - R13
+     - A minimum group width from area alone is 2 (30.8 um2 for the gate
+       against 2 x 18.1 um2 of multiplexers), while the gate's clock pin
+       switches every cycle. On groups that are enabled in almost every cycle
+       small gates add power.
+     - low
+     - The width is derived from area and from the enables' duty in the
+       scatter window, starting at four flops. A group that is almost always
+       enabled may stay ungated with that figure as its reason.
+     - the clock gating section of the specification with
+       ``doc/gating_power.rst`` and the per-unit table; sign-off power in the
+       scatter window before and after (``runs/gating-01.rst``)
+   * - R14
+     - A hold margin rule stated on parasitics is risky only on the capture
+       clock. A macro pin whose data path estimates at 0.30 ns and extracts at
+       0.25 ns at fast keeps no margin and ends at -0.05 ns.
+     - low
+     - A margin is kept at an endpoint where an earlier run's extracted hold
+       slack fell below the slack that its last hold repair saw, and equals
+       that difference (``flow/hold_margins.py``).
+     - hold slack at fast in every mode at sign-off; the list of clock pins
+       with a margin in ``flow/hold_margins.tcl`` and ``runs/gating-01.rst``
+   * - R15
+     - Less cell area in the frozen outline cannot stay at 52%. Removing the
+       multiplexers frees about 44,400 um2 and the gates put back 4,700 to
+       9,400 um2, so utilization falls to about 51%, and a check that holds
+       the placed design to 52% would fail, which no added logic may mend.
+     - low
+     - 52% set the outline at RTL freeze. The floorplan check holds the die
+       and core to the frozen sizes and reports utilization as a result.
+     - ``flow/check_floorplan.py`` in CI (seen to fail on the case
+       ``die_one_site_wider``); utilization in the README's targets table

@@ -1,19 +1,19 @@
-.. Sign-off figures of the released layout, from the whole sign-off run in runs/close-01.rst,
+.. Sign-off figures of the released layout, from the whole sign-off run in runs/gating-01.rst,
 .. each set here once and used below
 
-.. |POWER_MW| replace:: 80.6 mW
-.. |IR_VDD_MV| replace:: 0.44 mV (0.04%)
-.. |IR_VDD_SW_MV| replace:: 3.52 mV (0.29%)
-.. |IR_VSS_MV| replace:: 3.17 mV (0.26%)
+.. |POWER_MW| replace:: 68.6 mW
+.. |IR_VDD_MV| replace:: 0.40 mV (0.03%)
+.. |IR_VDD_SW_MV| replace:: 3.26 mV (0.27%)
+.. |IR_VSS_MV| replace:: 2.87 mV (0.24%)
 .. |IR_CHIP_VDD_MV| replace:: 23.5 mV
-.. |IR_CHIP_VDD_SW_MV| replace:: 19.6 mV
-.. |IR_CHIP_VSS_MV| replace:: 20.0 mV
-.. |SETUP_FUNC_NS| replace:: +0.404 ns
-.. |SETUP_MBIST_NS| replace:: +0.404 ns
-.. |SETUP_SHIFT_NS| replace:: +1.640 ns
-.. |HOLD_NS| replace:: +0.109 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.22 ns at the slow corner
-.. |PORT_SKEW_NS| replace:: 0.35 ns
+.. |IR_CHIP_VDD_SW_MV| replace:: 19.9 mV
+.. |IR_CHIP_VSS_MV| replace:: 20.4 mV
+.. |SETUP_FUNC_NS| replace:: +0.377 ns
+.. |SETUP_MBIST_NS| replace:: +0.377 ns
+.. |SETUP_SHIFT_NS| replace:: +1.754 ns
+.. |HOLD_NS| replace:: +0.004 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.37 ns at the slow corner
+.. |PORT_SKEW_NS| replace:: 0.25 ns
 
 SAS image former: integration notes
 ===================================
@@ -443,7 +443,10 @@ mean latency of ``clk`` at the block's registers is |CLK_LATENCY_NS|, and the
 registers on the ports lie within |PORT_SKEW_NS| of it. The chip's registers
 on these ports should therefore be clocked at about the same time as the
 block's, with the chip's tree balanced to that latency and not to the ``clk``
-pin. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
+pin. The balance is needed: with ``clk`` driven straight from the top's clock
+port, the image outputs miss setup by 0.373 ns at the slow corner in the
+read-back of the views (``make views-check``), because the clock gates added
+0.15 ns of latency at release 1.1. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
 chip times its master against the forwarded clock as it leaves the block.
 
 The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with
@@ -494,11 +497,15 @@ Scan
 ~~~~
 
 Every register is on a scan chain except the TAP's, which set up the test
-modes. ``test_mode`` opens the clock gates, so ``ctl_clk`` passes each
-``clk`` pulse and all chains shift on ``clk``. It also opens the clamps in
-both directions, and takes each reset but ``tap_trst_n`` straight from
-``rst_n``, past its synchronizer. ``scan_en`` selects shift (1) or capture
-(0).
+modes. ``test_mode`` opens the ten clock gates that the RTL places, so
+``ctl_clk`` passes each ``clk`` pulse and all chains shift on ``clk``. It also
+opens the clamps in both directions, and takes each reset but ``tap_trst_n``
+straight from ``rst_n``, past its synchronizer. ``scan_en`` selects shift (1)
+or capture (0), and it is also the test enable of the 293 clock gates that
+synthesis inferred from the registers' load enables. Shift therefore clocks
+every flop, while in capture a register behind such a gate loads only when its
+functional enable is on, as in functional use. The chip's test generation
+must model ``sg13g2_slgcp_1`` with its ``SCE`` pin on ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +636,8 @@ Not checked at block level
    * - ``test_mode`` and ``scan_en`` are constants in each mode, so their
        changes are not timed.
      - Change them with ``clk`` stopped, and leave time for the ``scan_en``
-       tree to settle before the next edge.
+       tree, which also reaches the test enables of the inferred clock gates,
+       to settle before the next edge.
    * - The kit's extra DRC rules were left out, as at a release.
      - Sign-off runs the main rules. A chip-level run with the extra rules
        covers the block.

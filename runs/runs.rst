@@ -138,3 +138,13 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 722,534
      - ``release-1.0.rst``
+   * - gating-01
+     - c61f243
+     - clock gating, hold repair with delay cells and learned margins, whole sign-off with --record: SIGNOFF PASS
+     - +0.377
+     - 0.0
+     - +0.004
+     -
+     - 0
+     - 674,278
+     - ``gating-01.rst``
