@@ -217,6 +217,10 @@ Four figures moved the wrong way:
   without balancing its tree to the block's latency (+0.305 ns at release
   1.0), so that balance is now required.
 
+.. image:: routed.png
+   :alt: Routed layout of commit c61f243
+   :width: 100%
+
 Not checked
 -----------
 
