@@ -20,8 +20,10 @@ Sign-off
 c61f243 gave SIGNOFF PASS (30 checks passed; frozen, levels, faults and record
 not applicable, since the run wrote the record), and the project's netlist
 simulations and scan flush passed on its final netlist (``runs/gating-01.rst``).
-The release run from a fresh clone is in ``runs/release-1.1.rst``. No item is
-pending.
+``make signoff THREADS=8`` in a fresh clone of commit 323cf98 rebuilt the same
+layout bit for bit, gave SIGNOFF PASS with 31 checks passed, and passed every
+netlist simulation and the scan flush. ``signoff run --release`` on it then
+had nothing open (``runs/release-1.1.rst``). No item is pending.
 
 .. list-table::
    :header-rows: 1

@@ -148,3 +148,13 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 674,278
      - ``gating-01.rst``
+   * - release-1.1
+     - 323cf98
+     - make signoff from a fresh clone: SIGNOFF PASS, 31 checks, own simulations pass; --release: nothing open
+     - +0.377
+     - 0.0
+     - +0.004
+     -
+     - 0
+     - 674,278
+     - ``release-1.1.rst``

@@ -1,0 +1,39 @@
+Release 1.1 runs
+================
+
+Commit 323cf98, which holds the layout inputs of commit c61f243, was cloned
+fresh beside the locked files, with ``build/`` linked to an empty folder, and
+built with ``make signoff THREADS=8``. The run rebuilt everything from the
+RTL. Its final DEF and GDS have the MD5 sums of the layout that wrote
+``runs/signoff.csv`` (``45ec339f...`` and ``50842435...``), so the layout is
+the same bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make signoff THREADS=8``, sign-off
+     - SIGNOFF PASS, 31 passed (lock, rebuilt 4 of 4, record 19 of 19 among
+       them); frozen, levels and faults not applicable
+   * - the same, netlist simulations
+     - 8 of 8 runs passed: reset four-state run, power cycle (every port and 399
+       always-on bits known with VDD_SW off, 4,096 beats equal to the model),
+       MBIST through the TAP (0x001, and 0x023 with a stuck cell), and the
+       broken copies of each failing as expected
+   * - the same, scan flush
+     - every one of the 24 chains shows the pattern after exactly its length;
+       the cut and crossed chains fail as expected
+   * - the same, exit status
+     - 0
+   * - ``signoff run signoff/sas_former.toml --release``
+     - SIGNOFF PASS, 31 passed, nothing open and nothing pending, exit 0
+   * - ``.ci/run`` in a fresh clone of commit 323cf98 without the locked files,
+       as ``env -i HOME=<empty folder> PATH=... LANG=C.UTF-8``
+     - 6 passed, 0 failed, exit 0, in 4 min 16 s (the lock not applicable)
+
+Sign-off figures of the run::
+
+    setup_slack_ns=0.37682 hold_slack_ns=0.0038 power_mw=68.607
+    cell_area_um2=6.7428e+05 synth_cells=28876 bench_ping_cycles=2220
+    die_area_um2=4.1149e+06
