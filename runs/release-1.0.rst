@@ -18,7 +18,7 @@ applies passed. The figures equal those of ``runs/signoff.csv``.
 
 The release commit then went through the checks a new user would run, on
 commit 2920ef5, which holds the release's README, note and records. Each ran
-in a fresh clone with no ``../shared`` beside it, as ``env -i
+in a fresh clone without the locked files beside it, as ``env -i
 HOME=<empty folder> PATH=... LANG=C.UTF-8``:
 
 .. list-table::
@@ -28,7 +28,7 @@ HOME=<empty folder> PATH=... LANG=C.UTF-8``:
      - result
    * - ``make ci`` (the README's test command)
      - 5 passed, 0 failed, exit 0, in 3 min 40 s; ``lock`` not applicable
-       ("there is no ../shared/lock, so nothing was compared"), design, bench,
+       (no locked files to compare with), design, bench,
        coverage and mutants passed, then placement, the early run,
        equivalence and the floorplan check
    * - ``.ci/run``
