@@ -1,7 +1,8 @@
 # Clocks of sas_former, shared by every mode. The mode file sets sdc_mode first.
 
-# Core clock
-if {$sdc_mode eq "shift"} {
+# Core clock, at the tester's rate in the test modes
+set sdc_test_mode [expr {$sdc_mode in {shift capture}}]
+if {$sdc_test_mode} {
     set clk_period 50.0
 } else {
     set clk_period 8.695
@@ -10,8 +11,8 @@ create_clock -name clk -period $clk_period [get_ports clk]
 
 # Control clock
 set ctl_gate_out [get_pins u_clock_reset.u_ctl_gate.u_cell/GCLK]
-if {$sdc_mode eq "shift"} {
-    # test_mode holds the control clock gate open, so ctl_clk passes every clk pulse during shift.
+if {$sdc_test_mode} {
+    # test_mode holds the control clock gate open, so ctl_clk passes every clk pulse in shift and capture.
     create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 1 $ctl_gate_out
 } else {
     # The control clock gate passes every second clk pulse. Its output rises on clk edge 1,
@@ -26,7 +27,7 @@ create_generated_clock -name cfg_aclk -source $ctl_gate_out -master_clock ctl_cl
 create_clock -name tck -period 50.0 [get_ports tap_tck]
 
 # Uncertainty, 3% of each period for setup
-if {$sdc_mode eq "shift"} {
+if {$sdc_test_mode} {
     set_clock_uncertainty -setup 1.5 [all_clocks]
 } else {
     set_clock_uncertainty -setup 0.261 [get_clocks clk]

@@ -25,12 +25,16 @@ set_input_delay {*}$tck_edge -min 0.0 $tap_in
 set_output_delay {*}$tck_edge -max 25.0 $tap_out
 set_output_delay {*}$tck_edge -min 0.0 $tap_out
 
-if {$sdc_mode eq "shift"} {
+if {$sdc_test_mode} {
     # Tester on every other port at 20 MHz
     set clk_edge [at_mean_arrival clk]
     set ctl_edge [at_mean_arrival ctl_clk]
-    set_input_delay {*}$clk_edge -max 25.0 [concat $echo_in $image_in $scan_in]
-    set_input_delay {*}$clk_edge -min 0.0 [concat $echo_in $image_in $scan_in]
+    set tester_in [concat $echo_in $image_in $scan_in]
+    if {$sdc_mode eq "capture"} {
+        lappend tester_in [get_ports scan_en]
+    }
+    set_input_delay {*}$clk_edge -max 25.0 $tester_in
+    set_input_delay {*}$clk_edge -min 0.0 $tester_in
     set_output_delay {*}$clk_edge -max 25.0 [concat $echo_out $image_out $scan_out]
     set_output_delay {*}$clk_edge -min 0.0 [concat $echo_out $image_out $scan_out]
     set_input_delay {*}$ctl_edge -max 25.0 $cfg_in

@@ -18,10 +18,11 @@ top_supply_layer = "TopMetal1"
 # Clocks. The first entry that matches a clock and mode binds.
 # Setup uncertainty is 3% of each period, hold uncertainty 50 ps.
 
-# Scan shift: the tester clocks every scanned register at 20 MHz through clk.
+# Scan shift and capture: the tester clocks every scanned register at 20 MHz
+# through clk, for the shift and for the capture pulse alike.
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
@@ -45,10 +46,13 @@ name = ["tck"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
-# Any other clock of the shift mode runs at the tester's 20 MHz.
+# Any other clock of the test modes runs at the tester's 20 MHz: ctl_clk
+# and cfg_aclk take every clk pulse while test_mode holds the control
+# clock gate open.
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
+period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
 # Port budgets. The first entry that matches a port and mode binds.
@@ -59,11 +63,12 @@ name = ["tap_*"]
 input_ns = [0.0, 25.0]
 output_ns = [0.0, 25.0]
 
-# Scan shift: every other port is driven and strobed by the tester at
-# 20 MHz, with the same half-period budget as the TAP.
+# Scan shift and capture: every other port, scan_en among them, is driven
+# and strobed by the tester at 20 MHz, with the same half-period budget as
+# the TAP.
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 25.0]
 output_ns = [0.0, 25.0]
 

@@ -15,6 +15,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
@@ -34,17 +38,18 @@ reason = "byte offset within a 32-bit register word"
 
 # Crossings
 
-# In shift, test_mode takes every reset straight from rst_n, which the tester holds steady while the
-# chains shift, so no release happens during shift.
+# In shift and capture, test_mode takes every reset straight from rst_n, which the tester holds steady
+# through the whole scan test, so no release happens while the chains shift or capture.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "resets bypass their synchronizers in shift, and rst_n is static there"
+modes = ["shift", "capture"]
+reason = "resets bypass their synchronizers in shift and capture, and rst_n is static there"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+modes = ["func", "mbist"]
 reason = "outside pin, asserted at once and released through a two-flop synchronizer on clk and on ctl_clk"
 
 # tap_trst_n clears the TAP's tck registers at once, as IEEE 1149.1 has it, and is released while
