@@ -110,11 +110,12 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
-# Port budgets follow the tree, so the constraints are read again with propagated clocks. Shift and memory
-# test join here, because the chains' hold and the BIST ports' paths are timed in those modes alone.
+# Port budgets follow the tree, so the constraints are read again with propagated clocks. The test modes
+# and memory test join here, because the chains' hold, the scan_en paths and the BIST ports' paths are timed
+# in those modes alone.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
-time_modes {shift mbist} $repair_corners
+time_modes {shift capture mbist} $repair_corners
 estimate_parasitics -placement
 
 # Repair

@@ -65,22 +65,32 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/gds.py
 
 # Hand-off views. Each corner's timing view is written in a session of its own, and the constraints leave out
 # the drivers of the inputs, which the top provides.
+# The functional models are named by corner alone, those of shift and capture by mode and corner.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 .PHONY: views
-VIEW_MODES := func shift mbist
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+VIEW_MODES := func shift capture mbist
+VIEW_TEST_MODES := shift capture
+VIEW_TEST_CORNERS := slow fast
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+             $(foreach mode,$(VIEW_TEST_MODES),$(foreach corner,$(VIEW_TEST_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+views: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
        $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).upf $(VIEWS)/$(DESIGN).gds
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/final.odb
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(BUILD)/final/final_$*.sdc > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/final.odb $(VIEWS)/$(DESIGN)_func.sdc flow/views.tcl
-	@mkdir -p $(VIEWS)/$*
-	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* FINAL_DIR=$(BUILD)/final THREADS=$(THREADS) \
-	    $(call pnr_stage,views,flow/views.tcl,$(VIEWS)/$*) > $(VIEWS)/$*/views.log 2>&1 \
-	    || { tail -20 $(VIEWS)/$*/views.log; exit 1; }
+# $(1) name of the model, $(2) mode, $(3) corner
+define view_model
+$(VIEWS)/$(DESIGN)_$(1).lib: $(BUILD)/final/final.odb $(VIEWS)/$(DESIGN)_$(2).sdc flow/views.tcl
+	@mkdir -p $(VIEWS)/$(1)
+	VIEWS_DIR=$(VIEWS) VIEW_MODE=$(2) VIEW_CORNER=$(3) FINAL_DIR=$(BUILD)/final THREADS=$(THREADS) \
+	    $$(call pnr_stage,views,flow/views.tcl,$(VIEWS)/$(1)) > $(VIEWS)/$(1)/views.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$(1)/views.log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner),func,$(corner))))
+$(foreach mode,$(VIEW_TEST_MODES),$(foreach corner,$(VIEW_TEST_CORNERS),$(eval $(call view_model,$(mode)_$(corner),$(mode),$(corner)))))
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_$(firstword $(VIEW_CORNERS)).lib
 	test -f $@
@@ -102,7 +112,7 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/final/final.gds
 	cp $< $@
 
 # Committed copies of the abstract and the timing models, with the mark that the build writes
-VIEWS_COMMITTED := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEWS_COMMITTED := $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
 .PHONY: views-commit
 views-commit: $(VIEWS_COMMITTED)
 	@mkdir -p views

@@ -145,7 +145,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Timing
 set ocv_derate 0.05
 set setup_uncertainty 0.03
-set modes {func shift mbist}
+set modes {func shift capture mbist}
 set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
 # Repairs time the slow and fast corners. The final stage adds the typical one, at which sign-off judges
 # clock slew.

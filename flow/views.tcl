@@ -1,9 +1,10 @@
-# Functional timing view of sas_former at one corner, and its abstract
+# Timing view of sas_former in one mode at one corner, and its abstract
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set out $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set_thread_count $threads
 
 # One corner a session, because with several loaded the fast view takes the slow clock-to-output.
@@ -11,7 +12,7 @@ foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
 read_db $::env(FINAL_DIR)/final.odb
-read_sdc $out/${top}_[lindex $modes 0].sdc
+read_sdc $out/${top}_$mode.sdc
 read_spef $::env(FINAL_DIR)/final_$corner.spef
 
 # Generated-file mark
@@ -30,9 +31,15 @@ proc mark_generated {path comment_open comment_close} {
     close $file
 }
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
-mark_generated $out/${top}_$corner.lib "/*" " */"
-if {$corner eq [lindex $signoff_corners 0]} {
+# The functional models keep the names of release 1.1. Those of the test modes carry the mode's name.
+if {$mode eq [lindex $modes 0]} {
+    set name ${top}_$corner
+} else {
+    set name ${top}_${mode}_$corner
+}
+write_timing_model -library_name $name -cell_name $top $out/$name.lib
+mark_generated $out/$name.lib "/*" " */"
+if {$mode eq [lindex $modes 0] && $corner eq [lindex $signoff_corners 0]} {
     write_abstract_lef $out/$top.lef
     mark_generated $out/$top.lef "#" ""
 }
