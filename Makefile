@@ -90,6 +90,7 @@ include tb/unit/unit.mk
 include tb/lanes.mk
 include verify/scan.mk
 include verify/verify.mk
+include verify/capture.mk
 include doc/doc.mk
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))

@@ -102,8 +102,21 @@ verify-power-cycle: $(filter $(VERIFY_DIR)/power_cycle%,$(VERIFY_RUNS))
 verify-mbist: $(filter $(VERIFY_DIR)/mbist%,$(VERIFY_RUNS))
 	$(call verify_report,$^)
 
+# The capture simulation needs the chains, so it runs on a netlist of placement or later.
+ifeq ($(VERIFY_STAGE),synth)
+VERIFY_CAPTURE = echo "capture simulation not run: the synthesized netlist has no scan chains"; false
+else
+VERIFY_CAPTURE = $(MAKE) --no-print-directory verify-capture CAPTURE_NETLIST=$(VERIFY_NETLIST) CAPTURE_STAGE=$(VERIFY_STAGE)
+endif
+
 verify: $(VERIFY_RUNS)
 	@echo "== netlist simulations of $(VERIFY_NETLIST)"
-	$(call verify_report,$^)
+	@status=0; \
+	echo "== $(VERIFY_STAGE) capture"; \
+	$(VERIFY_CAPTURE) || status=1; \
+	cat $^; passed=$$(cat $^ | grep -cE '^[^ ]+ [^ ]+ PASS'); \
+	echo "$$passed of $(words $^) runs passed"; \
+	test $$passed -eq $(words $^) || status=1; \
+	exit $$status
 
 FORCE:
