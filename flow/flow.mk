@@ -118,12 +118,12 @@ views-commit: $(VIEWS_COMMITTED)
 	@mkdir -p views
 	cp $^ views/
 
-# Read-back of the views as the top level reads them. The router links each corner's model with the abstract
-# under a top, one corner a session, and the GDS is then compared with the abstract. The router runs with
+# Read-back of the views as the top level reads them. The router links each model with the abstract under a
+# top, one model a session, and the GDS is then compared with the abstract. The router runs with
 # OpenROAD's options alone, because with those of the stages it stops at the pins that the functional models
 # leave without arcs (scan_out), which the script lists itself.
 READBACK_LEF ?= $(VIEWS)/$(DESIGN).lef
-READBACK_LIBS ?= $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+READBACK_LIBS ?= $(VIEW_LIBS)
 READBACK_GDS ?= $(VIEWS)/$(DESIGN).gds
 PYTHON_EXE ?= python3
 .PHONY: views-check
@@ -134,7 +134,7 @@ views-check: $(READBACK_LEF) $(READBACK_LIBS) $(READBACK_GDS) views/readback.tcl
 	    log=$(VIEWS)/readback/$$(basename $$lib .lib).log; \
 	    READBACK_LEF=$(READBACK_LEF) READBACK_LIB=$$lib READBACK_TOP=tests/cases/views/$(DESIGN)_top.v THREADS=$(THREADS) \
 	        $(PNR) -exit -no_init -no_splash -threads $(THREADS) views/readback.tcl > $$log 2>&1 || status=1; \
-	    grep '^Pins\|^FAIL\|setup slack\|^Read-back' $$log; \
+	    grep '^Pins\|^FAIL\|^Model\|setup slack\|hold slack\|^Read-back' $$log; \
 	done; \
 	$(PYTHON_EXE) views/readback.py --lef $(READBACK_LEF) --gds $(READBACK_GDS) --map $(PLATFORM_DIR)/sg13g2.map || status=1; \
 	exit $$status
