@@ -227,3 +227,73 @@ of release 1.1, and each has the check or run that covers it in that release.
        and core to the frozen sizes and reports utilization as a result.
      - ``flow/check_floorplan.py`` in CI (seen to fail on the case
        ``die_one_site_wider``); utilization in the README's targets table
+
+Release 1.2
+-----------
+
+The plan for test-mode sign-off was read against the requirements in the same
+way before the constraints of capture were written. Each case below has the
+check or run that covers it in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R16
+     - The ``scan_en`` paths had never been hold-repaired, because
+       ``scan_en`` was a constant in every mode. With a minimum input delay of
+       0 ns from the mean clock arrival, a select pin on a flop clocked 0.2 ns
+       after the mean needs about 0.4 ns of ``scan_en`` delay plus its hold
+       time. A good chip would then take SI at the capture pulse or D at the
+       last shift.
+     - medium
+     - Capture times ``scan_en`` as an input of the tester, and capture is
+       one of the modes of the hold repair in the tree, route and ECO stages.
+     - hold at fast in capture on all 6,048 select pins and test enables at
+       sign-off; worst ``scan_en`` paths in ``runs/test-01.rst``
+   * - R17
+     - The bank read-register gates take ``test_mode``, so in capture the
+       bank read data, the ping buffers' read data and the ping collars'
+       compare registers load from macro outputs that hold what the last
+       shift cycle's accesses left. A reference from deposited state or from
+       the RTL disagrees on these bits for a correct netlist.
+     - medium
+     - Registers whose data input reaches a macro output within one cycle
+       are found from the netlist, masked in the comparison, counted, and
+       listed in the integration notes for test generation with the macros
+       as black boxes.
+     - the capture simulation's list of masked registers (``make
+       verify-capture``); the table in the integration notes
+   * - R18
+     - One load and one capture pulse do not show a misplaced test enable. A
+       gate whose SCE is on ``test_mode`` passes shift, equivalence and the
+       netlist testbench, and shows in capture only when its functional
+       enable is 0.
+     - medium
+     - The capture simulation runs 20 loads, chosen so that every inferred
+       gate captures with its enable at 0 and at 1, and reports the count per
+       gate.
+     - the broken copy ``gate_on_test_mode`` (``clockgate$_21`` with its SCE
+       on ``test_mode``), which the capture simulation fails
+   * - R19
+     - With ``test_mode`` high, ``rst_n`` reaches all 5,825 reset pins past
+       its synchronizers, so a synchronized-reset crossing entry that covers
+       capture fails the crossing check there.
+     - low
+     - The reset-bypass entry covers shift and capture with its reason, and
+       the synchronized-reset entry is held to func and mbist.
+     - sign-off crossings in every mode
+   * - R20
+     - In capture, ``ctl_clk`` and ``cfg_aclk`` match only the limits' last
+       clock entry, so a capture SDC that kept func's edges {1 2 5} could
+       pass if that entry set no period.
+     - low
+     - The entry for every other clock of shift and capture holds it to
+       50 ns, and ``constraints/clocks.sdc`` gives ``ctl_clk`` every ``clk``
+       pulse in both test modes.
+     - sign-off sdc in capture

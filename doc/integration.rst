@@ -1,19 +1,24 @@
-.. Sign-off figures of the released layout, from the whole sign-off run in runs/gating-01.rst,
+.. Sign-off figures of the released layout, from the whole sign-off run in runs/test-01.rst,
 .. each set here once and used below
 
-.. |POWER_MW| replace:: 68.6 mW
-.. |IR_VDD_MV| replace:: 0.40 mV (0.03%)
-.. |IR_VDD_SW_MV| replace:: 3.26 mV (0.27%)
-.. |IR_VSS_MV| replace:: 2.87 mV (0.24%)
+.. |POWER_MW| replace:: 68.7 mW
+.. |IR_VDD_MV| replace:: 0.39 mV (0.03%)
+.. |IR_VDD_SW_MV| replace:: 3.29 mV (0.27%)
+.. |IR_VSS_MV| replace:: 3.16 mV (0.26%)
 .. |IR_CHIP_VDD_MV| replace:: 23.5 mV
 .. |IR_CHIP_VDD_SW_MV| replace:: 19.9 mV
-.. |IR_CHIP_VSS_MV| replace:: 20.4 mV
-.. |SETUP_FUNC_NS| replace:: +0.377 ns
-.. |SETUP_MBIST_NS| replace:: +0.377 ns
-.. |SETUP_SHIFT_NS| replace:: +1.754 ns
-.. |HOLD_NS| replace:: +0.004 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.37 ns at the slow corner
-.. |PORT_SKEW_NS| replace:: 0.25 ns
+.. |IR_CHIP_VSS_MV| replace:: 20.0 mV
+.. |SETUP_FUNC_NS| replace:: +0.560 ns
+.. |SETUP_MBIST_NS| replace:: +0.560 ns
+.. |SETUP_SHIFT_NS| replace:: +1.587 ns
+.. |SETUP_CAPTURE_NS| replace:: +1.587 ns
+.. |SCAN_EN_SETUP_NS| replace:: +18.408 ns
+.. |SCAN_EN_HOLD_NS| replace:: +0.224 ns
+.. |HOLD_NS| replace:: +0.001 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.38 ns at the slow corner
+.. |PORT_SKEW_NS| replace:: 0.31 ns
+.. |READBACK_SCAN_EN_HOLD| replace:: 1.78 ns at the slow corner and 0.74 ns at the fast one
+.. |CAPTURE_RUN| replace:: ``runs/test-01.rst``
 
 SAS image former: integration notes
 ===================================
@@ -378,8 +383,8 @@ access in the first cycle after a reset ends is served normally.
 Timing at the boundary
 ----------------------
 
-The constraints of each mode are ``constraints/func.sdc``, ``shift.sdc`` and
-``mbist.sdc``. Each sets its mode and case analysis and sources the clocks
+The constraints of each mode are ``constraints/func.sdc``, ``shift.sdc``,
+``capture.sdc`` and ``mbist.sdc``. Each sets its mode and case analysis and sources the clocks
 (``clocks.sdc``), the ports (``ports.sdc``) and the crossings
 (``crossings.sdc``). The budgets below are the time left outside the block,
 for input and output delays alike, and each port also has a minimum delay of
@@ -393,11 +398,13 @@ for input and output delays alike, and each port also has a minimum delay of
      - func
      - mbist
      - shift
+     - capture
    * - ``echo_tdata``, ``echo_tvalid``, ``echo_tlast`` in, ``echo_tready``
        out
      - ``clk``
      - 3.5 ns
      - 3.5 ns
+     - 25 ns
      - 25 ns
    * - ``image_tready`` in, ``image_tdata``, ``image_tvalid``,
        ``image_tlast``, ``image_tuser`` out
@@ -405,13 +412,16 @@ for input and output delays alike, and each port also has a minimum delay of
      - 4.0 ns
      - 4.0 ns
      - 25 ns
+     - 25 ns
    * - ``cfg_*`` in and out, ``cfg_irq`` out
-     - ``cfg_aclk`` at its pin (``ctl_clk`` in shift)
+     - ``cfg_aclk`` at its pin (``ctl_clk`` in shift and capture)
      - 8.7 ns
      - 8.7 ns
      - 25 ns
+     - 25 ns
    * - ``tap_tms``, ``tap_tdi`` in, ``tap_tdo``, ``tap_tdo_en`` out
      - ``tck``, rising edge
+     - 25 ns
      - 25 ns
      - 25 ns
      - 25 ns
@@ -420,22 +430,33 @@ for input and output delays alike, and each port also has a minimum delay of
      - 4.3475 ns (half the period)
      - 4.3475 ns
      - 25 ns
+     - 25 ns
+   * - ``scan_en`` in
+     - ``clk``
+     - 0, static
+     - 0, static
+     - 1, static
+     - 25 ns
+   * - ``test_mode`` in
+     - static
+     - 0
+     - 0
+     - 1
+     - 1
    * - ``rst_n``, ``tap_trst_n``
      - none
      - 8.695 ns to their loads, no hold check
      - as func
      - as func
-   * - ``test_mode``, ``scan_en``
-     - static
-     - 0 and 0
-     - 0 and 0
-     - 1 and 1
+     - as func
 
-In shift the tester drives and strobes all ports at 20 MHz and takes half of
-its period. The scan ports carry no data in func and mbist, and get half the
-core clock period there so that no port is left unconstrained.
+In shift and capture the tester drives and strobes all ports at 20 MHz and
+takes half of its period. The scan ports carry no data in func and mbist, and
+get half the core clock period there so that no port is left unconstrained.
+``scan_en`` is timed in capture alone, because capture is the cycle that each
+of its changes must meet. The test-mode section below gives its waveform.
 
-The budgets on ``clk`` and ``tck``, and on ``ctl_clk`` in shift, count from
+The budgets on ``clk`` and ``tck``, and on ``ctl_clk`` in shift and capture, count from
 the clock edge as it reaches the block's registers, at their mean arrival.
 The constraints name one register clock pin at that arrival as the reference
 (``-reference_pin``). The
@@ -444,9 +465,10 @@ registers on the ports lie within |PORT_SKEW_NS| of it. The chip's registers
 on these ports should therefore be clocked at about the same time as the
 block's, with the chip's tree balanced to that latency and not to the ``clk``
 pin. The balance is needed: with ``clk`` driven straight from the top's clock
-port, the image outputs miss setup by 0.373 ns at the slow corner in the
+port, the image outputs miss setup by 0.205 ns at the slow corner in the
 read-back of the views (``make views-check``), because the clock gates added
-0.15 ns of latency at release 1.1. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
+0.15 ns of latency at release 1.1, and the echo inputs changing at 0 ns miss
+hold by 1.19 ns. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
 chip times its master against the forwarded clock as it leaves the block.
 
 The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with
@@ -469,12 +491,19 @@ leave the driving cells out, so that the chip's drivers count, and keep the
    * - ``sas_former_shift.sdc``
      - scan shift, ``clk`` at 50 ns and ``ctl_clk`` equal to it
      - ``test_mode`` 1, ``scan_en`` 1
+   * - ``sas_former_capture.sdc``
+     - scan capture, clocks as in shift
+     - ``test_mode`` 1, ``scan_en`` timed
 
 The view SDCs are the mode constraints as the router wrote them for the final
 layout, with propagated clocks, 3% setup uncertainty, 50 ps hold uncertainty,
 5% derates and the bounds of the crossings between ``tck`` and ``clk``. The
-Liberty views model the func mode only, so shift and mbist must be timed at
-the top with the netlist, the SPEF of each corner and the mode's SDC.
+Liberty views model func at the slow, typical and fast corners
+(``sas_former_slow.lib`` and so on), and shift and capture at the slow and
+fast corners (``sas_former_shift_slow.lib``, ``sas_former_capture_fast.lib``
+and so on). Each was written in a session of its own, from its mode's SDC
+without the driving cells. mbist has no Liberty view and must be timed at the
+top with the netlist, the SPEF of each corner and its SDC.
 
 .. list-table:: Slack at sign-off, with extracted parasitics and 5% OCV
    :header-rows: 1
@@ -487,6 +516,10 @@ the top with the netlist, the SPEF of each corner and the mode's SDC.
      - |SETUP_MBIST_NS|
    * - setup, shift, slow corner
      - |SETUP_SHIFT_NS|
+   * - setup, capture, slow corner
+     - |SETUP_CAPTURE_NS|
+   * - ``scan_en`` setup (slow) and hold (fast), capture
+     - |SCAN_EN_SETUP_NS| and |SCAN_EN_HOLD_NS|
    * - hold, every mode and corner
      - |HOLD_NS|
 
@@ -518,7 +551,7 @@ must model ``sg13g2_slgcp_1`` with its ``SCE`` pin on ``scan_en``.
      - 1 for the whole test
    * - ``scan_en``
      - 0
-     - 1 to shift, 0 to capture
+     - 1 to shift, 0 for the capture pulse
    * - ``rst_n``
      - as the chip needs
      - high and steady while the chains shift, because it is then the reset
@@ -528,7 +561,7 @@ must model ``sg13g2_slgcp_1`` with its ``SCE`` pin on ``scan_en``.
      - low, so that the TAP and its synchronizers stay in reset
    * - ``clk``
      - 115 MHz
-     - 20 MHz at most in shift
+     - 20 MHz at most, in shift and capture alike
    * - ``scan_in``
      - driven low
      - the chain inputs
@@ -556,6 +589,120 @@ each ``scan_out`` shows it after the length of its chain, to the cycle. It
 holds ``test_mode``, ``scan_en`` and ``rst_n`` high and ``tap_trst_n`` low,
 clocks at 50 ns, changes ``scan_in`` while ``clk`` is low and strobes
 ``scan_out`` 5 ns before the rising edge.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The chip's tester runs the scan test in the steps below. ``clk`` is the only
+clock, at 50 ns, and ``ctl_clk`` takes each of its pulses, because
+``test_mode`` holds the control clock gate open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - pins
+     - notes
+   * - 1, entry
+     - ``tap_trst_n`` low, ``rst_n`` low, ``clk`` stopped low, then
+       ``test_mode`` high
+     - VDD_SW must be on. ``test_mode`` is static in every timed mode, so it
+       changes only while ``clk`` is stopped. The TAP stays in reset for the
+       whole test, and ``PWR_CTRL`` may hold any value, because
+       ``test_mode`` opens the clamps and the hold.
+   * - 2, reset
+     - ``rst_n`` high, then wait one tester period before the first edge
+     - In test mode ``rst_n`` is the reset of every scanned register, past
+       its synchronizer. It is released with ``clk`` stopped and stays high
+       until the exit.
+   * - 3, shift
+     - ``scan_en`` high, ``scan_in`` driven, ``scan_out`` strobed
+     - Each input may change from 0 ns after the rising edge and must be
+       stable 25 ns before the next. Each output is valid from 25 ns after
+       the edge until the next edge.
+   * - 4, capture
+     - ``scan_en`` low for one ``clk`` pulse, the other inputs at the
+       pattern's values
+     - ``scan_en`` is an input like the others here. It falls within 25 ns
+       after the last shift edge and rises within 25 ns after the capture
+       edge, so ``clk`` need not stop around it.
+   * - 5, unload
+     - as step 3
+     - The next pattern is shifted in while the captured one is shifted out.
+   * - 6, exit
+     - ``clk`` stopped low, ``rst_n`` low, then ``test_mode`` low
+     - The functional reset sequence follows, with ``rst_n`` released through
+       the synchronizers.
+
+The budgets count from the clock edge as it reaches the block's registers,
+at their mean arrival, as in func. ``scan_en`` reaches the 5,755 select pins
+and the 293 test enables of the inferred gates through a buffer tree, and
+sign-off times it in capture against the 25 ns budget: setup
+|SCAN_EN_SETUP_NS| and hold |SCAN_EN_HOLD_NS|. The chip's tree must therefore be balanced to the
+block's latency for the scan ports as well. In the read-back of the capture
+models under a top that drives ``clk`` straight into the block, ``scan_en``
+changing at 0 ns misses hold by |READBACK_SCAN_EN_HOLD|, so such a top would
+need that much minimum delay on ``scan_en``.
+
+The block has no on-chip clock controller, so capture runs at the tester's
+50 ns and not at 115 MHz. At-speed (transition) patterns are not supported.
+Patterns and fault coverage come from the chip's test generation, which must
+model each inferred gate (``sg13g2_slgcp_1``) with its ``SCE`` on
+``scan_en`` and its ``GATE`` on the functional enable, and the ten placed
+gates as open.
+
+Macros and masked registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are not on the chains, and the chip's test generation must treat
+them as black boxes. During shift their inputs follow the chains' contents,
+so at the capture pulse their outputs hold whatever the last shift cycle's
+accesses left. Registers whose D input comes from a macro output within the
+cycle therefore capture an unknown value and must be masked. The bank read
+registers load in capture, because their clock gates take ``test_mode``. The
+capture simulation found the registers below from the final netlist
+(|CAPTURE_RUN|). No output of the block depends on a macro within the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - masked bits
+     - macro
+   * - ``gen_bank[0..7].u_bank.rd_data``
+     - 64 each, 512 in all
+     - the bank's own (``gen_bank[i].u_bank.u_sram.u_macro``)
+   * - ``u_ping_store.eng_rd_data``
+     - 32
+     - both ping buffers
+   * - ``u_ping_store.map_rd_data``
+     - 32
+     - both ping buffers
+   * - ``u_mbist.gen_ping_collar[0..1].u_collar.mismatch_a``,
+       ``mismatch_b``
+     - 8 each, 32 in all
+     - the collar's ping buffer
+   * - all
+     - 608 of the 5,755 scanned bits
+     -
+
+The bank collars' compare registers are not masked, because they compare the
+registered read data and no macro output reaches them within the cycle.
+
+Capture simulation
+~~~~~~~~~~~~~~~~~~
+
+The capture simulation (``make verify-capture``, also part of ``make
+verify``) runs the protocol above on the final netlist. It shifts in 20
+register states, each with its own stated values on the primary inputs,
+captures with ``scan_en`` low and unloads. The expected state after each
+capture comes from the synthesized netlist, into whose flops the same state
+is deposited before one ``clk`` pulse. Every unmasked bit and every output
+before the capture edge are compared. The loads are chosen so that each of
+the 293 inferred gates captures once with its functional enable at 0 and once
+at 1. Copies with one gate's ``SCE`` on ``test_mode``, one flop's select pin
+tied high, and two flops of a chain exchanged must each fail. The last one
+passes the scan flush, because the chain keeps its length.
 
 Memory test
 ~~~~~~~~~~~
@@ -627,17 +774,19 @@ Not checked at block level
    * - The TAP's registers are on no scan chain.
      - They can be tested through the TAP itself (``IDCODE``, ``BYPASS``, the
        memory test). The chip's test must keep ``tap_trst_n`` low during scan.
-   * - Capture (``test_mode`` 1, ``scan_en`` 0) is neither timed as a mode nor
-       simulated, and no test patterns or fault coverage were made.
-     - Only shift is timed and flushed. The capture paths are the functional
-       ones timed in func, except that ``test_mode`` changes the resets and
-       clock gates. Patterns and coverage come from the chip's test
-       generation.
-   * - ``test_mode`` and ``scan_en`` are constants in each mode, so their
-       changes are not timed.
-     - Change them with ``clk`` stopped, and leave time for the ``scan_en``
-       tree, which also reaches the test enables of the inferred clock gates,
-       to settle before the next edge.
+   * - No test patterns or fault coverage were made, and capture is not
+       timed or simulated at 115 MHz.
+     - Patterns and coverage come from the chip's test generation. The block
+       has no on-chip clock controller, so at-speed patterns are not
+       supported.
+   * - ``test_mode`` is a constant in each mode, so its changes are not
+       timed.
+     - Change it with ``clk`` stopped, as in the test protocol.
+   * - The capture simulation runs without timing, and its expected response
+       comes from the synthesized netlist, so a fault that both netlists
+       share cannot show there.
+     - Static timing of capture covers the delays, and the equivalence of
+       the final netlist with the RTL covers the logic.
    * - The kit's extra DRC rules were left out, as at a release.
      - Sign-off runs the main rules. A chip-level run with the extra rules
        covers the block.
@@ -661,10 +810,11 @@ Not checked at block level
    * - The drop is static. Current density and dynamic drop were not judged.
      - The chip's grid analysis, with the block's currents.
    * - The Liberty views were not compared with flat timing of the layout.
-     - Time the block flat at least once, and always for shift and mbist.
+     - Time the block flat at least once, and always for mbist, which has no
+       Liberty view.
    * - Three crossings are safe by protocol and are not verified by their
-       structure: ``rst_n`` in shift, ``tap_trst_n``, and the isolation state
+       structure: ``rst_n`` in shift and capture, ``tap_trst_n``, and the isolation state
        into the TAP (the specification, section Clocks, resets and power).
      - The testbench runs named there. The chip must keep the protocol:
-       ``rst_n`` steady while the chains shift, and ``tap_trst_n`` released
+       ``rst_n`` steady through the scan test, and ``tap_trst_n`` released
        while ``tap_tck`` is quiet.

@@ -50,10 +50,14 @@ Ports
      - out
      - ``tck``
      - test data out and its enable, launched on the rising edge of ``tck``
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - in
      - static
-     - scan test controls, 0 in functional use
+     - scan test mode, 0 in functional use
+   * - ``scan_en``
+     - in
+     - ``clk`` in capture, static otherwise
+     - scan shift (1) or capture (0), 0 in functional use
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in/out
      - ``clk``

@@ -158,3 +158,23 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 674,278
      - ``release-1.1.rst``
+   * - test-01, trial 1
+     - c363765
+     - capture mode in every repair, whole sign-off: every check but rebuilt and record passed
+     - +0.377
+     - 0.0
+     - +0.003
+     -
+     - 0
+     - 675,358
+     - ``test-01.rst``
+   * - test-01, trial 2
+     - 3bc4e96
+     - hold margins learned from trial 1, whole sign-off with --record: SIGNOFF PASS
+     - +0.560
+     - 0.0
+     - +0.001
+     -
+     - 0
+     - 682,069
+     - ``test-01.rst``
