@@ -161,11 +161,31 @@ from the reference, so the mask is needed. No output depends on a
 macro within the cycle.
 
 Each inferred gate had its enable at 0 in at least 5 of the 20 loads and at
-1 in at least 1. Random states and states randomized over each enable's cone
-left 14 gates (``clockgate$_21`` to ``_34``, the frame start condition of
-``u_frame_ctrl``) without a load at 1, and the script then justified their
-enables through the cell functions and checked each state found in the
-reference before using it. 119 gates were at 1 in exactly one load.
+1 in at least 1, with no unknown enable, and for each gate at least one of
+its enable-0 loads would change a compared register if the gate were open.
+162 candidate states (all zeros, all ones and random states of seven
+densities) left 30 enable values unseen, and 720
+states randomized over those enables' cones left 14, all at 1 (the frame
+start condition of ``u_frame_ctrl``, ``clockgate$_21`` to ``_34``). The
+script then justified those enables through the cells' functions and checked
+each state found in the reference before using it. The per-gate counts are in
+the run's ``gate_coverage.txt``.
+
+.. list-table:: Loads with the enable at 1, over the 293 gates
+   :header-rows: 1
+
+   * - loads at 1
+     - gates
+   * - 1
+     - 100
+   * - 2
+     - 29
+   * - 3 to 5
+     - 41
+   * - 6 to 10
+     - 79
+   * - 11 to 15
+     - 44
 
 The scan flush of the same netlist passes on the ``gate_on_test_mode`` and
 ``swapped_pair`` copies, so only the capture simulation sees those faults.
