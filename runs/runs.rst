@@ -178,3 +178,13 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 682,069
      - ``test-01.rst``
+   * - release-1.2
+     - 710173c
+     - make signoff from a fresh clone: SIGNOFF PASS, 31 checks, own simulations and capture simulation pass; --release: nothing open
+     - +0.560
+     - 0.0
+     - +0.001
+     -
+     - 0
+     - 682,069
+     - ``release-1.2.rst``
