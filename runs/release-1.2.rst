@@ -34,7 +34,8 @@ layout is the same bit for bit.
      - SIGNOFF PASS, 31 passed, nothing open and nothing pending, exit 0
    * - ``.ci/run`` in a fresh clone of commit 710173c without the locked files,
        as ``env -i HOME=<empty folder> PATH=... LANG=C.UTF-8``
-     - 6 passed, 0 failed, exit 0, in 3 min 32 s (the lock not applicable)
+     - 6 passed, 0 failed, in 3 min 32 s (the lock not applicable); on
+       commit 9be9820 again 6 passed, 0 failed, exit 0, in 3 min 43 s
 
 Sign-off figures of the run::
 
