@@ -15,6 +15,7 @@ PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(THREADS) --no-guess
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 pnr_checks_pdn = power_grid
 pnr_checks_place = placement power_grid clocked
+pnr_checks_tree = placement power_grid clocked
 pnr_checks_cts = placement power_grid clocked
 pnr_checks_route = placement power_grid routed route_violations antennas
 pnr_checks_eco = placement power_grid routed route_violations antennas
