@@ -199,6 +199,9 @@ proc connect_supplies {} {
             set power $nets($::aon_supply)
         }
         set supplies {}
+        # A cell kept from the repairs refuses new connections, its supply pins too, until its mark is lifted.
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
             switch [[$iterm getMTerm] getSigType] {
                 POWER {
@@ -215,6 +218,7 @@ proc connect_supplies {} {
             $iterm setSpecial
             lappend supplies [$net getName]
         }
+        $inst setDoNotTouch $kept
         if {[llength $supplies] == 0} {
             incr open
         }

@@ -16,7 +16,7 @@ read_db $::env(ROUTE_DIR)/route.odb
 source $flow_dir/rc.tcl
 set ::clock_tree_built 1
 time_modes $modes $signoff_corners
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock [join $clock_trunk_layers -]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 

@@ -31,6 +31,30 @@ $(BUILD)/place/place.png: $(BUILD)/place/place.odb flow/picture.tcl
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 
+# The final layout without its power grid and routing, so that the cells and the always-on regions show,
+# and the clock and scan enable distribution over its floorplan. Each pattern of CLOCK_PICTURE_NETS gets a
+# colour of its own, and those of SCAN_EN_PICTURE_NETS share one. Both run the viewer offscreen (-gui),
+# because highlights and labels are drawn only there.
+.PHONY: picture-routed picture-clock
+CLOCK_PICTURE_NETS ?= clk_trunk_* clk_htree_* clk_tap_* clk_aon_*
+SCAN_EN_PICTURE_NETS ?= scan_en_trunk_* scan_en_tap_* scan_en_aon_*
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads $(THREADS) flow/picture_floorplan.tcl
+picture-routed: $(BUILD)/final/routed.png
+picture-clock: $(BUILD)/final/clock_tree.png
+
+$(BUILD)/final/routed.png: $(BUILD)/final/final.odb flow/picture_floorplan.tcl
+	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
+	    $(PICTURE_CMD) > $(BUILD)/final/routed_picture.log 2>&1 || { tail -20 $(BUILD)/final/routed_picture.log; exit 1; }
+
+$(BUILD)/final/clock_picture.sha: FORCE
+	$(call stamp,flow/picture_floorplan.tcl,$(CLOCK_PICTURE_NETS) / $(SCAN_EN_PICTURE_NETS))
+
+$(BUILD)/final/clock_tree.png: $(BUILD)/final/final.odb $(BUILD)/final/clock_picture.sha
+	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2 \
+	    PICTURE_NETS="$(foreach pattern,$(CLOCK_PICTURE_NETS),{$(pattern)}) {$(SCAN_EN_PICTURE_NETS)}" \
+	    $(PICTURE_CMD) > $(BUILD)/final/clock_tree.log 2>&1 || { tail -20 $(BUILD)/final/clock_tree.log; exit 1; }
+	@grep '^Nets' $(BUILD)/final/clock_tree.log
+
 check-floorplan: $(BUILD)/place/place.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/place.def
 
@@ -41,10 +65,11 @@ hold-margins: $(BUILD)/final/final.odb flow/hold_margins.py
 	    --run "$(HOLD_MARGIN_RUN)" --out flow/hold_margins.tcl
 
 # Stages after placement
-LAYOUT_STAGES += cts route eco final
+LAYOUT_STAGES += tree cts route eco final
 SIGNOFF_STAGE = final
 
-$(eval $(call layout_stage,cts,cts,$(BUILD)/place/place.odb))
+$(eval $(call layout_stage,tree,tree,$(BUILD)/place/place.odb))
+$(eval $(call layout_stage,cts,cts,$(BUILD)/tree/tree.odb))
 $(eval $(call layout_stage,route,route,$(BUILD)/cts/cts.odb))
 $(eval $(call layout_stage,eco,eco,$(BUILD)/route/route.odb))
 $(eval $(call layout_stage,final,final,$(BUILD)/eco/eco.odb))
@@ -138,3 +163,18 @@ views-check: $(READBACK_LEF) $(READBACK_LIBS) $(READBACK_GDS) views/readback.tcl
 	done; \
 	$(PYTHON_EXE) views/readback.py --lef $(READBACK_LEF) --gds $(READBACK_GDS) --map $(PLATFORM_DIR)/sg13g2.map || status=1; \
 	exit $$status
+
+# Clock and scan_en distribution of a stage's layout at the slow and fast corners in every mode. The final
+# stage's extracted parasitics are read, and the other stages are estimated. The report runs as a stage does,
+# with no checks of its own, because it reads the libraries of two corners.
+CLOCK_STAGE ?= final
+CLOCK_SPEF_final = $(BUILD)/final/final
+.PHONY: clock-report
+clock-report: $(BUILD)/$(CLOCK_STAGE)/clock.rpt
+
+$(BUILD)/$(CLOCK_STAGE)/clock.rpt: $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@mkdir -p $(@D)/clock
+	CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF_$(CLOCK_STAGE)) CLOCK_REPORT=$@ SDC=$(SDC) THREADS=$(THREADS) \
+	    $(call pnr_stage,clock,flow/clock_report.tcl,$(@D)/clock) > $(@D)/clock.log 2>&1 \
+	    || { tail -20 $(@D)/clock.log; exit 1; }
+	@sed -n '/^# summary/,/^$$/p' $@

@@ -18,8 +18,9 @@ set_dont_use $dont_use
 # Global placement
 global_placement -timing_driven -density $place_density
 
-# Scan chains by location
+# Scan chains by location, and the scan enable's distribution
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable.tcl
 
 estimate_parasitics -placement
 repair_design

@@ -168,6 +168,41 @@ set cts_buffer_distance 600.0
 set cts_max_skew 0.2
 set clock_ports {clk tap_tck}
 set clock_root_buffer sg13g2_buf_4
+
+# Clock and scan enable distribution (doc/specification.rst, "Clock distribution")
+# The core is cut into tiles, four along the strip and two across it, each with a tap at its centre.
+set tile_columns 4
+set tile_rows 2
+# The RTL's two root gates in the always-on west region
+set clock_switched_gate u_clock_reset.u_sw_gate.u_cell
+set clock_control_gate u_clock_reset.u_ctl_gate.u_cell
+set clock_gate_output_pin GCLK
+# Trunk and H-tree: the kit's strongest buffer at most this far apart, on the upper signal layers with
+# twice the width and spacing of a signal wire.
+set clock_trunk_cell sg13g2_buf_16
+# Under each tap the tree builder clusters the tile's sinks with buffers alone, inverter pairs being two
+# levels where one buffer does.
+set cts_buffer_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tap_cluster_diameter 200.0
+set clock_trunk_pitch 2000.0
+set clock_trunk_layers {Metal4 Metal5}
+set clock_trunk_rule clock_trunk
+set clock_trunk_rule_factor 2
+# Always-on branch: a delay line of these buffers in the west region, sized to the switched registers' mean
+set clock_aon_delay_cell sg13g2_buf_2
+# Delay of one such stage at slow, for the count of stages that a latency difference needs
+set clock_delay_stage 0.12
+# An inferred gate drives its flops directly where their clock pins and its output lie within this span
+# (half the perimeter of their bounding box). A group whose slew at slow exceeds gate_slew_limit gets one
+# buffer of gate_buffer_cell.
+set gate_cluster_diameter 35.0
+set gate_slew_limit 0.20
+set gate_buffer_cell sg13g2_buf_4
+# scan_en: always-on tree in the west region, switched trunk behind the west input clamp with a tap per
+# tile, and a local tree under each tap, of this cell, at most cts_cluster_size loads a net.
+set scan_enable_clamp u_iso_west_in.scan_iso_en
+set scan_enable_trunk_cell sg13g2_buf_16
+set scan_enable_cell sg13g2_buf_4
 # Hold repair: the kit's delay cells, freed for hold repair alone, and the margins of single endpoints. The
 # hold uncertainty is that of constraints/clocks.sdc, which an endpoint's margin adds to.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
