@@ -108,16 +108,18 @@ eq: place
 	EQ_CLOCKS="clk tap_tck" EQ_CONSTANTS="scan_en=0 test_mode=0" EQ_REMOVE_PORTS="scan_out" THREADS=$(THREADS) \
 	$(EQUIV_CMD) $(BUILD)/eq $(BUILD)/place/place.v $(BUILD)/synth/stages
 
-# The floorplan check on copies of the placed DEF, each with one fault of tests/cases/def_faults/ that it must
-# report. The target sits here rather than in flow/flow.mk, whose changes start every layout stage again.
+# The floorplan check on copies of the placed and tree DEFs, each with one fault of tests/cases/def_faults/ that
+# it must report. The target sits here rather than in flow/flow.mk, whose changes start every layout stage again.
 .PHONY: check-floorplan-faults
 FAULTS_DEF ?= $(BUILD)/place/place.def
-check-floorplan-faults: $(BUILD)/place/place.odb
-	python3 flow/floorplan_faults.py --def $(FAULTS_DEF) --out $(BUILD)/floorplan_faults \
-	    $(sort $(wildcard tests/cases/def_faults/*.txt))
+FAULTS_TREE_DEF ?= $(BUILD)/tree/tree.def
+check-floorplan-faults: $(BUILD)/place/place.odb $(BUILD)/tree/tree.odb
+	python3 flow/floorplan_faults.py --def $(FAULTS_DEF) --tree-def $(FAULTS_TREE_DEF) \
+	    --out $(BUILD)/floorplan_faults $(sort $(wildcard tests/cases/def_faults/*.txt))
 
 # Checks of every landing. Each check runs even after another failed, and the last line counts them.
-# The checks of the placed design count as failed when placement fails.
+# The checks of the placed design count as failed when placement fails, and those that read the tree DEF
+# when the tree stage fails.
 ci:
 	@passed=0; failed=0; \
 	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
@@ -125,10 +127,14 @@ ci:
 	if run $(MAKE) --no-print-directory place; then \
 	    run $(MAKE) --no-print-directory early; \
 	    run $(MAKE) --no-print-directory eq; \
-	    run python3 flow/check_floorplan.py; \
-	    run $(MAKE) --no-print-directory check-floorplan-faults; \
+	    if run $(MAKE) --no-print-directory tree; then \
+	        run python3 flow/check_floorplan.py; \
+	        run $(MAKE) --no-print-directory check-floorplan-faults; \
+	    else \
+	        failed=$$((failed + 2)); \
+	    fi; \
 	else \
-	    failed=$$((failed + 4)); \
+	    failed=$$((failed + 5)); \
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

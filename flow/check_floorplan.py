@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of sas_former and the layout settings to the floorplan, scan and clock gating targets."""
+"""Holds the placed and tree DEFs of sas_former and the layout settings to the floorplan, scan, clock gating and
+clock distribution targets."""
 
 import argparse
 import fnmatch
@@ -682,10 +683,124 @@ def check_delay_cells(report, design, masters):
     report.check("delay cells from hold repair", not others, detail + ", ".join(others[:5]))
 
 
+def connections(design):
+    """Pins of each net, and the net on each pin of each component (PIN for the ports)."""
+    members = {}
+    pins_of = {}
+    for net, pins in design["nets"].items():
+        for comp, pin in pins:
+            members.setdefault(net, []).append((comp, pin))
+            pins_of.setdefault(comp, {})[pin] = net
+    return members, pins_of
+
+
+def check_switched_drivers(report, design, settings, masters, stage):
+    components = design["components"]
+    clamp_units = settings["output_clamp_units"]
+    clamp_pin = settings["clamp_data_pin"][0]
+
+    def outputs(comp):
+        master = masters.get(components[comp]["master"])
+        return master["outputs"] if master else set()
+
+    def switched_cell(comp):
+        master = masters.get(components[comp]["master"])
+        return bool(master) and master["class"].startswith("CORE") and not components[comp]["region"]
+
+    examined = 0
+    wrong = []
+    wrong_nets = set()
+    for net, pins in design["nets"].items():
+        drivers = [comp for comp, pin in pins if comp != "PIN" and pin in outputs(comp)]
+        if not drivers or not switched_cell(drivers[0]):
+            continue
+        examined += 1
+        for comp, pin in pins:
+            # Output ports count as always-on loads, as they do in the domain assignment of the layout.
+            if comp == "PIN":
+                wrong.append(f"{drivers[0]} on {net} to port {pin}")
+            elif pin in outputs(comp) or not components[comp]["region"]:
+                continue
+            elif unit_of(comp) in clamp_units and pin == clamp_pin:
+                continue
+            else:
+                wrong.append(f"{drivers[0]} on {net} to {comp} {pin}")
+            wrong_nets.add(net)
+    detail = f"{examined} nets with a switched driver examined"
+    if wrong:
+        detail += (f", {len(wrong_nets)} of them reaching always-on loads, {len(wrong)} in all: "
+                   + ", ".join(wrong[:5]))
+    report.check(f"always-on loads free of switched drivers on the {stage} DEF", not wrong, detail)
+
+
+def check_compact_gates(report, design, settings, masters):
+    components = design["components"]
+    units = design["units"]
+    members, pins_of = connections(design)
+    diameter = float(settings["gate_cluster_diameter"][0])
+    output_pin = settings["clock_gate_output_pin"][0]
+
+    def below(gate):
+        """Flops whose clock pin the gate's output reaches through buffers and inverters, the deepest level of
+        buffers and inverters passed, and whether the output net holds anything but flop clock pins."""
+        flops = []
+        levels = 0
+        others = False
+        work = [(pins_of.get(gate, {}).get(output_pin), 0)]
+        seen = set()
+        while work:
+            net, level = work.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for comp, pin in members.get(net, []):
+                if comp == gate:
+                    continue
+                master = components[comp]["master"] if comp != "PIN" else ""
+                flop = matches(master, FLOP_MASTERS) and pin == "CLK"
+                if flop:
+                    flops.append(comp)
+                elif master.startswith(BUFFERS + INVERTERS) and pin == "A":
+                    levels = max(levels, level + 1)
+                    work.append((pins_of[comp].get("X", pins_of[comp].get("Y")), level + 1))
+                if level == 0 and not flop:
+                    others = True
+        return flops, levels, others
+
+    gates = sorted(name for name, component in components.items()
+                   if component["master"] == settings["inferred_gate_master"][0]
+                   and not fnmatch.fnmatchcase(name, settings["instantiated_gate_pattern"][0]))
+    compact = 0
+    by_levels = [0, 0, 0]
+    wrong = []
+    for gate in gates:
+        flops, levels, others = below(gate)
+
+        # Instance centres stand for the clock pins, as they do where the tree stage sizes the group.
+        boxes = [placed_box(components[name], masters[components[name]["master"]], units) for name in [gate] + flops]
+        xs = [(box[0] + box[2]) / 2 for box in boxes]
+        ys = [(box[1] + box[3]) / 2 for box in boxes]
+        span = (max(xs) - min(xs) + max(ys) - min(ys)) / units
+        if span > diameter:
+            continue
+        compact += 1
+        by_levels[min(levels, 2)] += 1
+        if others:
+            wrong.append(f"{gate} ({span:.1f} um, depth {levels})")
+    report.figure("clock_gates_compact", compact)
+    detail = (f"{compact} of {len(gates)} inferred gates within {diameter:g} um, levels below them "
+              f"0: {by_levels[0]}, 1: {by_levels[1]}, 2 or more: {by_levels[2]}")
+    if wrong:
+        detail += f", {len(wrong)} of them driving more than flop clock pins: " + ", ".join(wrong[:5])
+    report.check("compact clock gates drive their flops directly", not wrong, detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", help="placed DEF",
                         default=str(Path(__file__).resolve().parent.parent / "build/sas_former/place/place.def"))
+    parser.add_argument("--tree-def", dest="tree_def", help="DEF of the clock tree stage",
+                        default=str(Path(__file__).resolve().parent.parent / "build/sas_former/tree/tree.def"))
     parser.add_argument("--settings", default=str(Path(__file__).with_name("settings.tcl")))
     args = parser.parse_args()
 
@@ -709,6 +824,15 @@ def main():
     check_scan(report, design, settings)
     check_clock_gates(report, design, masters)
     check_delay_cells(report, design, masters)
+    check_switched_drivers(report, design, settings, masters, "placed")
+
+    # Clock and scan enable distribution
+    if Path(args.tree_def).is_file():
+        tree = read_def(args.tree_def)
+        check_switched_drivers(report, tree, settings, masters, "tree")
+        check_compact_gates(report, tree, settings, masters)
+    else:
+        report.check("tree DEF", False, f"no {args.tree_def}")
     print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} check(s) failed")
     return 1 if report.failed else 0
 

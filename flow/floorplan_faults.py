@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the floorplan check on copies of a placed DEF, each with one fault that the check must report."""
+"""Runs the floorplan check on copies of the placed or tree DEF, each with one fault that the check must report."""
 
 import argparse
 import bisect
@@ -11,7 +11,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "flow/check_floorplan.py"
-KEYS = {"def", "instance", "cell", "fence", "pin", "net", "tie", "master", "region", "rename", "die", "expect"}
+KEYS = {"stage", "def", "instance", "cell", "fence", "on", "pin", "net", "tie", "insert", "master", "region", "rename",
+        "die", "expect"}
+STAGES = ("place", "tree")
 
 
 def read_fault(path):
@@ -29,8 +31,12 @@ def read_fault(path):
             fields[key] = value.strip()
     if not fields["expect"]:
         raise ValueError(f"{path}: no expect")
-    if "pin" in fields and not ({"net", "tie"} & fields.keys()):
-        raise ValueError(f"{path}: a pin but no net or tie")
+    if "pin" in fields and not ({"net", "tie", "insert"} & fields.keys()):
+        raise ValueError(f"{path}: a pin but no net, tie or insert")
+    if "insert" in fields and ("pin" not in fields or len(fields["insert"].split()) != 3):
+        raise ValueError(f"{path}: insert needs a pin, and a master with its input and output pin")
+    if fields.setdefault("stage", "place") not in STAGES:
+        raise ValueError(f"{path}: stage is not one of {', '.join(STAGES)}")
     if "die" in fields and not re.fullmatch(r"-?\d+ -?\d+ -?\d+ -?\d+", fields["die"]):
         raise ValueError(f"{path}: the die is not four integers")
     return fields
@@ -54,21 +60,27 @@ def components(text):
         yield found.group(1), found.group(2), start + found.start(), start + found.end()
 
 
-def find_component(text, pattern, cell=None, fence=None):
-    """The first component whose plain name matches the pattern (* for any text), of a master that matches cell
-    and in the fence named (none for outside every fence)."""
+def find_component(text, pattern, cell=None, fence=None, net=None):
+    """The first component whose plain name matches the pattern (* for any text), of a master that matches cell,
+    in the fence named (none for outside every fence) and with a pin on the net named."""
     name_pattern = re.compile(re.escape(pattern).replace(r"\*", ".*"))
+    on_net = None
+    if net:
+        head = find_net(text, net)[1]
+        on_net = set(re.findall(r"\( (\S+) \S+ \)", text[head:text.index(";", head)]))
     for name, master, start, end in components(text):
         if not name_pattern.fullmatch(plain(name)):
             continue
         if cell and not fnmatch.fnmatchcase(master, cell):
+            continue
+        if on_net is not None and name not in on_net:
             continue
         region = re.search(r"\+ REGION (\S+)", text[start:end])
         if fence and (region.group(1) if region else "none") != fence:
             continue
         return name, master, start, end
     raise ValueError(f"no component matches {pattern}" + (f" of {cell}" if cell else "")
-                     + (f" in {fence}" if fence else ""))
+                     + (f" in {fence}" if fence else "") + (f" on {net}" if net else ""))
 
 
 def net_at(text, position):
@@ -98,6 +110,29 @@ def find_connection(text, instance, pin=r"\S+"):
     return found
 
 
+def insert(text, name, position, pin, master, input_pin, output_pin):
+    """The DEF text with a new cell, at the component's place and in its region, between the pin of the component
+    and the rest of its net."""
+    new = "fault_insert"
+    statement = text[position:text.index(";", position) + 1]
+    placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+    region = re.search(r"\+ REGION \S+", statement)
+    if not placed:
+        raise ValueError(f"{plain(name)} is not placed")
+    line = (f"    - {new} {master} + PLACED ( {placed.group(1)} {placed.group(2)} ) {placed.group(3)}"
+            + (f" {region.group(0)}" if region else "") + " ;\n")
+    text = text[:section(text, "COMPONENTS")[1]] + line + text[section(text, "COMPONENTS")[1]:]
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda found: f"COMPONENTS {int(found.group(1)) + 1} ;", text, 1, re.M)
+
+    old = find_connection(text, name, re.escape(pin))
+    net = net_at(text, old.start())[0]
+    text = text[:old.start()] + f"( {new} {output_pin} )" + text[old.end():]
+    end = section(text, "NETS")[1]
+    text = text[:end] + f"    - {new}_net ( {name} {pin} ) ( {new} {input_pin} ) + USE SIGNAL ;\n" + text[end:]
+    text = re.sub(r"^NETS (\d+) ;", lambda found: f"NETS {int(found.group(1)) + 1} ;", text, 1, re.M)
+    return text, f"{master} {new} inserted between {plain(name)} {pin} and the rest of {plain(net)}"
+
+
 def apply(fault, text):
     """The DEF text with the fault's change, and a line that says what changed."""
     changes = []
@@ -110,7 +145,8 @@ def apply(fault, text):
     if "instance" not in fault:
         return text, "; ".join(changes) or "no change"
 
-    name, master, start, end = find_component(text, fault["instance"], fault.get("cell"), fault.get("fence"))
+    name, master, start, end = find_component(text, fault["instance"], fault.get("cell"), fault.get("fence"),
+                                              fault.get("on"))
     statement = text[start:end]
     if "master" in fault:
         statement = statement.replace(f"- {name} {master} ", f"- {name} {fault['master']} ", 1)
@@ -122,7 +158,10 @@ def apply(fault, text):
         changes.append(f"{plain(name)} in region {fault['region']}")
     text = text[:start] + statement + text[end:]
 
-    if "pin" in fault:
+    if "insert" in fault:
+        text, change = insert(text, name, start, fault["pin"], *fault["insert"].split())
+        changes.append(change)
+    elif "pin" in fault:
         pin = fault["pin"]
         if "tie" in fault:
             tie = find_component(text, "*", fault["tie"])[0]
@@ -147,8 +186,9 @@ def apply(fault, text):
     return text, "; ".join(changes)
 
 
-def run_check(path, log):
-    result = subprocess.run([sys.executable, str(CHECK), "--def", str(path)], capture_output=True, text=True)
+def run_check(placed, tree, log):
+    result = subprocess.run([sys.executable, str(CHECK), "--def", str(placed), "--tree-def", str(tree)],
+                            capture_output=True, text=True)
     log.write_text(result.stdout + result.stderr)
     return result.returncode, [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
 
@@ -156,14 +196,15 @@ def run_check(path, log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, type=Path, help="placed DEF")
+    parser.add_argument("--tree-def", dest="tree_def", required=True, type=Path, help="DEF of the clock tree stage")
     parser.add_argument("--out", required=True, type=Path, help="folder for the faulty copies and the logs")
     parser.add_argument("faults", nargs="+", type=Path)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
-    # A fault counts only with a failure that the DEF as placed does not show.
-    status, clean = run_check(args.def_path, args.out / "unchanged.log")
-    print(f"unchanged DEF {'passes' if status == 0 else 'fails'} the check ({len(clean)} checks failed)")
+    # A fault counts only with a failure that the unchanged DEFs do not show.
+    status, clean = run_check(args.def_path, args.tree_def, args.out / "unchanged.log")
+    print(f"unchanged DEFs {'pass' if status == 0 else 'fail'} the check ({len(clean)} checks failed)")
     clean = set(clean)
 
     failed = 0
@@ -171,7 +212,8 @@ def main():
         name = fault_path.stem
         try:
             fault = read_fault(fault_path)
-            base = ROOT / fault["def"] if "def" in fault else args.def_path
+            stage_def = args.tree_def if fault["stage"] == "tree" else args.def_path
+            base = ROOT / fault["def"] if "def" in fault else stage_def
             text, change = apply(fault, base.read_text())
         except (OSError, ValueError) as error:
             print(f"FAIL {name}: fault not applied: {error}")
@@ -179,7 +221,10 @@ def main():
             continue
         copy = args.out / f"{name}.def"
         copy.write_text(text)
-        status, lines = run_check(copy, args.out / f"{name}.log")
+        if fault["stage"] == "tree":
+            status, lines = run_check(args.def_path, copy, args.out / f"{name}.log")
+        else:
+            status, lines = run_check(copy, args.tree_def, args.out / f"{name}.log")
         seen = [next((line for line in lines if line not in clean and re.search(rf"^FAIL .*{expect}", line)), None)
                 for expect in fault["expect"]]
         if status != 0 and all(seen):
