@@ -139,12 +139,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the finished layout, and the netlist simulations of its netlist. Both run, whatever the
-# other gives.
+# Sign-off of the finished layout, the floorplan check on its DEF, and the netlist simulations of its
+# netlist. Each runs, whatever the others give. Timing repair after the tree can restructure logic beside the
+# isolation clamps, so the check of switched drivers runs on the final DEF too.
 SIGNOFF_STAGE ?= final
 signoff: $(SIGNOFF_STAGE) views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
+	python3 flow/check_floorplan.py --def $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).def --tree-def $(BUILD)/tree/tree.def \
+	    || status=1; \
 	$(MAKE) --no-print-directory verify VERIFY_NETLIST=$(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	exit $$status
