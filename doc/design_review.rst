@@ -297,3 +297,61 @@ check or run that covers it in release 1.2.
        50 ns, and ``constraints/clocks.sdc`` gives ``ctl_clk`` every ``clk``
        pulse in both test modes.
      - sign-off sdc in capture
+
+Release 1.3
+-----------
+
+The plan for the designed clock distribution was read in the same way before
+its first layout. Each case below has the check or run that covers it in
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R21
+     - A ``scan_en`` trunk of one shape with a tap per tile puts the west
+       tiles' taps, in the switched channel, on VDD_SW cells, and the
+       always-on west region lies inside those tiles. With VDD_SW off, the
+       select pins of the always-on flops and the test enables of the
+       ``cfg_regs`` gates would go unknown at the next edge, the scanned
+       isolation register with them.
+     - high
+     - ``scan_en`` is built in two parts split by domain: an always-on tree of
+       VDD cells in the west region drives every always-on load, and the
+       switched trunk starts behind the west input clamp. Every tile query
+       selects by domain as well as by box.
+     - ``flow/check_floorplan.py`` in CI on the placed and tree DEFs (seen to
+       fail on ``scan_en_buffer_out_of_aon``,
+       ``scan_en_buffer_out_of_aon_placed`` and
+       ``control_clock_gate_switched``); the power-cycle simulation on the
+       final netlist (``make verify``)
+   * - R22
+     - An always-on branch balanced to the latency at the taps ends about
+       0.86 ns ahead of the switched registers. Switched-to-always-on paths
+       then lose that much setup at slow, always-on-to-switched paths need
+       hold delay on every bit at fast, and the ``scan_`` ports, with port
+       registers in both domains, exceed the 0.5 ns port skew.
+     - medium
+     - The always-on registers and the ``cfg_aclk`` feed hang from delay
+       lines sized to the mean at the switched registers, and the tiles are
+       balanced against each other.
+     - latency by domain and tile at slow and fast in every mode
+       (``make clock-report``, ``runs/clock-01.rst``); sign-off port skew and
+       hold
+   * - R23
+     - A 1.6 ns latency target counted the trunk and three cluster levels but
+       not the ``clk`` input, the root gate, the tap or the drive-1 inferred
+       gate.
+     - low
+     - The target was set at 1.8 ns from every stage, and the specification
+       derives the figure stage by stage. The derivation gives about 2.1 ns
+       and the layout measures more (``runs/clock-01.rst``), so the target is
+       listed in ``signoff/pending``.
+     - the clock report and sign-off's ``clock_latency_ns`` on the final
+       layout

@@ -1,23 +1,23 @@
-.. Sign-off figures of the released layout, from the whole sign-off run in runs/test-01.rst,
+.. Sign-off figures of the released layout, from the whole sign-off run in runs/clock-01.rst,
 .. each set here once and used below
 
-.. |POWER_MW| replace:: 68.7 mW
-.. |IR_VDD_MV| replace:: 0.39 mV (0.03%)
-.. |IR_VDD_SW_MV| replace:: 3.29 mV (0.27%)
-.. |IR_VSS_MV| replace:: 3.16 mV (0.26%)
-.. |IR_CHIP_VDD_MV| replace:: 23.5 mV
-.. |IR_CHIP_VDD_SW_MV| replace:: 19.9 mV
-.. |IR_CHIP_VSS_MV| replace:: 20.0 mV
-.. |SETUP_FUNC_NS| replace:: +0.560 ns
-.. |SETUP_MBIST_NS| replace:: +0.560 ns
-.. |SETUP_SHIFT_NS| replace:: +1.587 ns
-.. |SETUP_CAPTURE_NS| replace:: +1.587 ns
-.. |SCAN_EN_SETUP_NS| replace:: +18.408 ns
-.. |SCAN_EN_HOLD_NS| replace:: +0.224 ns
-.. |HOLD_NS| replace:: +0.001 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.38 ns at the slow corner
-.. |PORT_SKEW_NS| replace:: 0.31 ns
-.. |READBACK_SCAN_EN_HOLD| replace:: 1.78 ns at the slow corner and 0.74 ns at the fast one
+.. |POWER_MW| replace:: 69.2 mW
+.. |IR_VDD_MV| replace:: 0.36 mV (0.03%)
+.. |IR_VDD_SW_MV| replace:: 3.58 mV (0.30%)
+.. |IR_VSS_MV| replace:: 2.74 mV (0.23%)
+.. |IR_CHIP_VDD_MV| replace:: 23.6 mV
+.. |IR_CHIP_VDD_SW_MV| replace:: 19.5 mV
+.. |IR_CHIP_VSS_MV| replace:: 20.6 mV
+.. |SETUP_FUNC_NS| replace:: +0.032 ns
+.. |SETUP_MBIST_NS| replace:: +0.032 ns
+.. |SETUP_SHIFT_NS| replace:: +1.942 ns
+.. |SETUP_CAPTURE_NS| replace:: +1.942 ns
+.. |SCAN_EN_SETUP_NS| replace:: +18.833 ns
+.. |SCAN_EN_HOLD_NS| replace:: +0.248 ns
+.. |HOLD_NS| replace:: +0.0005 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.37 ns at the slow corner and 1.12 ns at the fast one
+.. |PORT_SKEW_NS| replace:: 0.43 ns
+.. |READBACK_SCAN_EN_HOLD| replace:: 1.59 ns at the slow corner and 0.67 ns at the fast one
 .. |CAPTURE_RUN| replace:: ``runs/test-01.rst``
 
 SAS image former: integration notes
@@ -464,11 +464,13 @@ mean latency of ``clk`` at the block's registers is |CLK_LATENCY_NS|, and the
 registers on the ports lie within |PORT_SKEW_NS| of it. The chip's registers
 on these ports should therefore be clocked at about the same time as the
 block's, with the chip's tree balanced to that latency and not to the ``clk``
-pin. The balance is needed: with ``clk`` driven straight from the top's clock
-port, the image outputs miss setup by 0.205 ns at the slow corner in the
-read-back of the views (``make views-check``), because the clock gates added
-0.15 ns of latency at release 1.1, and the echo inputs changing at 0 ns miss
-hold by 1.19 ns. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
+pin. The block's own distribution is designed (a trunk and an H-tree to eight
+taps, with the always-on registers balanced to the switched ones, as the
+specification describes), and the Liberty views carry its latency in their
+arcs. The balance is needed: with ``clk`` driven straight from the top's clock
+port, the image outputs miss setup by 0.010 ns at the slow corner in the
+read-back of the views (``make views-check``), and the echo inputs changing
+at 0 ns miss hold by 1.34 ns. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
 chip times its master against the forwarded clock as it leaves the block.
 
 The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with

@@ -188,3 +188,63 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 682,069
      - ``release-1.2.rst``
+   * - clock-01, trial 2
+     - working tree
+     - first designed tree routed; sign-off left the nets named like their drivers without parasitics
+     - +0.264 (flow)
+     - 0.0
+     - +0.001 (flow)
+     -
+     - 0
+     -
+     - ``clock-01.rst``
+   * - clock-01, trial 3
+     - working tree
+     - one trunk stage, one buffer for each branch, gates at their flops' centre
+     - +0.115 (flow)
+     - 0.0
+     - -0.008 (flow)
+     -
+     - 0
+     -
+     - ``clock-01.rst``
+   * - clock-01, trial 4
+     - 9474923
+     - late gates move up a level, whole sign-off: every check but record passed
+     - +0.186
+     - 0.0
+     - +0.0006
+     -
+     - 0
+     - 693,268
+     - ``clock-01.rst``
+   * - clock-01, trial 5
+     - working tree
+     - no sg13g2_buf_16 in the builder: clock power 11.97 mW, port skew 0.652 ns; dropped
+     - +0.284 (flow)
+     - 0.0
+     - +0.003 (flow)
+     -
+     - 0
+     -
+     - ``clock-01.rst``
+   * - clock-01, trial 6
+     - a4bc473
+     - hold margins learned from trial 4, whole sign-off with --record: SIGNOFF PASS
+     - +0.032
+     - 0.0
+     - +0.0005
+     -
+     - 0
+     - 694,487
+     - ``clock-01.rst``
+   * - clock-01, trial 7
+     - working tree
+     - six rounds of late-gate moves: slack, clocks and power pass, but the floorplan check fails on its final DEF; dropped
+     - +0.559
+     - 0.0
+     - +0.0004
+     -
+     - 0
+     -
+     - ``clock-01.rst``
