@@ -248,3 +248,13 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      -
      - ``clock-01.rst``
+   * - release-1.3
+     - 0c9e5a3
+     - make signoff from a fresh clone: SIGNOFF PASS, 31 checks, floorplan check on the final DEF and own simulations pass; --release: SIGNOFF PASS, nothing open
+     - +0.032
+     - 0.0
+     - +0.0005
+     -
+     - 0
+     - 694,487
+     - ``release-1.3.rst``
