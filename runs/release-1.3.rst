@@ -40,7 +40,9 @@ layout is the same bit for bit.
    * - ``.ci/run`` in a fresh clone of commit 644e400 without the locked files,
        as ``env -i HOME=<empty folder> PATH=...``
      - 7 passed, 0 failed, exit 0, in 5 min 53 s (the lock not applicable),
-       while the build above ran beside it
+       while the build above ran beside it; on commit 80ee70f, as
+       ``env -i HOME=<empty folder> PATH=... LANG=C.UTF-8``, again 7 passed,
+       0 failed, exit 0, in 4 min 39 s
 
 The power-cycle run took 1,861 s here, against 477 to 707 s in earlier runs of
 the same bench, with the same result (a frame of 4 pings in 64,399 cycles).
