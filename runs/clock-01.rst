@@ -114,7 +114,8 @@ each, against 798. Neither was routed.
 Latency by domain and tile
 --------------------------
 
-From ``make clock-report`` on the release layout, in ns. Slow shows the late
+From ``make clock-report`` on the release layout, in ns. The whole report is
+``runs/clock-01.rpt``. Slow shows the late
 arrival, fast the early one, both with the 5% derate. Shift, capture and
 mbist give the same figures as func, because no mode's constraints touch the
 clock path.
