@@ -8,19 +8,15 @@
 #   rules, which no step of ours holds. Sign-off reads density and current itself.
 # - LPN-0006: a timing view leaves out the exceptions that end inside the block, which here are the
 #   crossings between tck and clk and touch no port.
-check_run -allow {STA-9719 STA-1556 DRT-9890 LPN-0006} $::env(PNR_CHECKS)
+# - STA-3192: the ECO stage connects new delay stages to nets of the extracted design. The timer estimates
+#   those nets until they are routed and extracted again, before any figure is taken from them.
+check_run -allow {STA-9719 STA-1556 DRT-9890 LPN-0006 STA-3192} $::env(PNR_CHECKS)
 
-# Options of the router's own that the stage scripts add to OpenROAD's commands. The tree builder spends
-# skew on setup unless it is bounded, and that skew would move the port registers away from the mean.
-# Under the taps it balances sinks by their clock pins alone: counting the delay behind the inferred gates,
-# it delayed every plain register by up to four extra levels to match them.
-# Repair on the routed database keeps every cell where it stands and leaves the clock tree alone, because
-# only the new and resized cells are legalized and only their nets are routed again.
+# Options of the router's own that the stage scripts add to OpenROAD's commands. Repair on the routed
+# database keeps every cell where it stands and leaves the clock tree alone, because only the new and
+# resized cells are legalized and only their nets are routed again.
 proc tool_options {command} {
     switch $command {
-        clock_tree_synthesis {
-            return [list -max_skew $::cts_max_skew -no_insertion_delay]
-        }
         repair_timing {
             return [list -skip_cell_moves]
         }
