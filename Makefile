@@ -82,6 +82,17 @@ $(BUILD)/$(1)/inputs.sha: FORCE | $(3)
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	$(LAYOUT_ENV) $(call pnr_stage,$(1),flow/$(2).tcl,$(BUILD)/$(1)) \
 	    > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+	$(if $(filter $(1),$(CHECKED_STAGES)),$(call floorplan_check,$(1)))
+endef
+
+# The floorplan check ends every stage that creates cells, on the stage's DEF and the tree stage's. A stage
+# that fails it leaves no database behind, so that the next run starts it again.
+CHECKED_STAGES = place tree cts route eco final
+define floorplan_check
+python3 flow/check_floorplan.py --stage $(1) --def $(BUILD)/$(1)/$(1).def \
+	    --tree-def $(BUILD)/$(if $(filter place,$(1)),place/place,tree/tree).def > $(BUILD)/$(1)/floorplan_check.log 2>&1 \
+	    || { grep '^FAIL' $(BUILD)/$(1)/floorplan_check.log; rm -f $(BUILD)/$(1)/$(1).odb; exit 1; }
+	@tail -1 $(BUILD)/$(1)/floorplan_check.log
 endef
 
 # flow/flow.mk adds the stages after placement with layout_stage and names the last one in SIGNOFF_STAGE.
@@ -146,7 +157,8 @@ SIGNOFF_STAGE ?= final
 signoff: $(SIGNOFF_STAGE) views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	python3 flow/check_floorplan.py --def $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).def --tree-def $(BUILD)/tree/tree.def \
+	python3 flow/check_floorplan.py --stage $(SIGNOFF_STAGE) --def $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).def \
+	    --tree-def $(BUILD)/tree/tree.def \
 	    || status=1; \
 	$(MAKE) --no-print-directory verify VERIFY_NETLIST=$(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=$(SIGNOFF_STAGE) || status=1; \

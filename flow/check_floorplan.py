@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the placed and tree DEFs of sas_former and the layout settings to the floorplan, scan, clock gating and
-clock distribution targets."""
+"""Holds the DEF of a layout stage of sas_former from placement on, the tree stage's DEF and the layout settings to
+the floorplan, power domain, scan, clock gating and clock distribution targets."""
 
 import argparse
 import fnmatch
@@ -49,6 +49,10 @@ TEST_MODE_PORT = "test_mode"
 SWITCHED_SCAN_ENABLE = "u_iso_west_in.scan_iso_en"
 INPUT_CLAMP_UNIT = "u_iso_west_in"
 
+# Layout stages that the check runs after, and how their DEFs are named in its output
+STAGES = ["place", "tree", "cts", "route", "eco", "final"]
+LABELS = {"place": "placed"}
+
 
 def read_settings(path):
     """Every variable of the Tcl settings, as a list of words."""
@@ -68,7 +72,8 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Size, class, signal pin boxes and outputs of each macro, the manufacturing grid and the site sizes."""
+    """Size, class, signal pin boxes, outputs and power pins of each macro, the manufacturing grid and the site
+    sizes."""
     masters = {}
     grid = None
     sites = {}
@@ -85,7 +90,10 @@ def read_lef(paths):
             kind = re.search(r"CLASS\s+([^;]+);", body)
             pins = []
             outputs = set()
+            power = set()
             for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                if re.search(r"USE\s+POWER", pin_body):
+                    power.add(pin)
                 if re.search(r"USE\s+(POWER|GROUND)", pin_body):
                     continue
                 if re.search(r"DIRECTION\s+OUTPUT", pin_body):
@@ -93,7 +101,8 @@ def read_lef(paths):
                 for box in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body):
                     pins.append(tuple(float(v) for v in box))
             masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": " ".join(kind.group(1).split()), "pins": pins, "outputs": outputs}
+                             "class": " ".join(kind.group(1).split()), "pins": pins, "outputs": outputs,
+                             "power": power}
     return masters, grid, sites
 
 
@@ -174,10 +183,19 @@ def read_def(path):
         design["nets"][name] = [(plain(comp), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         design["net_layers"][name] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+)", statement))
 
+    # Supply connections, with * for every component that has the pin, and the Metal1 rails by height
     design["special_layers"] = {}
+    design["supplies"] = {}
+    design["rails"] = {}
     for statement in statements(parts.get("SPECIALNETS", "")):
         name = plain(statement.split()[1])
         design["special_layers"][name] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD) (\w+) \d+", statement))
+        for comp, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0]):
+            design["supplies"].setdefault(plain(comp), {})[pin] = name
+        followpins = r"Metal1 \d+ \+ SHAPE FOLLOWPIN \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (?:-?\d+|\*) \)"
+        for x1, y, x2 in re.findall(followpins, statement):
+            x2 = x1 if x2 == "*" else x2
+            design["rails"].setdefault(int(y), []).append((min(int(x1), int(x2)), max(int(x1), int(x2)), name))
     return design
 
 
@@ -193,11 +211,16 @@ def matches(name, patterns):
 class Report:
     def __init__(self):
         self.failed = 0
+        self.skipped = 0
 
     def check(self, name, good, detail=""):
         print(f"{'PASS' if good else 'FAIL'} {name}{': ' + detail if detail else ''}")
         if not good:
             self.failed += 1
+
+    def skip(self, name, reason):
+        print(f"SKIP {name}: {reason}")
+        self.skipped += 1
 
     def figure(self, name, value):
         print(f"FIGURE {name} {value}")
@@ -354,9 +377,6 @@ def check_cells(report, design, settings, masters, boxes, core):
     halo = round(float(settings["macro_halo"][0]) * units)
     keep_out = {key: [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo] for key, box in boxes.items()}
     region_area = {name: 0.0 for name in design["regions"]}
-    outside_fence = []
-    intruders = []
-    unit_in_wrong_domain = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
@@ -376,20 +396,8 @@ def check_cells(report, design, settings, masters, boxes, core):
         for key, zone in keep_out.items():
             if overlaps(box, zone):
                 in_halo.append(f"{name} at {key}")
-        region = component["region"]
-        if region:
-            region_area[region] += area
-            if not any(inside(box, fence) for fence in design["regions"][region]):
-                outside_fence.append(name)
-        else:
-            for fence_name, fences in design["regions"].items():
-                if any(overlaps(box, fence) for fence in fences):
-                    intruders.append(f"{name} in {fence_name}")
-        unit = unit_of(name)
-        if unit in AON_UNITS and not region:
-            unit_in_wrong_domain.append(name)
-        elif unit and unit not in AON_UNITS and region:
-            unit_in_wrong_domain.append(name)
+        if component["region"]:
+            region_area[component["region"]] += area
 
     utilization = 100.0 * (cell_area + macro_area) / core_area
     report.figure("utilization_pct", f"{utilization:.2f}")
@@ -398,12 +406,76 @@ def check_cells(report, design, settings, masters, boxes, core):
     report.figure("core_area_um2", f"{core_area:.0f}")
     report.check("cells placed", unplaced == 0, f"{unplaced} unplaced")
     report.check("cells clear of macro halos", not in_halo, ", ".join(in_halo[:5]))
-    report.check("always-on cells inside their fences", not outside_fence, ", ".join(outside_fence[:5]))
-    report.check("fences free of switched cells", not intruders, ", ".join(intruders[:5]))
-    report.check("units in their domains", not unit_in_wrong_domain, ", ".join(unit_in_wrong_domain[:5]))
     for region, fences in sorted(design["regions"].items()):
         area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in fences) / units**2
         report.figure(f"density_{region}_pct", f"{100.0 * region_area[region] / area:.1f}")
+
+
+def check_domains(report, design, settings, masters, stage):
+    """Each cell's domain three ways: its region, where it stands against the fences, and its supply pin, which
+    must also match the Metal1 rail that the cell abuts."""
+    units = design["units"]
+    aon_supply = settings["aon_supply"][0]
+    switched_supply = settings["switched_supply"][0]
+    wildcard = design["supplies"].get("*", {})
+    outside_fence = []
+    intruders = []
+    unit_in_wrong_domain = []
+    wrong_supply = []
+    wrong_row = []
+    examined = 0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or not master["class"].startswith("CORE") or component["status"] is None:
+            continue
+        box = placed_box(component, master, units)
+        region = component["region"]
+
+        # Fill and tap cells carry no logic, so only their supply and rail are held to their region.
+        if master["class"] not in ("CORE SPACER", "CORE WELLTAP"):
+            if region:
+                if not any(inside(box, fence) for fence in design["regions"].get(region, [])):
+                    outside_fence.append(name)
+            else:
+                for fence_name, fences in design["regions"].items():
+                    if any(overlaps(box, fence) for fence in fences):
+                        intruders.append(f"{name} in {fence_name}")
+            unit = unit_of(name)
+            if unit in AON_UNITS and not region:
+                unit_in_wrong_domain.append(name)
+            elif unit and unit not in AON_UNITS and region:
+                unit_in_wrong_domain.append(name)
+
+        # Supply pin and rail. The power pin sits on the top edge of a cell in N and on the bottom edge in FS.
+        wanted = aon_supply if region else switched_supply
+        for pin in sorted(master["power"]):
+            examined += 1
+            supply = design["supplies"].get(name, {}).get(pin, wildcard.get(pin))
+            if supply != wanted:
+                wrong_supply.append(f"{name} {pin} ({region or 'switched'}) on {supply or 'nothing'}")
+            edge = box[3] if component["orient"] in ("N", "FN") else box[1]
+            rails = {net for low, high, net in design["rails"].get(edge, []) if low < box[2] and box[0] < high
+                     and net in (aon_supply, switched_supply)}
+            if rails != {supply}:
+                wrong_row.append(f"{name} on {supply or 'nothing'} at ({box[0] / units:.2f}, {box[1] / units:.2f}) "
+                                 f"on a {' and '.join(sorted(rails)) or 'railless'} row")
+
+    detail = f"{examined} supply pins, {len(wrong_supply)} on another supply" if examined else "no supply pins"
+    if wrong_supply:
+        detail += ": " + ", ".join(wrong_supply[:5])
+    report.check(f"always-on cells inside their fences on the {stage} DEF", not outside_fence,
+                 ", ".join(outside_fence[:5]))
+    report.check(f"fences free of switched cells on the {stage} DEF", not intruders, ", ".join(intruders[:5]))
+    report.check(f"units in their domains on the {stage} DEF", not unit_in_wrong_domain,
+                 ", ".join(unit_in_wrong_domain[:5]))
+    report.check(f"supply pins of the cells' domains on the {stage} DEF", examined and not wrong_supply, detail)
+    detail = f"{examined} supply pins, {len(wrong_row)} on a row of another supply" if examined else "no supply pins"
+    if not design["rails"]:
+        detail = "no Metal1 rails"
+    elif wrong_row:
+        detail += ": " + ", ".join(wrong_row[:5])
+    report.check(f"cells on rows of their own supply on the {stage} DEF", examined and design["rails"]
+                 and not wrong_row, detail)
 
 
 def side_of(port, die):
@@ -450,10 +522,17 @@ def check_pins(report, design):
                      ", ".join(f"{port['x'] / units:.1f}" for port in vdd["ports"]))
 
 
-def check_layers(report, design):
-    high = [f"{net} on {sorted(layers - set(SIGNAL_LAYERS))}" for net, layers in design["net_layers"].items()
-            if layers - set(SIGNAL_LAYERS)]
-    report.check(f"signal wiring at or below {TOP_SIGNAL_LAYER}", not high, ", ".join(high[:5]))
+def check_layers(report, design, stage):
+    name = f"signal wiring at or below {TOP_SIGNAL_LAYER}"
+    wired = sum(1 for layers in design["net_layers"].values() if layers)
+    if not wired and STAGES.index(stage) < STAGES.index("route"):
+        report.skip(name, "no signal wiring before the route stage")
+    elif not wired:
+        report.check(name, False, f"no signal wiring in the {stage} DEF")
+    else:
+        high = [f"{net} on {sorted(layers - set(SIGNAL_LAYERS))}" for net, layers in design["net_layers"].items()
+                if layers - set(SIGNAL_LAYERS)]
+        report.check(name, not high, f"{wired} wired nets" + (": " + ", ".join(high[:5]) if high else ""))
     chip = [net for net, layers in design["special_layers"].items() if CHIP_LAYER in layers]
     report.check(f"nothing on {CHIP_LAYER}", not chip, ", ".join(chip))
 
@@ -514,7 +593,7 @@ def check_scan(report, design, settings):
         if flops:
             chains.append((port, flops))
     if not chains:
-        report.check("scan chains", True, "not stitched yet")
+        report.check("scan chains", False, "none stitched, although placement stitches them")
         return
     domains_mixed = [port for port, flops in chains
                      if len({bool(design["components"][flop]["region"]) for flop in flops}) > 1]
@@ -733,7 +812,7 @@ def check_switched_drivers(report, design, settings, masters, stage):
     report.check(f"always-on loads free of switched drivers on the {stage} DEF", not wrong, detail)
 
 
-def check_compact_gates(report, design, settings, masters):
+def check_compact_gates(report, design, settings, masters, stage):
     components = design["components"]
     units = design["units"]
     members, pins_of = connections(design)
@@ -788,25 +867,29 @@ def check_compact_gates(report, design, settings, masters):
         if others:
             wrong.append(f"{gate} ({span:.1f} um, depth {levels})")
     report.figure("clock_gates_compact", compact)
-    detail = (f"{compact} of {len(gates)} inferred gates within {diameter:g} um, levels below them "
-              f"0: {by_levels[0]}, 1: {by_levels[1]}, 2 or more: {by_levels[2]}")
+    detail = (f"{compact} of {len(gates)} inferred gates of the {stage} DEF within {diameter:g} um, levels below "
+              f"them 0: {by_levels[0]}, 1: {by_levels[1]}, 2 or more: {by_levels[2]}")
     if wrong:
         detail += f", {len(wrong)} of them driving more than flop clock pins: " + ", ".join(wrong[:5])
     report.check("compact clock gates drive their flops directly", not wrong, detail)
 
 
 def main():
+    build = Path(__file__).resolve().parent.parent / "build/sas_former"
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", help="placed DEF",
-                        default=str(Path(__file__).resolve().parent.parent / "build/sas_former/place/place.def"))
-    parser.add_argument("--tree-def", dest="tree_def", help="DEF of the clock tree stage",
-                        default=str(Path(__file__).resolve().parent.parent / "build/sas_former/tree/tree.def"))
+    parser.add_argument("--stage", choices=STAGES, default="place", help="layout stage that wrote the DEF")
+    parser.add_argument("--def", dest="def_path", help="DEF of the stage, by default the build's")
+    parser.add_argument("--tree-def", dest="tree_def",
+                        help="DEF of the clock tree stage, by default the build's (the stage's own at the tree stage)")
     parser.add_argument("--settings", default=str(Path(__file__).with_name("settings.tcl")))
     args = parser.parse_args()
+    def_path = Path(args.def_path or build / args.stage / f"{args.stage}.def")
+    tree_path = Path(args.tree_def or (def_path if args.stage == "tree" else build / "tree/tree.def"))
+    label = LABELS.get(args.stage, args.stage)
 
     settings = read_settings(Path(args.settings).resolve())
     masters, grid, sites = read_lef([settings["tech_lef"][0], settings["cell_lef"][0]] + settings["macro_lefs"])
-    design = read_def(args.def_path)
+    design = read_def(def_path)
     units = design["units"]
     die = design["die"]
     core = [die[0] + round(float(settings["core_margin_x"][0]) * units),
@@ -819,21 +902,31 @@ def main():
     boxes = check_macros(report, design, settings, masters, grid, core)
     check_outline(report, design, masters, sites, core)
     check_cells(report, design, settings, masters, boxes, core)
+    check_domains(report, design, settings, masters, label)
     check_pins(report, design)
-    check_layers(report, design)
+    check_layers(report, design, args.stage)
     check_scan(report, design, settings)
     check_clock_gates(report, design, masters)
     check_delay_cells(report, design, masters)
-    check_switched_drivers(report, design, settings, masters, "placed")
-
-    # Clock and scan enable distribution
-    if Path(args.tree_def).is_file():
-        tree = read_def(args.tree_def)
-        check_switched_drivers(report, tree, settings, masters, "tree")
-        check_compact_gates(report, tree, settings, masters)
+    check_switched_drivers(report, design, settings, masters, label)
+    if args.stage == "place":
+        report.skip("compact clock gates drive their flops directly", "no clock tree in the placed DEF")
     else:
-        report.check("tree DEF", False, f"no {args.tree_def}")
-    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} check(s) failed")
+        check_compact_gates(report, design, settings, masters, label)
+
+    # Clock and scan enable distribution as the tree stage left it, where that is another DEF
+    if tree_path.resolve() != def_path.resolve():
+        if tree_path.is_file():
+            tree = read_def(tree_path)
+            check_domains(report, tree, settings, masters, "tree")
+            check_switched_drivers(report, tree, settings, masters, "tree")
+            check_compact_gates(report, tree, settings, masters, "tree")
+        elif args.stage == "place":
+            report.skip("checks of the tree DEF", f"no {tree_path} yet")
+        else:
+            report.check("tree DEF", False, f"no {tree_path}")
+    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} check(s) failed, {report.skipped} not "
+          f"applicable at the {args.stage} stage")
     return 1 if report.failed else 0
 
 

@@ -154,13 +154,13 @@ proc aon_members {} {
 }
 
 # Regions by membership. Placed cells with no unit go to the nearest always-on area, so that the
-# isolation enable's repeaters along the channel land in the corridor.
+# isolation enable's repeaters along the channel land in the corridor. Diodes go by their nets.
 proc assign_domains {} {
     set block [ord::get_db_block]
     set aon [aon_members]
     set counts {aon_west 0 aon_corridor 0 aon_east 0 switched 0}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $::diode_cell} {
             continue
         }
         set name [$inst getName]
@@ -176,6 +176,7 @@ proc assign_domains {} {
     }
     puts "Domains: [dict get $counts aon_west] cells in aon_west, [dict get $counts aon_corridor] in aon_corridor,\
           [dict get $counts aon_east] in aon_east, [dict get $counts switched] switched"
+    diode_domains
 }
 
 # Supplies by script, because a global rule by region leaves cells on the first rule's net
@@ -284,6 +285,7 @@ proc diode_domains {} {
         set wanted $here
         if {$high_when_off && $here eq ""} {
             set wanted [nearest_aon_region $diode]
+            lappend ::moved_diodes $diode
             incr moved
         }
         move_to_region $diode $wanted
@@ -292,10 +294,39 @@ proc diode_domains {} {
     return $moved
 }
 
-# The router cures antennas of long nets with diodes of its own, and those cannot move any more.
-proc check_diodes {} {
+# The router cures antennas of long nets with diodes of its own. Those that it put on VDD_SW rows under an
+# always-on net move into the nearest always-on area, alone, and their nets are routed again.
+proc check_diodes {drc_report} {
+    set ::moved_diodes {}
     if {[diode_domains]} {
-        error "diodes added in detailed routing stand on VDD_SW on nets that stay high while it is off"
+        set block [ord::get_db_block]
+        global_route -start_incremental
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {$inst ni $::moved_diodes && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        connect_supplies
+        fenced_detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach diode $::moved_diodes {
+            set net [[$diode findITerm A] getNet]
+            puts "Diode [$diode getName] on [$net getName] moves to [region_of $diode]"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $drc_report \
+            -bottom_routing_layer $::signal_layer_min -top_routing_layer $::signal_layer_max -verbose 1
+        set ::moved_diodes {}
+        if {[diode_domains]} {
+            error "diodes added in detailed routing stand on VDD_SW on nets that stay high while it is off"
+        }
     }
     connect_supplies
 }

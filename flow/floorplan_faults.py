@@ -11,8 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "flow/check_floorplan.py"
-KEYS = {"stage", "def", "instance", "cell", "fence", "on", "pin", "net", "tie", "insert", "master", "region", "rename",
-        "die", "expect"}
+KEYS = {"stage", "def", "instance", "cell", "fence", "on", "pin", "net", "tie", "insert", "master", "region", "move",
+        "rename", "die", "expect"}
 STAGES = ("place", "tree")
 
 
@@ -39,6 +39,8 @@ def read_fault(path):
         raise ValueError(f"{path}: stage is not one of {', '.join(STAGES)}")
     if "die" in fields and not re.fullmatch(r"-?\d+ -?\d+ -?\d+ -?\d+", fields["die"]):
         raise ValueError(f"{path}: the die is not four integers")
+    if "move" in fields and not re.fullmatch(r"-?\d+ -?\d+", fields["move"]):
+        raise ValueError(f"{path}: the place to move to is not two integers")
     return fields
 
 
@@ -111,8 +113,8 @@ def find_connection(text, instance, pin=r"\S+"):
 
 
 def insert(text, name, position, pin, master, input_pin, output_pin):
-    """The DEF text with a new cell, at the component's place and in its region, between the pin of the component
-    and the rest of its net."""
+    """The DEF text with a new cell, at the component's place and in its region and on its supplies, between the pin
+    of the component and the rest of its net."""
     new = "fault_insert"
     statement = text[position:text.index(";", position) + 1]
     placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
@@ -123,6 +125,13 @@ def insert(text, name, position, pin, master, input_pin, output_pin):
             + (f" {region.group(0)}" if region else "") + " ;\n")
     text = text[:section(text, "COMPONENTS")[1]] + line + text[section(text, "COMPONENTS")[1]:]
     text = re.sub(r"^COMPONENTS (\d+) ;", lambda found: f"COMPONENTS {int(found.group(1)) + 1} ;", text, 1, re.M)
+
+    # Supplies of the instance, so that the new cell differs in its net alone
+    if re.search(r"^SPECIALNETS \d+ ;", text, re.M):
+        start, end = section(text, "SPECIALNETS")
+        body = re.sub(rf"\( {re.escape(name)} (\S+) \)", lambda found: f"{found.group(0)} ( {new} {found.group(1)} )",
+                      text[start:end])
+        text = text[:start] + body + text[end:]
 
     old = find_connection(text, name, re.escape(pin))
     net = net_at(text, old.start())[0]
@@ -156,6 +165,13 @@ def apply(fault, text):
         if fault["region"] != "none":
             statement = statement[:-1].rstrip() + f" + REGION {fault['region']} ;"
         changes.append(f"{plain(name)} in region {fault['region']}")
+    if "move" in fault:
+        x, y = fault["move"].split()
+        statement, count = re.subn(r"\+ (PLACED|FIXED) \( -?\d+ -?\d+ \)",
+                                   lambda found: f"+ {found.group(1)} ( {x} {y} )", statement, 1)
+        if count != 1:
+            raise ValueError(f"{plain(name)} is not placed")
+        changes.append(f"{plain(name)} moved to ({x} {y})")
     text = text[:start] + statement + text[end:]
 
     if "insert" in fault:
