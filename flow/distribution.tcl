@@ -145,3 +145,232 @@ proc keep_as_built {insts} {
         [[output_pin $inst] getNet] setDoNotTouch 1
     }
 }
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc arrival_of {iterm} {
+    return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+
+# Mean arrival of the rising clock edge at the always-on registers, those on ctl_clk, the switched ones and
+# those of each tile, every sample_step-th switched one, late at slow and early at the other corners
+# Arrival of the rising clock edge at a pin, late at slow and early at the other corners
+proc scene_arrival {iterm scene} {
+    set pin [sta::db_to_sta_pin $iterm]
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 4 $pin
+    }
+    if {![regexp -line {^\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late]} {
+        error "[get_full_name $pin] has no arrival of a rising clock edge in $scene"
+    }
+    set value [expr {[string match *_slow $scene] ? $late : $early}]
+    if {![string is double -strict $value]} {
+        error "[get_full_name $pin] has no arrival in $scene: $text"
+    }
+    return $value
+}
+
+proc clock_means {scene sample_step} {
+    set side [expr {[string match *_slow $scene] ? "late" : "early"}]
+    set groups [dict create]
+    set index 0
+    foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks] || [set clock [get_name [lindex $clocks 0]]] ni {clk ctl_clk}} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set group [expr {$clock eq "ctl_clk" ? "clk_ctl" : [domain_of $inst] eq "aon" ? "clk_aon" : "switched"}]
+        if {$group eq "switched" && [incr index] % $sample_step} {
+            continue
+        }
+        with_output_to_variable text {
+            report_arrival -scene $scene -digits 4 $pin
+        }
+        if {![regexp -line "^\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+                || ![string is double -strict [set $side]]} {
+            error "[get_full_name $pin] has no $side arrival of $clock in $scene"
+        }
+        dict lappend groups $group [set $side]
+        if {$group eq "switched"} {
+            dict lappend groups [tile_of $inst] [set $side]
+        }
+    }
+    return [dict map {group values} $groups {mean_of $values}]
+}
+
+# First name of the form prefix_N that no cell and no net of the design has yet
+proc fresh_name {prefix} {
+    set block [ord::get_db_block]
+    set index 1
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+        incr index
+    }
+    return ${prefix}_$index
+}
+
+# Runs a script with the dont_touch marks of some cells and nets lifted, and puts them back
+proc untouched {objects script} {
+    set marks [lmap object $objects {$object isDoNotTouch}]
+    foreach object $objects {
+        $object setDoNotTouch 0
+    }
+    uplevel 1 $script
+    foreach object $objects mark $marks {
+        $object setDoNotTouch $mark
+    }
+}
+
+# Delay stages of clock_aon_delay_cell between a net and all of its loads, at x y. Returns the stages.
+proc delay_loads {net count prefix x y} {
+    set loads [input_loads $net]
+    set source $net
+    set added {}
+    untouched [concat $net [lmap iterm $loads {$iterm getInst}]] {
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [buffer_stage [fresh_name $prefix] $::clock_aon_delay_cell $x $y $source] stage source
+            lappend added $stage
+        }
+        foreach iterm $loads {
+            move_pin $iterm $source
+        }
+    }
+    return $added
+}
+
+# Stages of a master ahead of a cell's input, one at each of the places given, the first next to the cell.
+# Returns the stages, the first of the chain first.
+proc stages_ahead {cell master prefix places} {
+    set added {}
+    set input [input_pin $cell]
+    foreach place $places {
+        set source [$input getNet]
+        untouched [list [$input getInst] $source] {
+            lassign [buffer_stage [fresh_name $prefix] $master {*}$place $source] stage net
+            move_pin $input $net
+        }
+        set input [input_pin $stage]
+        lappend added $stage
+    }
+    return [lreverse $added]
+}
+
+# Delay stages ahead of a cell's input, of clock_aon_delay_cell, beside it
+proc add_delay {cell count prefix} {
+    lassign [lindex [located [list [input_pin $cell]]] 0] -> x y
+    return [stages_ahead $cell $::clock_aon_delay_cell $prefix [lrepeat $count [list $x $y]]]
+}
+
+# Takes out a stage of a chain, its loads going onto its input net
+proc remove_stage {cell} {
+    set input [[input_pin $cell] getNet]
+    set output [[output_pin $cell] getNet]
+    set loads [input_loads $output]
+    $cell setDoNotTouch 0
+    $output setDoNotTouch 0
+    untouched [concat $input [lmap iterm $loads {$iterm getInst}]] {
+        foreach iterm $loads {
+            move_pin $iterm $input
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+}
+
+proc root_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+# Always-on lines
+# A line runs from its source through delay stages to name_line_0, which drives its leaf tree. Returns the
+# cells from the source on.
+proc line_chain {name} {
+    set cell [[ord::get_db_block] findInst ${name}_line_0]
+    set chain [list $cell]
+    while {1} {
+        set driver ""
+        foreach iterm [[[input_pin $cell] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match ${name}_line_* [$driver getName]]} {
+            return $chain
+        }
+        set chain [linsert $chain 0 $driver]
+        set cell $driver
+    }
+}
+
+# Count of delay stages to add (or, below 0, take out, down to least) that closes the gaps by which some
+# registers come early at slow and at fast together, and the miss that remains. Returns {stages miss}.
+proc stage_count {slow_gap fast_gap least} {
+    lassign $::clock_delay_stages slow fast
+    set best [list 0 [expr {max(abs($slow_gap), abs($fast_gap))}]]
+    for {set count $least} {$count <= 30} {incr count} {
+        set miss [expr {max(abs($slow_gap - $count * $slow), abs($fast_gap - $count * $fast))}]
+        if {$miss < [lindex $best 1] - 0.005} {
+            set best [list $count $miss]
+        }
+    }
+    return $best
+}
+
+proc line_change {name slow_gap fast_gap} {
+    return [stage_count $slow_gap $fast_gap [expr {1 - [llength [line_chain $name]]}]]
+}
+
+# Adds delay stages ahead of the line or takes them out from its source end. Returns the new cells.
+proc change_line {name count} {
+    set chain [line_chain $name]
+    if {$count > 0} {
+        return [add_delay [lindex $chain 0] $count ${name}_line]
+    }
+    foreach cell [lrange $chain 0 [expr {-$count - 1}]] {
+        remove_stage $cell
+    }
+    return {}
+}
+
+# Tiles
+# The balance stages of a tile stand between its tap and the net that fed it, named clk_balance_TILE_N.
+proc tile_stages {tile} {
+    set stages {}
+    set cell [[ord::get_db_block] findInst clk_tap_$tile]
+    while {1} {
+        set driver ""
+        foreach iterm [[[input_pin $cell] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clk_balance_${tile}_* [$driver getName]]} {
+            return $stages
+        }
+        lappend stages $driver
+        set cell $driver
+    }
+}
+
+# Adds delay stages ahead of a tile's tap and the gates beside it, or takes them out. Returns the new cells.
+proc change_tile {tile count} {
+    set stages [tile_stages $tile]
+    if {$count < 0} {
+        foreach stage [lrange $stages 0 [expr {-$count - 1}]] {
+            remove_stage $stage
+        }
+        return {}
+    }
+    set tap [[ord::get_db_block] findInst clk_tap_$tile]
+    set net [[input_pin [expr {[llength $stages] ? [lindex $stages end] : $tap}]] getNet]
+    lassign [lindex [located [list [input_pin $tap]]] 0] -> x y
+    return [delay_loads $net $count clk_balance_$tile $x $y]
+}

@@ -54,7 +54,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
 load_parasitics $out/final.spef $modes $signoff_corners
 report_stage final $out [scenes $modes $signoff_corners]
-write_hold_slacks $out/hold_final.txt [scenes $modes $signoff_corners] $hold_report_bound
 report_gating $out/gating.rpt [scenes $modes $signoff_corners]
 report_macro_clocks $out/macro_clocks.rpt func_fast
 

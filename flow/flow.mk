@@ -58,12 +58,6 @@ $(BUILD)/final/clock_tree.png: $(BUILD)/final/final.odb $(BUILD)/final/clock_pic
 check-floorplan: $(BUILD)/place/place.odb
 	python3 flow/check_floorplan.py --def $(BUILD)/place/place.def
 
-# Hold margins of single endpoints for the next run, from this run's ECO and final stages
-.PHONY: hold-margins
-hold-margins: $(BUILD)/final/final.odb flow/hold_margins.py
-	python3 flow/hold_margins.py --seen $(BUILD)/eco/hold_seen.txt --final $(BUILD)/final/hold_final.txt \
-	    --run "$(HOLD_MARGIN_RUN)" --out flow/hold_margins.tcl
-
 # Stages after placement
 LAYOUT_STAGES += tree cts route eco final
 SIGNOFF_STAGE = final

@@ -31,7 +31,7 @@ report_stage global_route $out [scenes $modes $repair_corners]
 global_route -start_incremental
 repair_design
 repair_hold
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_target
 assign_domains
 connect_supplies
 detailed_placement
@@ -43,7 +43,6 @@ check_placement -verbose
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 global_route -start_incremental
 assign_domains
-diode_domains
 connect_supplies
 detailed_placement
 global_route -end_incremental
@@ -54,13 +53,13 @@ check_antennas -report_file $out/antenna_global.rpt
 detailed_route -output_drc $out/route_drc.rpt \
     -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
 
-check_diodes
+check_diodes $out/route_drc.rpt
 if {[check_antennas -report_file $out/antenna.rpt]} {
     repair_antennas $diode_cell -ratio_margin $antenna_margin
-    check_diodes
+    check_diodes $out/route_drc.rpt
     detailed_route -output_drc $out/route_drc.rpt \
         -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
-    check_diodes
+    check_diodes $out/route_drc.rpt
     check_antennas -report_file $out/antenna.rpt
 }
 

@@ -145,6 +145,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Timing
 set ocv_derate 0.05
 set setup_uncertainty 0.03
+# Setup slack that the repairs after the tree aim for, the specification's target for func and mbist
+set setup_target 0.50
 set modes {func shift capture mbist}
 set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
 # Repairs time the slow and fast corners. The final stage adds the typical one, at which sign-off judges
@@ -162,10 +164,6 @@ set port_buffer_pattern sg13g2_buf_*
 # Clock tree
 # The kit's Liberty allows a fanout of 8, clock nets included.
 set cts_cluster_size 8
-set cts_cluster_diameter 100.0
-# Repeaters along the root at least every 600 um. At 160 um the tree grew to 43 levels and 760 ps of skew.
-set cts_buffer_distance 600.0
-set cts_max_skew 0.2
 set clock_ports {clk tap_tck}
 set clock_root_buffer sg13g2_buf_4
 
@@ -180,36 +178,42 @@ set clock_gate_output_pin GCLK
 # Trunk and H-tree: the kit's strongest buffer at most this far apart, on the upper signal layers with
 # twice the width and spacing of a signal wire.
 set clock_trunk_cell sg13g2_buf_16
-# Under each tap the tree builder clusters the tile's sinks with buffers alone, inverter pairs being two
-# levels where one buffer does.
-set cts_buffer_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tap_cluster_diameter 200.0
 set clock_trunk_pitch 2000.0
 set clock_trunk_layers {Metal4 Metal5}
 set clock_trunk_rule clock_trunk
 set clock_trunk_rule_factor 2
-# Always-on branch: a delay line of these buffers in the west region, sized to the switched registers' mean
+# Always-on lines and tile balance: delay stages of this buffer, each about this much at slow and at fast
+# with the derates, for the count of stages that a latency difference needs
 set clock_aon_delay_cell sg13g2_buf_2
-# Delay of one such stage at slow, for the count of stages that a latency difference needs
-set clock_delay_stage 0.12
-# An inferred gate drives its flops directly where their clock pins and its output lie within this span
-# (half the perimeter of their bounding box). A group whose slew at slow exceeds gate_slew_limit gets one
-# buffer of gate_buffer_cell.
+set clock_delay_stages {0.12 0.05}
+set clock_delay_stage [lindex $clock_delay_stages 0]
+# The always-on trunk's buffers stand this far inside the west region's east edge, and its turn this far
+# short of the strip's centre, on the corridor.
+set clock_aon_trunk_inset 20.0
+# A gate drives its flops directly where their clock pins and its output lie within this span (half the
+# perimeter of their bounding box). A wider group whose slew at slow exceeds gate_slew_limit gets one
+# buffer, sized by its load.
 set gate_cluster_diameter 35.0
 set gate_slew_limit 0.20
-set gate_buffer_cell sg13g2_buf_4
+# Registers of one gate further apart than this are split into groups, each with a buffer of its own
+set gate_group_span 200.0
+# Leaf trees: a buffer of each size drives up to this load in pF, pins and wire, the wire at this much a um
+# of the group's half perimeter. The first build takes a gate's delay to its registers as its own delay
+# and a level for each buffer below it, and later builds measure them, up to leaf_passes builds in all.
+set leaf_buffer_loads {sg13g2_buf_4 0.040 sg13g2_buf_8 0.110 sg13g2_buf_16 0.250}
+set leaf_wire_load 0.00024
+set clock_gate_delay 0.25
+set clock_level_delay 0.15
+set leaf_passes 3
 # scan_en: always-on tree in the west region, switched trunk behind the west input clamp with a tap per
 # tile, and a local tree under each tap, of this cell, at most cts_cluster_size loads a net.
 set scan_enable_clamp u_iso_west_in.scan_iso_en
 set scan_enable_trunk_cell sg13g2_buf_16
 set scan_enable_cell sg13g2_buf_4
-# Hold repair: the kit's delay cells, freed for hold repair alone, and the margins of single endpoints. The
-# hold uncertainty is that of constraints/clocks.sdc, which an endpoint's margin adds to.
+# Hold repair: the kit's delay cells, freed for hold repair alone, and the hold margin of each corner against
+# sign-off's extraction (doc/specification.rst, "Clock distribution")
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set hold_uncertainty 0.05
-set hold_margin_file [file join [file dirname [file normalize [info script]]] hold_margins.tcl]
-# Endpoints whose hold slack the ECO and final stages write, for the margins of the next run
-set hold_report_bound 0.3
+set hold_margins {slow 0.010 typical 0.010 fast 0.015}
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -217,9 +221,9 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 20
 
 # ECO
-# Setup slack that the repair on the routed database aims for. The changed nets are timed on estimates until
-# they are routed and extracted again.
-set eco_setup_margin 0.05
+# Rounds of repair on the routed database, each routed and extracted again, until setup meets setup_target
+# and hold its corner's margin in every scene. Hold repair keeps setup at the target.
+set eco_rounds 4
 
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

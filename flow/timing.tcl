@@ -100,33 +100,10 @@ proc report_stage {stage folder scenes} {
 
 # Hold repair
 # The kit's delay cells are freed around the hold repair alone: everywhere else they stay dont-use, because
-# the resizer would take them for buffers on setup-critical nets. An endpoint keeps a hold margin above the
-# clock uncertainty only where an earlier run's extracted hold slack fell below the slack that its last hold
-# repair saw, and by that difference (flow/hold_margins.tcl, written by flow/hold_margins.py). The margin
-# is a larger hold uncertainty on the capturing clock pin, set in every mode for the repair and taken back
-# after it, so that no written constraint holds it.
+# the resizer would take them for buffers on setup-critical nets. Every endpoint is repaired to hold_margin
+# above the clock uncertainty, the larger of the corners' margins against sign-off's extraction
+# (doc/specification.rst, "Clock distribution").
 proc repair_hold {args} {
-    source $::hold_margin_file
-    set margins $hold_margins
-    set current [lindex $::modes 0]
-    set pins {}
-    foreach {pin margin} $margins {
-        set found [get_pins -quiet $pin]
-        if {[llength $found] == 0} {
-            puts "Hold margin: $pin is not in this netlist"
-            continue
-        }
-        lappend pins $found [expr {$::hold_uncertainty + $margin}]
-    }
-    foreach mode $::loaded_modes {
-        set_mode $mode
-        foreach {pin uncertainty} $pins {
-            set_clock_uncertainty -hold $uncertainty $pin
-        }
-    }
-    set_mode $current
-    puts "Hold margin on [expr {[llength $pins] / 2}] clock pins"
-
     # Hold repair also sizes buffers that other repairs placed into delay cells. Those take a hold name too,
     # so that every delay cell in the layout carries the name of the hold repair that chose it.
     set block [ord::get_db_block]
@@ -134,10 +111,8 @@ proc repair_hold {args} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    # The router's hold repair also pads ends that meet hold narrowly; -hold_missed_only leaves those to the
-    # margins above.
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_missed_only {*}$args
+    repair_timing -hold -hold_margin [tcl::mathfunc::max {*}[dict values $::hold_margins]] -hold_missed_only {*}$args
     set_dont_use $::dont_use
     set renamed 0
     foreach inst [$block getInsts] {
@@ -152,14 +127,6 @@ proc repair_hold {args} {
         incr renamed
     }
     puts "Hold repair: $renamed buffers sized into delay cells take a hold name"
-
-    foreach mode $::loaded_modes {
-        set_mode $mode
-        foreach {pin uncertainty} $pins {
-            unset_clock_uncertainty -hold $pin
-        }
-    }
-    set_mode $current
 }
 
 # Hold slack of every endpoint under the given bound, worst over the scenes, as "pin slack" lines

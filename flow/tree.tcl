@@ -6,6 +6,7 @@ source $flow_dir/domains.tcl
 source $flow_dir/timing.tcl
 source $flow_dir/tiles.tcl
 source $flow_dir/distribution.tcl
+source $flow_dir/leaves.tcl
 set out $::env(TREE_DIR)
 set_thread_count $threads
 
@@ -159,69 +160,78 @@ foreach iterm $switched_sinks {
     move_pin $iterm [dict get $tap_nets [tile_of $inst]]
 }
 
-# Inferred gates
-# A gate moves to the centre of its flops and drives them directly, unless they spread over more than two
-# sink clusters, where the tree builder takes the group. A group that the drive-1 gate cannot drive within
-# the clock slew limit gets one buffer once the tree is built (below).
-proc span {items} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-set tree_nets {}
-set gate_counts [dict create direct 0 tree 0]
-set direct_gates {}
+# Clock gates
+# Every gate below the taps, inferred or placed by the RTL, gets its subtree first, so that the delay from
+# its clock pin to its registers is known when its tap's tree is built.
+set gates {}
+set gate_buffers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $inferred_gate_master} {
+    if {[[$inst getMaster] getName] ne $inferred_gate_master \
+            || [$inst getName] in [list $clock_switched_gate $clock_control_gate]} {
         continue
     }
     set net [[$inst findITerm $clock_gate_output_pin] getNet]
-    if {[string match $instantiated_gate_pattern [string map {\\ {}} [$inst getName]]]} {
-        if {[$inst getName] ni [list $clock_switched_gate $clock_control_gate]} {
-            lappend tree_nets [$net getName]
-        }
+    if {$net eq "NULL" || ![llength [input_loads $net]]} {
         continue
     }
-    set loads [input_loads $net]
-    set group [located [list [$inst findITerm $clock_gate_output_pin] {*}$loads]]
-    set width [span $group]
-    if {$width <= 2 * $cts_cluster_diameter} {
-        dict incr gate_counts direct
-        lassign [centroid [lrange $group 1 end]] x y
-        set_centre $inst $x $y
-        lappend direct_gates [list $inst [span [located [list [$inst findITerm $clock_gate_output_pin] {*}$loads]]]]
-    } else {
-        lappend tree_nets [$net getName]
-        dict incr gate_counts tree
-    }
+    lappend gates $inst
+    dict set gate_buffers $inst [gate_subtree $inst clk_gate_[llength $gates]]
 }
-puts "Inferred gates: [dict get $gate_counts direct] drive their flops, [dict get $gate_counts tree] through a\
-      built tree"
+set buffered [llength [lmap {gate cells} $gate_buffers {if {[llength $cells]} {set gate} continue}]]
+puts "Clock gates: [llength $gates], $buffered of them with buffers below"
 
 # Always-on branch
-# The always-on registers on clk and those behind the control clock gate hang from delay lines of their
-# own, so that both can be balanced to the switched registers.
+# The always-on registers see the clock through the same wire as the switched ones: a trunk of
+# clock_trunk_cell from the west region along the always-on corridor to the strip's centre and back, on the
+# trunk rule. Its delay then follows the switched trunk's from corner to corner, and from one extraction to
+# another, where delay stages alone come 0.1 to 0.2 ns early at fast once balanced at slow. The control gate
+# and the always-on delay line hang from its end, and the registers on clk and those behind the control
+# gate from delay lines of their own, so that both can be balanced to the switched registers.
 set clock_net [[$block findBTerm clk] getNet]
 set control_gate [$block findInst $clock_control_gate]
 set control_net [[$control_gate findITerm $clock_gate_output_pin] getNet]
-lassign [lindex [located [list [$control_gate findITerm $clock_gate_output_pin]]] 0] -> line_x line_y
-foreach {name net} [list clk_aon $clock_net clk_ctl $control_net] {
-    set loads {}
-    foreach iterm [input_loads $net] {
-        if {[$iterm getInst] ni [list $switched_gate $control_gate]} {
-            lappend loads $iterm
-        }
+set corridor [lindex [[$block findRegion aon_corridor] getBoundaries] 0]
+set corridor_y [expr {([$corridor yMin] + [$corridor yMax]) / 2}]
+set aon_loads {}
+foreach iterm [input_loads $clock_net] {
+    if {[$iterm getInst] ni [list $switched_gate $control_gate]} {
+        lappend aon_loads $iterm
     }
+}
+set source $clock_net
+set places [list [expr {[$west xMax] - [dbu $clock_aon_trunk_inset]}] [expr {$centre_x - [dbu $clock_aon_trunk_inset]}] \
+                 [expr {[$west xMax] - 2 * [dbu $clock_aon_trunk_inset]}]]
+foreach x $places index {0 1 2} {
+    lassign [buffer_stage clk_aon_trunk_$index $clock_trunk_cell $x $corridor_y $source] cell net
+    lappend designed $cell
+    if {$index < 2} {
+        lappend trunk_nets $net
+    }
+    set source $net
+}
+set aon_trunk_net $source
+move_pin [$control_gate findITerm CLK] $aon_trunk_net
+
+# The router would cure the long always-on nets' antennas with diodes of its own, which cannot move out of the
+# switched rows that the wires cross. Each gets a diode beside its load instead.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+foreach index {1 2} {
+    set load [$block findInst clk_aon_trunk_$index]
+    set diode [odb::dbInst_create $block $diode_master clk_aon_trunk_${index}_diode]
+    $diode setLocation [[$load getBBox] xMax] [[$load getBBox] yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [[input_pin $load] getNet]
+}
+puts [format "Always-on trunk: out and back over %.0f um" [microns [expr {[lindex $places 1] - [lindex $places 0]}]]]
+
+lassign [lindex [located [list [$control_gate findITerm $clock_gate_output_pin]]] 0] -> line_x line_y
+foreach {name net loads} [list clk_aon $aon_trunk_net $aon_loads clk_ctl $control_net [input_loads $control_net]] {
     lassign [buffer_stage ${name}_line_0 $clock_aon_delay_cell $line_x $line_y $net] cell line_net
     foreach iterm $loads {
         move_pin $iterm $line_net
     }
-    lappend tree_nets [$line_net getName]
     dict set delay_lines $name [list $net [list $cell]]
-}
-foreach tile [dict keys $tap_nets] {
-    lappend tree_nets [[dict get $tap_nets $tile] getName]
+    dict set line_nets $name $line_net
 }
 
 assign_domains
@@ -250,16 +260,6 @@ foreach cell $designed {
 foreach net $trunk_nets {
     $net setDoNotTouch 1
 }
-
-# Leaf trees
-clock_tree_synthesis \
-    -clk_nets $tree_nets \
-    -buf_list $cts_buffer_list \
-    -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $tap_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance \
-    {*}[tool_options clock_tree_synthesis]
-report_cts -out_file $out/tree_builder.rpt
 
 # The tree builder can drive up to ten leaf buffers straight from the port of a small clock, over the
 # fanout limit. Such a root is split over buffers, each taking the leaves nearest to it.
@@ -300,18 +300,178 @@ assign_domains
 connect_supplies
 detailed_placement
 
-# Buffers below the gates
-# The slew limit at typical, over the kit's ratio of typical to slow transition, bounds the slew at slow
-# that a gate may give its flops. A gate within its cluster diameter must meet it unbuffered.
+# Leaf trees
+# Under each tap and each always-on delay line the tree is built from the registers up. The first build
+# gives each gate the level that the cells below it suggest. Later builds measure, on global routes at
+# slow, each gate's delay to its registers and each level's arrival, and build again until no gate moves.
+set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route
-estimate_parasitics -global_routing
+set roots [dict create]
+foreach tile [dict keys $tap_nets] {
+    set net [dict get $tap_nets $tile]
+    dict set roots $tile [list $net [[input_pin [[root_driver $net] getInst]] getNet] [expr {$cts_cluster_size - 1}]]
+}
+dict for {name net} $line_nets {
+    dict set roots $name [list $net "" 0]
+}
+
+proc is_gate {inst} {
+    return [expr {[[$inst getMaster] getName] eq $::inferred_gate_master}]
+}
+
+# Register clock pins below a net, through buffers and gates
+proc sinks_below {net} {
+    set found {}
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_gate $inst] || [string match $::port_buffer_pattern [[$inst getMaster] getName]]} {
+            lappend found {*}[sinks_below [[output_pin $inst] getNet]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc buffers_below {net} {
+    set loads [input_loads $net]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match $::port_buffer_pattern [[$inst getMaster] getName]]} {
+        return [expr {1 + [buffers_below [[output_pin $inst] getNet]]}]
+    }
+    foreach iterm $loads {
+        if {[string match $::port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+            return [expr {1 + [buffers_below [[output_pin [$iterm getInst]] getNet]]}]
+        }
+    }
+    return 0
+}
+
+proc root_loads {name} {
+    lassign [dict get $::roots $name] root_net input_net
+    set loads [input_loads $root_net]
+    if {$input_net ne ""} {
+        set root_cell [[root_driver $root_net] getInst]
+        foreach iterm [input_loads $input_net] {
+            if {[$iterm getInst] ne $root_cell} {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+# Items of a root, each gate at its asked level, and the gates' delays for the order of their moves
+proc root_items {name} {
+    set items {}
+    foreach entry [located [root_loads $name]] {
+        set iterm [lindex $entry 0]
+        lappend items [list {*}$entry [expr {[dict exists $::asked $iterm] ? [dict get $::asked $iterm] : 0}]]
+    }
+    return $items
+}
+
+proc gate_delays {} {
+    set delays [dict create]
+    foreach gate $::gates {
+        dict set delays [$gate findITerm CLK] [dict get $::gate_delays $gate]
+    }
+    return $delays
+}
+
+proc build_roots {} {
+    set levels [dict create]
+    dict for {name root} $::roots {
+        lassign $root root_net input_net input_room
+        set depth [dict get $::depths $name]
+        set items [fit_levels [root_items $name] $depth [gate_delays] $input_room]
+        if {$items eq ""} {
+            error "the clock sinks of $name do not fit under $depth levels"
+        }
+        foreach item $items {
+            dict set levels [lindex $item 0] [lindex $item 3]
+        }
+        dict set ::leaf_cells $name [build_leaves $items $depth $root_net $input_net clk_leaf_$name]
+    }
+    assign_domains
+    connect_supplies
+    detailed_placement
+    global_route
+    estimate_parasitics -global_routing
+    return $levels
+}
+
+# Arrival of each level of a root: its registers at level 0, the inputs of the buffers of level - 1 above
+# them, and the root cell's input at depth + 1
+proc level_arrivals {name} {
+    lassign [dict get $::roots $name] root_net input_net
+    set depth [dict get $::depths $name]
+    set by_level [dict create]
+    foreach entry [dict get $::leaf_cells $name] {
+        lassign $entry inst level
+        dict lappend by_level [expr {$level + 1}] [arrival_of [input_pin $inst]]
+        foreach iterm [input_loads [[output_pin $inst] getNet]] {
+            if {$level == 0 && ![is_gate [$iterm getInst]]} {
+                dict lappend by_level 0 [arrival_of $iterm]
+            }
+        }
+    }
+    if {$input_net ne ""} {
+        dict set by_level [expr {$depth + 1}] [arrival_of [input_pin [[root_driver $root_net] getInst]]]
+    }
+    set arrivals {}
+    for {set level 0} {$level <= $depth + ($input_net ne "")} {incr level} {
+        if {![dict exists $by_level $level]} {
+            error "$name has nothing at level $level"
+        }
+        lappend arrivals [mean_of [dict get $by_level $level]]
+    }
+    return $arrivals
+}
+
+# Gates and their first asks
+set gate_delays [dict create]
+set asked [dict create]
+foreach gate $gates {
+    set delay [expr {$clock_gate_delay + [buffers_below [[$gate findITerm $clock_gate_output_pin] getNet]] * $clock_level_delay}]
+    dict set gate_delays $gate $delay
+    dict set asked [$gate findITerm CLK] [expr {int(round($delay / $clock_level_delay))}]
+}
+set gate_root [dict create]
+dict for {name root} $roots {
+    foreach iterm [root_loads $name] {
+        if {[is_gate [$iterm getInst]]} {
+            dict set gate_root $iterm $name
+        }
+    }
+}
+set depths [dict create]
+set tile_depth 0
+dict for {name root} $roots {
+    set depth [least_depth [root_items $name] [gate_delays] [lindex $root 2]]
+    dict set depths $name $depth
+    if {[dict exists $tap_nets $name]} {
+        set tile_depth [expr {max($tile_depth, $depth)}]
+    }
+}
+foreach tile [dict keys $tap_nets] {
+    dict set depths $tile $tile_depth
+}
+puts "Leaf trees: [join [lmap {name depth} $depths {format "%s %d" $name $depth}] {, }] levels"
+set leaf_cells [dict create]
+set levels [build_roots]
+
+# Buffers below the gates
+# The slew limit at typical, over the kit's ratio of typical to slow transition, bounds the slew at slow
+# that a gate may give its registers. A gate within its cluster diameter must meet it unbuffered.
 set buffered 0
-foreach entry $direct_gates {
-    lassign $entry gate width
+foreach gate $gates {
     set net [[$gate findITerm $clock_gate_output_pin] getNet]
+    if {[llength [dict get $gate_buffers $gate]]} {
+        continue
+    }
     set loads [input_loads $net]
     set slew 0.0
     foreach iterm $loads {
@@ -320,26 +480,75 @@ foreach entry $direct_gates {
     if {$slew <= $gate_slew_limit} {
         continue
     }
+    set width [span [located [list [$gate findITerm $clock_gate_output_pin] {*}$loads]]]
     if {$width <= $gate_cluster_diameter} {
-        error [format "%s gives its flops %.3f ns within %.1f um" [$gate getName] $slew $width]
+        error [format "%s gives its registers %.3f ns within %.1f um" [$gate getName] $slew $width]
     }
-    lassign [centroid [located $loads]] x y
-    lassign [buffer_stage clk_gate_$buffered $gate_buffer_cell $x $y $net] buffer below
-    foreach iterm $loads {
-        move_pin $iterm $below
-    }
+    lassign [group_buffer [located $loads] clk_gate_slew_$buffered] buffer item
+    move_pin [lindex $item 0] $net
+    dict set gate_buffers $gate [list $buffer]
     incr buffered
 }
-puts "Inferred gates: $buffered of [llength $direct_gates] take a buffer for slew"
-assign_domains
-connect_supplies
-detailed_placement
+puts "Clock gates: $buffered take a buffer for slew"
+
+# Measured builds
+for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
+    if {$pass > 1} {
+        assign_domains
+        connect_supplies
+        detailed_placement
+        global_route
+        estimate_parasitics -global_routing
+    }
+    set moved 0
+    set spread 0.0
+    dict for {name root} $roots {
+        set arrivals [level_arrivals $name]
+        set target [lindex $arrivals 0]
+        foreach gate $gates {
+            set pin [$gate findITerm CLK]
+            if {[dict get $gate_root $pin] ne $name} {
+                continue
+            }
+            set delay [expr {[mean_of [lmap iterm [sinks_below [[$gate findITerm $clock_gate_output_pin] getNet]] {arrival_of $iterm}]] - [arrival_of $pin]}]
+            dict set gate_delays $gate $delay
+            set best 0
+            for {set level 1} {$level < [llength $arrivals]} {incr level} {
+                if {abs([lindex $arrivals $level] + $delay - $target) < abs([lindex $arrivals $best] + $delay - $target)} {
+                    set best $level
+                }
+            }
+            set late [expr {[lindex $arrivals [dict get $levels $pin]] + $delay - $target}]
+            set spread [expr {max($spread, abs($late))}]
+            if {$best != [dict get $asked $pin]} {
+                dict set asked $pin $best
+                incr moved
+            }
+        }
+    }
+    puts [format "Leaf trees, pass %d: gates up to %.3f ns off their registers' level, %d ask another level" \
+        $pass $spread $moved]
+    if {!$moved || $pass == $leaf_passes} {
+        break
+    }
+    dict for {name root} $roots {
+        lassign $root root_net input_net
+        remove_leaves [dict get $leaf_cells $name] $root_net $input_net
+    }
+    set levels [build_roots]
+}
+set leaf_count 0
+dict for {name cells} $leaf_cells {
+    incr leaf_count [llength $cells]
+}
+puts "Leaf trees: $leaf_count buffers, [llength [concat {*}[dict values $gate_buffers]]] below the gates"
 
 # Balance
-# Latencies at slow from global routes, because placement estimates price the trunk's wide upper-layer
-# wires like signal wires. A tile whose registers see their clock earlier than the
-# latest tile's by more than half a delay stage gets delay buffers ahead of its tap, and each delay line
-# of the always-on branch takes as many stages as bring its registers to the switched mean.
+# Latencies from global routes, because placement estimates price the trunk's wide upper-layer wires like
+# signal wires. A tile whose registers see their clock earlier than the latest tile's by more than half a
+# delay stage gets delay stages ahead of its tap and the gates beside it. Each delay line of the always-on
+# branch takes the count of stages that brings its registers closest to the switched mean at slow and at
+# fast together, because a line of small buffers speeds up more from slow to fast than the trunk's wires.
 proc register_latencies {} {
     global_route
     estimate_parasitics -global_routing
@@ -380,153 +589,65 @@ proc report_latencies {means label} {
     puts $line
 }
 
-# Delay stages ahead of a cell's input, of clock_aon_delay_cell, chained beside it
-# A kept cell and its input net take the new stages with their marks lifted. Returns the stages, the
-# first of the chain first.
-proc add_delay {cell count prefix} {
-    set added {}
-    set input [input_pin $cell]
-    set kept [$cell isDoNotTouch]
-    $cell setDoNotTouch 0
-    lassign [lindex [located [list $input]] 0] -> x y
-    for {set index 0} {$index < $count} {incr index} {
-        set source [$input getNet]
-        set net_kept [$source isDoNotTouch]
-        $source setDoNotTouch 0
-        dict incr ::delay_names $prefix
-        lassign [buffer_stage ${prefix}_[dict get $::delay_names $prefix] $::clock_aon_delay_cell $x $y $source] stage net
-        move_pin $input $net
-        $source setDoNotTouch $net_kept
-        set input [input_pin $stage]
-        lappend added $stage
-    }
-    $cell setDoNotTouch $kept
-    return [lreverse $added]
-}
 
-# Register clock pins below a clock net, through buffers, inverters and gates
-proc registers_below {net} {
-    set found {}
-    foreach iterm [input_loads $net] {
-        if {[dict exists $::arrivals $iterm]} {
-            lappend found $iterm
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock] && [llength [$inst getITerms]] > 0} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[registers_below [$output getNet]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# Late gates
-# The tree builder places a gate's clock pin like a register's, so the gate's own delay, and any tree below
-# it, make its flops late. Such a gate moves up one level, onto the net that drives its cluster buffer,
-# while its flops are late by more than half a stage and that net has room under the fanout limit.
-set gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $inferred_gate_master && [$inst getName] ni [list $clock_switched_gate $clock_control_gate]} {
-        lappend gates $inst
-    }
-}
-set stage_delay $clock_delay_stage
+# Tiles
+# Each tile's registers are brought to the latest tile's, by their delay from the tap's input and the tiles'
+# own delay stages, in up to three rounds. The trunk and H-tree are the same for every tile by design, and
+# their long wires vary from one global route to the next by up to 0.1 ns, so they are left out here. The
+# ECO stage balances the tiles again on extracted wires.
 for {set round 0} {$round < 3} {incr round} {
     set arrivals [dict create]
     set means [register_latencies]
-    set moved 0
-    foreach gate $gates {
-        set pin [$gate findITerm CLK]
-        set registers [registers_below [[$gate findITerm $clock_gate_output_pin] getNet]]
-        if {![llength $registers]} {
-            continue
-        }
-        set group [lindex [dict get $arrivals [lindex $registers 0]] 0]
-        set late [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [dict get $arrivals $iterm] 1}]] \
-                        / [llength $registers] - [dict get $means $group]}]
-        if {$late <= $stage_delay / 2} {
-            continue
-        }
-        set driver ""
-        foreach iterm [[$pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] getName] ni $cts_buffer_list} {
-            continue
-        }
-        set parent [[input_pin $driver] getNet]
-        if {[llength [input_loads $parent]] >= $cts_cluster_size} {
-            continue
-        }
-        set old [$pin getNet]
-        move_pin $pin $parent
-        incr moved
-
-        # A cluster buffer left without loads goes, and so does each one above it that it empties.
-        while {![llength [input_loads $old]] && ![llength [$old getBTerms]]} {
-            set empty $driver
-            set old [[input_pin $empty] getNet]
-            odb::dbNet_destroy [[output_pin $empty] getNet]
-            odb::dbInst_destroy $empty
-            set driver ""
-            foreach iterm [$old getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] getName] ni $cts_buffer_list} {
-                break
-            }
+    set natural [dict create]
+    set stage_delay [dict create]
+    foreach tile [dict keys $tap_nets] {
+        set tap [$block findInst clk_tap_$tile]
+        set stages [tile_stages $tile]
+        set start [expr {[llength $stages] ? [lindex $stages end] : $tap}]
+        set chain [expr {[arrival_of [input_pin $tap]] - [arrival_of [input_pin $start]]}]
+        dict set stage_delay $tile [expr {[llength $stages] ? $chain / [llength $stages] : $clock_delay_stage}]
+        dict set natural $tile [expr {[dict get $means $tile] - [arrival_of [input_pin $tap]]}]
+    }
+    report_latencies $natural "from the taps, round $round"
+    set latest [tcl::mathfunc::max {*}[dict values $natural]]
+    set changed 0
+    foreach tile [dict keys $tap_nets] {
+        set want [expr {int(floor(($latest - [dict get $natural $tile]) / [dict get $stage_delay $tile] + 0.5))}]
+        set count [expr {$want - [llength [tile_stages $tile]]}]
+        if {$count} {
+            change_tile $tile $count
+            set changed 1
         }
     }
-    puts "Late gates, round $round: $moved moved up one level"
-    if {!$moved} {
+    if {!$changed} {
         break
     }
+    assign_domains
+    connect_supplies
+    detailed_placement
 }
-
-set delay_names [dict create]
-set balance_cells {}
-set arrivals [dict create]
-set means [register_latencies]
-report_latencies $means "after the leaf trees"
-set latest [tcl::mathfunc::max {*}[lmap tile [dict keys $tap_nets] {dict get $means $tile}]]
+set balance_stages [dict create]
 foreach tile [dict keys $tap_nets] {
-    set count [expr {int(floor(($latest - [dict get $means $tile]) / $stage_delay))}]
-    if {$count > 0} {
-        set tap [$block findInst clk_tap_$tile]
-        lappend balance_cells {*}[add_delay $tap $count clk_balance_$tile]
-        puts "Tile $tile: $count delay stages ahead of its tap"
-    }
+    dict set balance_stages $tile [tile_stages $tile]
 }
-for {set round 0} {$round < 3} {incr round} {
+set balance_cells [concat {*}[dict values $balance_stages]]
+puts "Tiles: [join [lmap {tile stages} $balance_stages {format "%s %d" $tile [llength $stages]}] {, }] delay stages"
+
+# Always-on lines
+# Each line takes the count of delay stages that brings its registers closest to the switched mean at slow
+# and at fast together, in up to four rounds. The ECO stage balances the lines again on extracted wires.
+for {set round 0} {$round < 4} {incr round} {
     set arrivals [dict create]
     set means [register_latencies]
+    set fast [clock_means func_fast 8]
     set changed 0
-    dict for {name line} $delay_lines {
-        lassign $line net cells
-        set count [expr {int(round(([dict get $means switched] - [dict get $means $name]) / $stage_delay))}]
-        if {$count > 0} {
-            dict set delay_lines $name [list $net [concat [add_delay [lindex $cells 0] $count ${name}_line] $cells]]
-            set changed 1
-        } elseif {$count < 0 && [llength $cells] > 1} {
-            set count [expr {min(-$count, [llength $cells] - 1)}]
-            foreach cell [lrange $cells 0 [expr {$count - 1}]] {
-                set input [[input_pin $cell] getNet]
-                set output [[output_pin $cell] getNet]
-                foreach iterm [input_loads $output] {
-                    move_pin $iterm $input
-                }
-                odb::dbInst_destroy $cell
-                odb::dbNet_destroy $output
-            }
-            dict set delay_lines $name [list $net [lrange $cells $count end]]
+    foreach name [dict keys $delay_lines] {
+        set slow_gap [expr {[dict get $means switched] - [dict get $means $name]}]
+        set fast_gap [expr {[dict get $fast switched] - [dict get $fast $name]}]
+        set count [lindex [line_change $name $slow_gap $fast_gap] 0]
+        puts [format "Line %s: %.3f ns early at slow, %.3f at fast, %+d delay stages" $name $slow_gap $fast_gap $count]
+        if {$count} {
+            change_line $name $count
             set changed 1
         }
     }
@@ -538,9 +659,10 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_placement
 }
 set arrivals [dict create]
-report_latencies [register_latencies] "balanced"
-dict for {name line} $delay_lines {
-    lappend balance_cells {*}[lindex $line 1]
+report_latencies [register_latencies] "balanced at slow"
+report_latencies [clock_means func_fast 1] "balanced at fast"
+foreach name [dict keys $delay_lines] {
+    lappend balance_cells {*}[line_chain $name]
 }
 
 keep_as_built [list {*}$balance_cells {*}$designed]
