@@ -12,13 +12,18 @@
 #   those nets until they are routed and extracted again, before any figure is taken from them.
 check_run -allow {STA-9719 STA-1556 DRT-9890 LPN-0006 STA-3192} $::env(PNR_CHECKS)
 
-# Options of the router's own that the stage scripts add to OpenROAD's commands. Repair on the routed
-# database keeps every cell where it stands and leaves the clock tree alone, because only the new and
-# resized cells are legalized and only their nets are routed again.
+# Options of the router's own that the stage scripts add to OpenROAD's commands. No repair rebuilds cones
+# of logic: rebuilt cones took in the isolation clamps of the scan inputs, which cut three chains, and in
+# release 1.3 put switched logic into the always-on corridor. Repair on the routed database also keeps
+# every cell where it stands and leaves the clock tree alone, because only the new and resized cells are
+# legalized and only their nets are routed again.
 proc tool_options {command} {
     switch $command {
         repair_timing {
-            return [list -skip_cell_moves]
+            return [list -skip_cell_moves -skip_remap]
+        }
+        repair_timing_placed {
+            return [list -skip_remap]
         }
         default {
             return {}
