@@ -29,7 +29,7 @@ estimate_parasitics -placement
 # Repair
 # Hold goes first, because the setup repair mends any hold miss that it meets with plain buffers.
 repair_hold
-repair_timing -setup -setup_margin $setup_target
+repair_timing -setup -setup_margin $setup_target {*}[tool_options repair_timing_placed]
 assign_domains
 connect_supplies
 detailed_placement

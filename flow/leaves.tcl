@@ -69,21 +69,19 @@ proc split_by_span {items limit} {
 }
 
 # Gate subtrees
-# A gate stands at the centre of its registers and drives up to a fanout of them directly. Registers that
-# are more, or spread wider than gate_group_span, hang in groups from buffers, and the groups from one
-# buffer beside the gate, because the gates have a drive of one. Returns the buffers.
+# A gate stands at the centre of its registers and drives up to a fanout of them directly. More registers
+# hang in groups of a fanout from buffers, and a fanout or fewer that spread wider than gate_group_span in
+# groups cut at their widest gaps. The groups hang from one buffer beside the gate, because the gates have
+# a drive of one. Returns the buffers.
 proc gate_subtree {gate prefix} {
     set output [[$gate findITerm $::clock_gate_output_pin] getNet]
     set items [located [input_loads $output]]
     lassign [centroid $items] x y
     set_centre $gate $x $y
-    set groups {}
-    foreach group [split_by_span $items $::gate_group_span] {
-        if {[llength $group] > $::cts_cluster_size} {
-            lappend groups {*}[split_groups $group [expr {int(ceil([llength $group] / double($::cts_cluster_size)))}]]
-        } else {
-            lappend groups $group
-        }
+    if {[llength $items] > $::cts_cluster_size} {
+        set groups [split_groups $items [expr {int(ceil([llength $items] / double($::cts_cluster_size)))}]]
+    } else {
+        set groups [split_by_span $items $::gate_group_span]
     }
     if {[llength $groups] == 1 && [llength $items] <= $::cts_cluster_size} {
         return {}

@@ -31,7 +31,7 @@ report_stage global_route $out [scenes $modes $repair_corners]
 global_route -start_incremental
 repair_design
 repair_hold
-repair_timing -setup -setup_margin $setup_target
+repair_timing -setup -setup_margin $setup_target {*}[tool_options repair_timing_placed]
 assign_domains
 connect_supplies
 detailed_placement

@@ -176,14 +176,21 @@ foreach inst [$block getInsts] {
     }
     lappend gates $inst
     dict set gate_buffers $inst [gate_subtree $inst clk_gate_[llength $gates]]
+
+    # A switched gate that moved into another tile takes that tile's tap.
+    set pin [$inst findITerm CLK]
+    if {[domain_of $inst] eq "switched" && [lsearch -exact [dict values $tap_nets] [$pin getNet]] >= 0} {
+        move_pin $pin [dict get $tap_nets [tile_of $inst]]
+    }
 }
 set buffered [llength [lmap {gate cells} $gate_buffers {if {[llength $cells]} {set gate} continue}]]
 puts "Clock gates: [llength $gates], $buffered of them with buffers below"
 
 # Always-on branch
 # The always-on registers see the clock through the same wire as the switched ones: a trunk of
-# clock_trunk_cell from the west region along the always-on corridor to the strip's centre and back, on the
-# trunk rule. Its delay then follows the switched trunk's from corner to corner, and from one extraction to
+# clock_trunk_cell from the west region to the always-on corridor at the strip's centre and back, on the
+# trunk rule. It leaves and returns along the channel's north and south edges, because along the centre
+# line it crowded the switched trunk and H-tree into detours of up to 37%. Its delay then follows the switched trunk's from corner to corner, and from one extraction to
 # another, where delay stages alone come 0.1 to 0.2 ns early at fast once balanced at slow. The control gate
 # and the always-on delay line hang from its end, and the registers on clk and those behind the control
 # gate from delay lines of their own, so that both can be balanced to the switched registers.
@@ -199,10 +206,12 @@ foreach iterm [input_loads $clock_net] {
     }
 }
 set source $clock_net
-set places [list [expr {[$west xMax] - [dbu $clock_aon_trunk_inset]}] [expr {$centre_x - [dbu $clock_aon_trunk_inset]}] \
-                 [expr {[$west xMax] - 2 * [dbu $clock_aon_trunk_inset]}]]
-foreach x $places index {0 1 2} {
-    lassign [buffer_stage clk_aon_trunk_$index $clock_trunk_cell $x $corridor_y $source] cell net
+set inset [dbu $clock_aon_trunk_inset]
+set places [list [list [expr {[$west xMax] - $inset}] [expr {min([$west yMax], $channel_hi) - $inset}]] \
+                 [list [expr {$centre_x - $inset}] $corridor_y] \
+                 [list [expr {[$west xMax] - $inset}] [expr {max([$west yMin], $channel_lo) + $inset}]]]
+foreach place $places index {0 1 2} {
+    lassign [buffer_stage clk_aon_trunk_$index $clock_trunk_cell {*}$place $source] cell net
     lappend designed $cell
     if {$index < 2} {
         lappend trunk_nets $net
@@ -222,7 +231,7 @@ foreach index {1 2} {
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [[input_pin $load] getNet]
 }
-puts [format "Always-on trunk: out and back over %.0f um" [microns [expr {[lindex $places 1] - [lindex $places 0]}]]]
+puts [format "Always-on trunk: out and back over %.0f um" [microns [expr {[lindex $places 1 0] - [lindex $places 0 0]}]]]
 
 lassign [lindex [located [list [$control_gate findITerm $clock_gate_output_pin]]] 0] -> line_x line_y
 foreach {name net loads} [list clk_aon $aon_trunk_net $aon_loads clk_ctl $control_net [input_loads $control_net]] {
@@ -450,11 +459,15 @@ dict for {name root} $roots {
 set depths [dict create]
 set tile_depth 0
 dict for {name root} $roots {
-    set depth [least_depth [root_items $name] [gate_delays] [lindex $root 2]]
-    dict set depths $name $depth
+    set items [root_items $name]
+    set depth [least_depth $items [gate_delays] [lindex $root 2]]
     if {[dict exists $tap_nets $name]} {
         set tile_depth [expr {max($tile_depth, $depth)}]
+    } else {
+        # A delay line has no room beside its last cell, so its tree is as deep as its gates ask.
+        set depth [tcl::mathfunc::max $depth {*}[lmap item $items {lindex $item 3}]]
     }
+    dict set depths $name $depth
 }
 foreach tile [dict keys $tap_nets] {
     dict set depths $tile $tile_depth
