@@ -214,9 +214,9 @@ of release 1.1, and each has the check or run that covers it in that release.
      - low
      - A margin is kept at an endpoint where an earlier run's extracted hold
        slack fell below the slack that its last hold repair saw, and equals
-       that difference (``flow/hold_margins.py``).
-     - hold slack at fast in every mode at sign-off; the list of clock pins
-       with a margin in ``flow/hold_margins.tcl`` and ``runs/gating-01.rst``
+       that difference. Release 1.4 replaces these per-pin margins with one
+       margin per corner and hold repair in rounds (R27).
+     - hold slack at fast in every mode at sign-off; ``runs/gating-01.rst``
    * - R15
      - Less cell area in the frozen outline cannot stay at 52%. Removing the
        multiplexers frees about 44,400 um2 and the gates put back 4,700 to
@@ -355,3 +355,85 @@ release 1.3.
        listed in ``signoff/pending``.
      - the clock report and sign-off's ``clock_latency_ns`` on the final
        layout
+
+Release 1.4
+-----------
+
+The review of the plan for balancing the leaves and for a hold repair that
+converges in its own layout raised the cases below before the first layout of
+release 1.4. Each has the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R24
+     - The balance targets can all be met while skew is not. Registers at
+       either edge of their tile's spread in two tiles whose means differ
+       still differ by the sum, and the always-on and switched trees part at
+       the ``clk`` port, so 5% derates on about 2.4 ns of unshared clock path
+       add about 0.24 ns to every always-on to switched pair before any
+       imbalance.
+     - medium
+     - The specification derives a skew budget by path class (within a tile,
+       across the H-tree, always-on to switched) from the derate floor, and
+       holds the tile means to 0.10 ns where a tile may be 0.35 ns wide. The
+       always-on side gets a trunk of the same buffer and wire as the
+       switched trunk, so that it follows the switched side at slow and at
+       fast. The always-on window is measured at the registers that exchange
+       data across the domains.
+     - sign-off clock skew; the clock report's path skew by class with and
+       without derate at slow and fast (``runs/clock-02.rst``)
+   * - R25
+     - The worst functional path of release 1.3 ran from ``scan_in[20]`` into
+       a flop's scan data pin, which the kit's Liberty times with no
+       condition on ``scan_en``, so no balance of the leaves could move it.
+     - medium
+     - func and mbist take the scan data checks out by a false path to the
+       ``SCD`` pins, with its reason in the constraints. The equivalence proof
+       with ``scan_en`` held at 0 (``make eq``) and the bench's functional
+       runs cover it. Shift and capture keep timing them.
+     - sign-off slack in func and mbist, whose worst path is now in the FFT
+       butterfly; shift and capture slack (``runs/clock-02.rst``)
+   * - R26
+     - Only cells that a repair creates were bound to their domain, but most
+       new cells of this release come from the tree stage, and an always-on
+       delay-line buffer on a VDD_SW row would stop ``ctl_clk`` with the rail
+       off.
+     - medium
+     - Every cell created after placement takes its domain from what it
+       drives before it is legalized, diodes take theirs from their nets, and
+       router diodes on switched rows under always-on nets are moved and
+       their nets routed again. The floorplan check ends every stage from
+       placement to the final one and now also reads supply pins and the
+       rails that cells abut.
+     - ``flow/check_floorplan.py`` after each stage, seen to fail on
+       ``aon_line_buffer_on_switched_row``; the power-cycle simulation on the
+       final netlist (``make verify``)
+   * - R27
+     - The hold loop exited on hold alone in the last stage and leaned on
+       per-pin margins learned from an earlier layout's sign-off, and a
+       single margin per corner costs more cells than per-pin margins.
+     - medium
+     - The ECO stage repairs in rounds, each routed and extracted again,
+       until setup meets 0.50 ns and hold its corner's margin in every scene;
+       hold repair keeps setup at the target. At its bound it fails and lists
+       the endpoints with both slacks. The per-pin margins and their
+       generator are gone, and the margin per corner is derived from a
+       measured correlation with its cost in cells.
+     - the ECO stage's log of rounds (``build/sas_former/eco/rounds.txt``);
+       sign-off slack at slow and fast in every mode (``runs/clock-02.rst``)
+   * - R28
+     - No step of release 1.4 lowered clock power, and moving gates up the
+       tree saves nothing.
+     - low
+     - The specification breaks release 1.3's clock power down by part and
+       names the trees' ``sg13g2_buf_16`` as the part to give back; leaf
+       buffers are sized by their load.
+     - sign-off clock power, with the breakdown by part in
+       ``runs/clock-02.rst``

@@ -1,23 +1,23 @@
-.. Sign-off figures of the released layout, from the whole sign-off run in runs/clock-01.rst,
+.. Sign-off figures of the released layout, from the whole sign-off run in runs/clock-02.rst,
 .. each set here once and used below
 
-.. |POWER_MW| replace:: 69.2 mW
-.. |IR_VDD_MV| replace:: 0.36 mV (0.03%)
-.. |IR_VDD_SW_MV| replace:: 3.58 mV (0.30%)
-.. |IR_VSS_MV| replace:: 2.74 mV (0.23%)
-.. |IR_CHIP_VDD_MV| replace:: 23.6 mV
-.. |IR_CHIP_VDD_SW_MV| replace:: 19.5 mV
-.. |IR_CHIP_VSS_MV| replace:: 20.6 mV
-.. |SETUP_FUNC_NS| replace:: +0.032 ns
-.. |SETUP_MBIST_NS| replace:: +0.032 ns
-.. |SETUP_SHIFT_NS| replace:: +1.942 ns
-.. |SETUP_CAPTURE_NS| replace:: +1.942 ns
-.. |SCAN_EN_SETUP_NS| replace:: +18.833 ns
-.. |SCAN_EN_HOLD_NS| replace:: +0.248 ns
-.. |HOLD_NS| replace:: +0.0005 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.37 ns at the slow corner and 1.12 ns at the fast one
-.. |PORT_SKEW_NS| replace:: 0.43 ns
-.. |READBACK_SCAN_EN_HOLD| replace:: 1.59 ns at the slow corner and 0.67 ns at the fast one
+.. |POWER_MW| replace:: 68.0 mW
+.. |IR_VDD_MV| replace:: 15.3 mV (1.27%)
+.. |IR_VDD_SW_MV| replace:: 3.52 mV (0.29%)
+.. |IR_VSS_MV| replace:: 2.80 mV (0.23%)
+.. |IR_CHIP_VDD_MV| replace:: 4.9 mV
+.. |IR_CHIP_VDD_SW_MV| replace:: 19.6 mV
+.. |IR_CHIP_VSS_MV| replace:: 20.5 mV
+.. |SETUP_FUNC_NS| replace:: +0.509 ns
+.. |SETUP_MBIST_NS| replace:: +0.509 ns
+.. |SETUP_SHIFT_NS| replace:: +1.550 ns
+.. |SETUP_CAPTURE_NS| replace:: +1.550 ns
+.. |SCAN_EN_SETUP_NS| replace:: +18.626 ns
+.. |SCAN_EN_HOLD_NS| replace:: +0.155 ns
+.. |HOLD_NS| replace:: +0.013 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.30 ns at the slow corner and 1.07 ns at the fast one
+.. |PORT_SKEW_NS| replace:: 0.19 ns
+.. |READBACK_SCAN_EN_HOLD| replace:: 1.42 ns at the slow corner and 0.68 ns at the fast one
 .. |CAPTURE_RUN| replace:: ``runs/test-01.rst``
 
 SAS image former: integration notes
@@ -200,7 +200,11 @@ one steady-state scatter interval of the workload, which is full-rate
 gridding (|POWER_MW|). Static drop is linear in current, so at 1.25 times that
 power the block takes 1.25 times its measured drop and the chip's grid, from
 its supply to the taps, is left with the rest. For example, a block drop of
-3.5 mV leaves 24 - 1.25 x 3.5 = 19.6 mV to the chip.
+3.5 mV leaves 24 - 1.25 x 3.5 = 19.6 mV to the chip. VDD's drop sits at the
+always-on clock trunk's buffer on the corridor at the strip's centre, 1.9 mm
+from the VDD taps over the west region, and leaves the chip's VDD grid only
+4.9 mV, so the chip should bring VDD to those taps with little drop of its
+own.
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +472,9 @@ pin. The block's own distribution is designed (a trunk and an H-tree to eight
 taps, with the always-on registers balanced to the switched ones, as the
 specification describes), and the Liberty views carry its latency in their
 arcs. The balance is needed: with ``clk`` driven straight from the top's clock
-port, the image outputs miss setup by 0.010 ns at the slow corner in the
+port, the image outputs miss setup by 0.147 ns at the slow corner in the
 read-back of the views (``make views-check``), and the echo inputs changing
-at 0 ns miss hold by 1.34 ns. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
+at 0 ns miss hold by 1.26 ns. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
 chip times its master against the forwarded clock as it leaves the block.
 
 The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with

@@ -258,3 +258,53 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 694,487
      - ``release-1.3.rst``
+   * - clock-02, trial A
+     - working tree
+     - tree stage with the builder balancing the gates' subtrees: 0.49 to 0.98 ns within a tile; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-02.rst``
+   * - clock-02, trial 2
+     - working tree
+     - ECO rounds, one margin per corner, lines with wire stages: slack, clocks and power signed off, hold -0.049 at fast and clock slew 169.8 ps fail
+     - +0.549
+     - 0.0
+     - -0.049
+     -
+     - 0
+     -
+     - ``clock-02.rst``
+   * - clock-02, trial 5
+     - working tree
+     - always-on trunk, balance on extraction: slack, clocks and power pass, clock power 10.60 mW
+     - +0.520
+     - 0.0
+     - +0.0047
+     -
+     - 0
+     -
+     - ``clock-02.rst``
+   * - clock-02, trial 8
+     - working tree
+     - leaves sized for power, no rebuilt logic: slack, clocks and power pass, latency 2.3704 ns and 0.393 ns within tile 1n
+     - +0.581
+     - 0.0
+     - +0.0156
+     -
+     - 0
+     -
+     - ``clock-02.rst``
+   * - clock-02, trial 10
+     - 01bedfa
+     - release layout, whole sign-off with --record: SIGNOFF PASS
+     - +0.509
+     - 0.0
+     - +0.0134
+     -
+     - 0
+     - 681,267
+     - ``clock-02.rst``
