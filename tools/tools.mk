@@ -20,6 +20,7 @@ pnr_checks_cts = placement power_grid clocked
 pnr_checks_route = placement power_grid routed route_violations antennas
 pnr_checks_eco = placement power_grid routed route_violations antennas
 pnr_checks_final = placement power_grid routed route_violations antennas clocked
+pnr_checks_eco1 = placement power_grid routed route_violations antennas clocked
 # $(1) stage, $(2) script, $(3) folder of the run record
 pnr_stage = PNR_SCRIPT=$(2) PNR_CHECKS="$(pnr_checks_$(1))" $(PNR_CMD) --run-record $(3)/run.json tools/pnr_stage.tcl
 
