@@ -169,7 +169,7 @@ while {[llength $work]} {
             foreach next [output_nets $inst] {
                 lappend work [list $next $buffers [expr {$gates + 1}] $below $gates_below]
             }
-        } elseif {$kind eq "register" && [pin_flag $iterm is_clock]} {
+        } elseif {$kind eq "register" && [pin_flag $iterm is_clock] && ![is_spare $inst]} {
             lappend clock_sinks [list $iterm $buffers $gates $root $above]
         } else {
             dict incr clock_other "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
@@ -203,7 +203,7 @@ while {[llength $work]} {
     }
 }
 
-# Every register clock pin hangs from clk or tap_tck
+# Every register clock pin hangs from clk or tap_tck, spare flops aside, whose clock is tied low
 set reached [dict create]
 foreach sink $clock_sinks {
     dict set reached [lindex $sink 0] 1
@@ -213,7 +213,7 @@ foreach iterm $tck_pins {
 }
 set unclocked {}
 foreach inst [$block getInsts] {
-    if {[kind_of [[$inst getMaster] getName]] ne "register"} {
+    if {[kind_of [[$inst getMaster] getName]] ne "register" || [is_spare $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {

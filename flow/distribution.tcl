@@ -63,7 +63,7 @@ proc buffer_stage {name master x y source} {
 proc input_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![is_spare [$iterm getInst]]} {
             lappend loads $iterm
         }
     }
@@ -183,6 +183,9 @@ proc clock_means {scene sample_step} {
             continue
         }
         set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[is_spare $inst]} {
+            continue
+        }
         set group [expr {$clock eq "ctl_clk" ? "clk_ctl" : [domain_of $inst] eq "aon" ? "clk_aon" : "switched"}]
         if {$group eq "switched" && [incr index] % $sample_step} {
             continue

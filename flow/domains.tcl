@@ -27,6 +27,11 @@ proc aon_region_name {unit} {
     return ""
 }
 
+# Spare cells, marked by their name
+proc is_spare {inst} {
+    return [string match $::spare_prefix* [$inst getName]]
+}
+
 proc region_of {inst} {
     set region [$inst getRegion]
     if {$region eq "NULL"} {
@@ -95,7 +100,7 @@ proc aon_members {} {
     set aon {}
     set work {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] isBlock] || [is_spare $inst]} {
             continue
         }
         set region [aon_region_name [unit_of [$inst getName]]]
@@ -142,7 +147,7 @@ proc aon_members {} {
             foreach driver [$net getITerms] {
                 set source [$driver getInst]
                 if {![$driver isOutputSignal] || [unit_of [$source getName]] ne ""
-                    || [dict exists $aon [$source getName]]} {
+                    || [dict exists $aon [$source getName]] || [is_spare $source]} {
                     continue
                 }
                 dict set aon [$source getName] $region
@@ -154,13 +159,14 @@ proc aon_members {} {
 }
 
 # Regions by membership. Placed cells with no unit go to the nearest always-on area, so that the
-# isolation enable's repeaters along the channel land in the corridor. Diodes go by their nets.
+# isolation enable's repeaters along the channel land in the corridor. Diodes go by their nets, and spares
+# keep the domain that they were placed for.
 proc assign_domains {} {
     set block [ord::get_db_block]
     set aon [aon_members]
     set counts {aon_west 0 aon_corridor 0 aon_east 0 switched 0}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $::diode_cell} {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $::diode_cell || [is_spare $inst]} {
             continue
         }
         set name [$inst getName]

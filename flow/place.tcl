@@ -18,6 +18,9 @@ set_dont_use $dont_use
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Spare cells, fixed before the chains and the legalizer see the placement
+source $flow_dir/spares.tcl
+
 # Scan chains by location, and the scan enable's distribution
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/scan_enable.tcl

@@ -161,7 +161,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $clamp_groups $unit] && [[$inst getMaster] getName] eq $scan_clamp_master} {
         dict lappend clamp_groups $unit $inst
     }
-    if {[[$inst getMaster] getName] ni $scan_masters || $unit in $scan_exclude} {
+    if {[[$inst getMaster] getName] ni $scan_masters || $unit in $scan_exclude || [is_spare $inst]} {
         continue
     }
     set domain [expr {[region_of $inst] eq "" ? "switched" : "always_on"}]

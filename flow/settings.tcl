@@ -142,6 +142,30 @@ set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp
               sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 
+# Spare cells (doc/specification.rst, "Spare cells")
+# A spare is marked by its name, which every query of the flow and its reports leaves out. The west
+# region's clusters carry eight AND gates, for twice the count that ECO 1 takes there.
+set spare_prefix spare_
+set spare_cluster {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 sg13g2_or2_1 2 sg13g2_inv_1 2
+                   sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1}
+set spare_west_cluster {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 8 sg13g2_or2_1 2 sg13g2_inv_1 2
+                        sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flopless_areas {aon_corridor aon_east}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_aon_clusters {aon_west 8 aon_corridor 3 aon_east 2}
+set spare_switched_clusters 29
+set spare_min_clusters 2
+set spare_west_unit u_cfg_regs
+# Spots: bins of this size, of which the densest share is passed over, and this far from every
+# designed position of the clock and scan_en distribution
+set spare_bin 25.0
+set spare_dense_share 0.85
+set spare_keep 30.0
+set spare_row_margin 4
+set spare_run_width 30.0
+
 # Timing
 set ocv_derate 0.05
 set setup_uncertainty 0.03
@@ -204,7 +228,10 @@ set leaf_buffer_loads {sg13g2_buf_4 0.060 sg13g2_buf_8 0.150 sg13g2_buf_16 0.250
 set leaf_wire_load 0.00024
 set clock_gate_delay 0.25
 set clock_level_delay 0.15
-set leaf_passes 3
+set leaf_passes 4
+# A gate moves to the level that its measured delay asks for only where that brings its registers this
+# much closer to the others (ns).
+set leaf_level_gain 0.03
 # scan_en: always-on tree in the west region, switched trunk behind the west input clamp with a tap per
 # tile, and a local tree under each tap, of this cell, at most cts_cluster_size loads a net.
 set scan_enable_clamp u_iso_west_in.scan_iso_en

@@ -166,7 +166,7 @@ foreach iterm $switched_sinks {
 set gates {}
 set gate_buffers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $inferred_gate_master \
+    if {[[$inst getMaster] getName] ne $inferred_gate_master || [is_spare $inst] \
             || [$inst getName] in [list $clock_switched_gate $clock_control_gate]} {
         continue
     }
@@ -533,7 +533,10 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
             }
             set late [expr {[lindex $arrivals [dict get $levels $pin]] + $delay - $target}]
             set spread [expr {max($spread, abs($late))}]
-            if {$best != [dict get $asked $pin]} {
+            # A gate about halfway between two levels keeps its level unless the other is clearly better,
+            # because every move shifts the levels' arrivals and such gates would swap from build to build.
+            set gain [expr {abs($late) - abs([lindex $arrivals $best] + $delay - $target)}]
+            if {$best != [dict get $asked $pin] && $gain > $leaf_level_gain} {
                 dict set asked $pin $best
                 incr moved
             }
@@ -541,7 +544,7 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
     }
     puts [format "Leaf trees, pass %d: gates up to %.3f ns off their registers' level, %d ask another level" \
         $pass $spread $moved]
-    if {!$moved || $pass == $leaf_passes} {
+    if {!$moved} {
         break
     }
     dict for {name root} $roots {
@@ -577,6 +580,9 @@ proc register_latencies {} {
         }
         set iterm [sta::sta_to_db_pin $pin]
         set inst [$iterm getInst]
+        if {[is_spare $inst]} {
+            continue
+        }
         set group [expr {$clock eq "ctl_clk" ? "clk_ctl" : [domain_of $inst] eq "aon" ? "clk_aon" : [tile_of $inst]}]
         set arrival [get_property $pin arrival_max_rise]
         dict lappend groups $group $arrival
