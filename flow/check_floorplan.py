@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Holds the DEF of a layout stage of sas_former from placement on, the tree stage's DEF and the layout settings to
-the floorplan, power domain, scan, clock gating and clock distribution targets."""
+the floorplan, power domain, scan, clock gating, clock distribution and spare cell targets."""
 
 import argparse
+import collections
 import fnmatch
 import re
 import subprocess
@@ -37,6 +38,17 @@ INSTANTIATED_GATE = "*.u_cell"
 INSTANTIATED_GATES = 10
 BANK_READ_GATE = re.compile(r"gen_bank\[\d+\]\.u_bank\.u_read_gate\.u_cell")
 FLOP_MASTERS = ["sg13g2_dfrbp_*", "sg13g2_sdfrbp_*", "sg13g2_dfrbpq_*", "sg13g2_sdfrbpq_*"]
+# Spare cells are marked by their name, and their inputs are tied low by tie cells of their own. A name is
+# spare_AREA_CLUSTER_CELL_N, where AREA is w, c or e for an always-on region or the name of a switched tile.
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(rf"{SPARE_PREFIX}([a-z]|\d+[sn])_(\d+)_(\w+)_(\d+)")
+SPARE_REGIONS = {"w": "aon_west", "c": "aon_corridor", "e": "aon_east"}
+SPARE_TIE = "sg13g2_tielo"
+SPARE_TIE_PIN = "L_LO"
+SPARE_TIE_FANOUT = 8
+SPARE_SHARE_PCT = 2.0
+SPARE_MIN_CLUSTERS = 2
+EAST_DENSITY = 0.60
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTERS = ("sg13g2_inv_",)
 DELAY_CELLS = "sg13g2_dlygate*"
@@ -72,8 +84,8 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Size, class, signal pin boxes, outputs and power pins of each macro, the manufacturing grid and the site
-    sizes."""
+    """Size, class, signal pin boxes, inputs, outputs and power pins of each macro, the manufacturing grid and the
+    site sizes."""
     masters = {}
     grid = None
     sites = {}
@@ -89,6 +101,7 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+([^;]+);", body)
             pins = []
+            inputs = set()
             outputs = set()
             power = set()
             for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
@@ -98,11 +111,13 @@ def read_lef(paths):
                     continue
                 if re.search(r"DIRECTION\s+OUTPUT", pin_body):
                     outputs.add(pin)
+                elif re.search(r"DIRECTION\s+INPUT", pin_body):
+                    inputs.add(pin)
                 for box in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body):
                     pins.append(tuple(float(v) for v in box))
             masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": " ".join(kind.group(1).split()), "pins": pins, "outputs": outputs,
-                             "power": power}
+                             "class": " ".join(kind.group(1).split()), "pins": pins, "inputs": inputs,
+                             "outputs": outputs, "power": power}
     return masters, grid, sites
 
 
@@ -123,7 +138,7 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+def read_def(path, masters):
     text = Path(path).read_text()
     if not re.search(r"^END DESIGN", text, re.M):
         sys.exit(f"{path} ends before END DESIGN")
@@ -177,11 +192,22 @@ def read_def(path):
 
     design["nets"] = {}
     design["net_layers"] = {}
+    design["net_use"] = {}
     for statement in statements(parts.get("NETS", "")):
         name = plain(statement.split()[1])
         head = statement.split("+")[0]
         design["nets"][name] = [(plain(comp), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         design["net_layers"][name] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+)", statement))
+        use = re.search(r"\+ USE (\w+)", statement)
+        if use:
+            design["net_use"][name] = use.group(1)
+
+    # Spare cells, by their name, and the nets of their tie cells
+    spares = {name for name in design["components"] if name.startswith(SPARE_PREFIX)}
+    design["spares"] = spares
+    design["spare_ties"] = {net for net, pins in design["nets"].items()
+                            if any(comp in spares and pin == SPARE_TIE_PIN for comp, pin in pins)}
+    design["spares_unused"] = spares - used_spares(design, masters)
 
     # Supply connections, with * for every component that has the pin, and the Metal1 rails by height
     design["special_layers"] = {}
@@ -197,6 +223,57 @@ def read_def(path):
             x2 = x1 if x2 == "*" else x2
             design["rails"].setdefault(int(y), []).append((min(int(x1), int(x2)), max(int(x1), int(x2)), name))
     return design
+
+
+def used_spares(design, masters):
+    """Spares in use: those with an output that reaches a port or a pin of a cell that is no spare, directly,
+    through buffers, inverters and scan clamps, or through other spares in use. Scan data pins and scan outputs
+    do not count, so that a spare flop stitched into a chain is still unused."""
+    components = design["components"]
+    spares = design["spares"]
+    members, pins_of = connections(design)
+
+    def outputs(comp):
+        master = masters.get(components[comp]["master"])
+        return master["outputs"] if master else set()
+
+    def passes(comp, pin):
+        master = components[comp]["master"]
+        return pin == "A" and (master.startswith(BUFFERS + INVERTERS)
+                               or (master.startswith("sg13g2_and2_") and "scan_iso" in comp))
+
+    def reach(spare):
+        """True where the spare drives logic, else the spares that it drives."""
+        found = set()
+        work = [pins_of.get(spare, {}).get(pin) for pin in outputs(spare)]
+        seen = set()
+        while work:
+            net = work.pop()
+            if net is None or net in seen or net in design["spare_ties"]:
+                continue
+            seen.add(net)
+            for comp, pin in members.get(net, []):
+                if comp == "PIN":
+                    if not pin.startswith("scan_out"):
+                        return True
+                elif pin in outputs(comp) or pin == "SCD":
+                    continue
+                elif comp in spares:
+                    found.add(comp)
+                elif passes(comp, pin):
+                    work.append(pins_of[comp].get("X", pins_of[comp].get("Y")))
+                else:
+                    return True
+        return found
+
+    reached = {spare: reach(spare) for spare in spares}
+    used = {spare for spare, found in reached.items() if found is True}
+    while True:
+        more = {spare for spare, found in reached.items()
+                if spare not in used and found is not True and found & used}
+        if not more:
+            return used
+        used |= more
 
 
 def unit_of(name):
@@ -411,13 +488,23 @@ def check_cells(report, design, settings, masters, boxes, core):
         report.figure(f"density_{region}_pct", f"{100.0 * region_area[region] / area:.1f}")
 
 
+def supply_pins(design, name, component, master, box, supplies):
+    """Each power pin of a placed cell with its supply net and the rails of the supplies named along the edge
+    that it sits on. The power pin sits on the top edge of a cell in N and on the bottom edge in FS."""
+    wildcard = design["supplies"].get("*", {})
+    edge = box[3] if component["orient"] in ("N", "FN") else box[1]
+    rails = {net for low, high, net in design["rails"].get(edge, []) if low < box[2] and box[0] < high
+             and net in supplies}
+    return [(pin, design["supplies"].get(name, {}).get(pin, wildcard.get(pin)), rails)
+            for pin in sorted(master["power"])]
+
+
 def check_domains(report, design, settings, masters, stage):
     """Each cell's domain three ways: its region, where it stands against the fences, and its supply pin, which
     must also match the Metal1 rail that the cell abuts."""
     units = design["units"]
     aon_supply = settings["aon_supply"][0]
     switched_supply = settings["switched_supply"][0]
-    wildcard = design["supplies"].get("*", {})
     outside_fence = []
     intruders = []
     unit_in_wrong_domain = []
@@ -446,16 +533,12 @@ def check_domains(report, design, settings, masters, stage):
             elif unit and unit not in AON_UNITS and region:
                 unit_in_wrong_domain.append(name)
 
-        # Supply pin and rail. The power pin sits on the top edge of a cell in N and on the bottom edge in FS.
+        # Supply pin and rail
         wanted = aon_supply if region else switched_supply
-        for pin in sorted(master["power"]):
+        for pin, supply, rails in supply_pins(design, name, component, master, box, (aon_supply, switched_supply)):
             examined += 1
-            supply = design["supplies"].get(name, {}).get(pin, wildcard.get(pin))
             if supply != wanted:
                 wrong_supply.append(f"{name} {pin} ({region or 'switched'}) on {supply or 'nothing'}")
-            edge = box[3] if component["orient"] in ("N", "FN") else box[1]
-            rails = {net for low, high, net in design["rails"].get(edge, []) if low < box[2] and box[0] < high
-                     and net in (aon_supply, switched_supply)}
             if rails != {supply}:
                 wrong_row.append(f"{name} on {supply or 'nothing'} at ({box[0] / units:.2f}, {box[1] / units:.2f}) "
                                  f"on a {' and '.join(sorted(rails)) or 'railless'} row")
@@ -546,8 +629,8 @@ def check_scan(report, design, settings):
                    if component["master"] in scan_masters and unit_of(name) in SCAN_EXCLUDED]
     report.check("flops swapped to scan flops", not plain_flops, ", ".join(plain_flops[:5]))
     report.check("TAP registers left out of scan", not scanned_tap, ", ".join(scanned_tap[:5]))
-    report.figure("scan_flops", sum(1 for component in design["components"].values()
-                                    if component["master"] in scan_masters))
+    report.figure("scan_flops", sum(1 for name, component in design["components"].items()
+                                    if component["master"] in scan_masters and name not in design["spares_unused"]))
 
     # Chains, where stitched: from each scan_in port through scan inputs (SCD) to a scan_out port. A link
     # may pass buffers, the inverter pairs that repair builds, and the scan clamps, whose data input is A,
@@ -604,8 +687,11 @@ def check_scan(report, design, settings):
     report.check("scan chain length", longest <= SCAN_CHAIN_LENGTH, f"{longest}")
     report.check("scan chains within one domain", not domains_mixed, ", ".join(domains_mixed))
     on_chain = sum(len(flops) for _, flops in chains)
-    scan_flops = sum(1 for component in design["components"].values() if component["master"] in scan_masters)
+    scan_flops = sum(1 for name, component in design["components"].items()
+                     if component["master"] in scan_masters and name not in design["spares_unused"])
     report.check("scan flops on a chain", on_chain == scan_flops, f"{on_chain} of {scan_flops}")
+    chained = [flop for _, flops in chains for flop in flops if flop in design["spares_unused"]]
+    report.check("unused spare flops on no scan chain", not chained, ", ".join(chained[:5]))
 
 
 def check_clock_gates(report, design, masters):
@@ -682,7 +768,8 @@ def check_clock_gates(report, design, masters):
     gates = sorted(name for name, component in components.items() if component["master"] == GATE_MASTER)
     instantiated = [name for name in gates if fnmatch.fnmatchcase(name, INSTANTIATED_GATE)]
     inferred = [name for name in gates if name not in instantiated]
-    flops = [name for name, component in components.items() if matches(component["master"], FLOP_MASTERS)]
+    flops = [name for name, component in components.items()
+             if matches(component["master"], FLOP_MASTERS) and name not in design["spares_unused"]]
 
     # Gates of the RTL. Those in the switched domain take test_mode through a west input clamp.
     report.figure("clock_gates_instantiated", len(instantiated))
@@ -812,6 +899,208 @@ def check_switched_drivers(report, design, settings, masters, stage):
     report.check(f"always-on loads free of switched drivers on the {stage} DEF", not wrong, detail)
 
 
+def tile_boxes(core, settings):
+    """Box of each switched tile by name, cut from the core as the layout's tile script cuts it."""
+    columns = int(settings["tile_columns"][0])
+    rows = int(settings["tile_rows"][0])
+    width = (core[2] - core[0]) / columns
+    height = (core[3] - core[1]) / rows
+    boxes = {}
+    for row in range(rows):
+        for column in range(columns):
+            # Tcl rounds halves away from zero.
+            boxes[f"{column}{'s' if row == 0 else 'n'}"] = [
+                int(core[0] + column * width + 0.5), int(core[1] + row * height + 0.5),
+                int(core[0] + (column + 1) * width + 0.5), int(core[1] + (row + 1) * height + 0.5)]
+    return boxes
+
+
+def area_label(name):
+    found = SPARE_NAME.fullmatch(name)
+    return found.group(1) if found else None
+
+
+def spare_cluster(name):
+    found = SPARE_NAME.fullmatch(name)
+    return f"{SPARE_PREFIX}{found.group(1)}_{found.group(2)}" if found else name
+
+
+def net_kind(design, net):
+    """Clock, reset, scan or functional, from the net's use and the pins of the cells that are no spares."""
+    use = design["net_use"].get(net)
+    pins = {pin for comp, pin in design["nets"].get(net, []) if comp not in design["spares"]}
+    if not pins:
+        return "spares only"
+    if use == "CLOCK" or pins & {"CLK", "GCLK"}:
+        return "clock"
+    if use == "RESET" or "RESET_B" in pins:
+        return "reset"
+    if use == "SCAN" or pins & {"SCD", "SCE"}:
+        return "scan"
+    return "functional"
+
+
+def check_spares(report, design, settings, masters, core, stage):
+    """Every spare in the domain that its name gives, and every unused one tied low by its own cluster."""
+    components = design["components"]
+    spares = design["spares"]
+    units = design["units"]
+    if not spares:
+        report.check(f"spare cells on the {stage} DEF", False,
+                     f"no cell named {SPARE_PREFIX}*, and release 1.5 requires spares in every region and tile")
+        return
+    aon_supply = settings["aon_supply"][0]
+    switched_supply = settings["switched_supply"][0]
+    tiles = tile_boxes(core, settings)
+
+    # Domain, from the area in the name
+    misnamed = []
+    loose = []
+    wrong_domain = []
+    outside_tile = []
+    stray_clusters = set()
+    wrong_supply = []
+    for name in sorted(spares):
+        component = components[name]
+        area = area_label(name)
+        if area not in SPARE_REGIONS and area not in tiles:
+            misnamed.append(name)
+            continue
+        if component["status"] != "FIXED":
+            loose.append(f"{name} {component['status'] or 'unplaced'}")
+        master = masters.get(component["master"])
+        if master is None or component["status"] is None:
+            continue
+        box = placed_box(component, master, units)
+        region = SPARE_REGIONS.get(area)
+        if component["region"] != region:
+            wrong_domain.append(f"{name} ({area}) in {component['region'] or 'no region'}")
+        elif region and not any(inside(box, fence) for fence in design["regions"].get(region, [])):
+            wrong_domain.append(f"{name} outside {region}")
+        elif not region:
+            for fence_name, fences in sorted(design["regions"].items()):
+                if any(overlaps(box, fence) for fence in fences):
+                    wrong_domain.append(f"{name} ({area}) on {fence_name}")
+        if not region and not inside(box, tiles[area]):
+            outside_tile.append(f"{name} at ({box[0] / units:.2f}, {box[1] / units:.2f})")
+            stray_clusters.add(spare_cluster(name))
+        wanted = aon_supply if region else switched_supply
+        for pin, supply, rails in supply_pins(design, name, component, master, box, (aon_supply, switched_supply)):
+            if supply != wanted or rails != {wanted}:
+                wrong_supply.append(f"{name} {pin} ({area}) on {supply or 'nothing'} at "
+                                    f"({box[0] / units:.2f}, {box[1] / units:.2f}) on a "
+                                    f"{' and '.join(sorted(rails)) or 'railless'} row")
+    report.check(f"spares named by area on the {stage} DEF", not misnamed,
+                 f"{len(spares)} spares" + (f", {len(misnamed)} of no area: " + ", ".join(misnamed[:5])
+                                            if misnamed else ""))
+    report.check(f"spares fixed on the {stage} DEF", not loose, ", ".join(loose[:5]))
+    report.check(f"spares in their domains on the {stage} DEF", not wrong_domain,
+                 f"{len(wrong_domain)} elsewhere: " + ", ".join(wrong_domain[:5]) if wrong_domain else "")
+    report.check(f"switched spares inside their tiles on the {stage} DEF", not outside_tile,
+                 f"{len(outside_tile)} cells outside, of {', '.join(sorted(stray_clusters))}: "
+                 + ", ".join(outside_tile[:5]) if outside_tile else "")
+    report.check(f"spare supply pins of their domains on the {stage} DEF", not wrong_supply,
+                 f"{len(wrong_supply)} elsewhere: " + ", ".join(wrong_supply[:5]) if wrong_supply else "")
+
+    # Pins of the unused spares: inputs on a tie of their own cluster, outputs on no net
+    members, pins_of = connections(design)
+    tie_cluster = {}
+    for net in design["spare_ties"]:
+        driver = next(comp for comp, pin in members[net] if comp in spares and pin == SPARE_TIE_PIN)
+        tie_cluster[net] = spare_cluster(driver)
+    unused = sorted(design["spares_unused"])
+    wrong_pins = []
+    for name in unused:
+        master = masters.get(components[name]["master"])
+        if master is None:
+            continue
+        for pin in sorted(master["inputs"]):
+            net = pins_of.get(name, {}).get(pin)
+            if net is None:
+                wrong_pins.append(f"{name} {pin} on no net")
+            elif net not in tie_cluster:
+                wrong_pins.append(f"{name} {pin} on {net} ({net_kind(design, net)})")
+            elif tie_cluster[net] != spare_cluster(name):
+                wrong_pins.append(f"{name} {pin} on the tie of {tie_cluster[net]}")
+        for pin in sorted(master["outputs"]):
+            net = pins_of.get(name, {}).get(pin)
+            if net is None or (components[name]["master"] == SPARE_TIE and pin == SPARE_TIE_PIN):
+                continue
+            kind = "a spare tie" if net in tie_cluster else net_kind(design, net)
+            wrong_pins.append(f"{name} {pin} on {net} ({kind})")
+    detail = f"{len(unused)} of {len(spares)} spares unused, {len(wrong_pins)} of their pins off their ties"
+    report.check(f"unused spares tied off on the {stage} DEF", not wrong_pins,
+                 detail + (": " + ", ".join(wrong_pins[:5]) if wrong_pins else ""))
+
+    # Tie nets
+    wrong_ties = []
+    for net in sorted(tie_cluster):
+        loads = [(comp, pin) for comp, pin in members[net] if not (comp in spares and pin == SPARE_TIE_PIN)]
+        if len(loads) > SPARE_TIE_FANOUT:
+            wrong_ties.append(f"{net} with {len(loads)} loads")
+        others = [f"{comp} {pin}" for comp, pin in loads if comp not in spares]
+        if others:
+            wrong_ties.append(f"{net} to {others[0]}" + (f" and {len(others) - 1} more" if len(others) > 1 else ""))
+    detail = f"{len(tie_cluster)} tie nets"
+    report.check(f"spare ties drive at most {SPARE_TIE_FANOUT} spare pins on the {stage} DEF", not wrong_ties,
+                 detail + (f", {len(wrong_ties)} wrong: " + ", ".join(wrong_ties[:5]) if wrong_ties else ""))
+
+
+def check_spare_budget(report, design, settings, masters, core):
+    """Spare counts by cell and by area, their share of the standard-cell area and the east region's density."""
+    components = design["components"]
+    spares = design["spares"]
+    units = design["units"]
+    if not spares:
+        return
+    tiles = tile_boxes(core, settings)
+
+    def area_of(name):
+        master = masters.get(components[name]["master"])
+        return master["width"] * master["height"] if master else 0.0
+
+    def logic(name):
+        master = masters.get(components[name]["master"])
+        return (bool(master) and master["class"].startswith("CORE")
+                and master["class"] not in ("CORE SPACER", "CORE WELLTAP"))
+
+    by_cell = collections.Counter(components[name]["master"].removeprefix("sg13g2_") for name in spares)
+    for cell, count in sorted(by_cell.items()):
+        report.figure(f"spare_cells_{cell}", count)
+    areas = list(SPARE_REGIONS) + list(tiles)
+    by_area = collections.Counter(area_label(name) for name in spares)
+    names = [SPARE_NAME.fullmatch(name) for name in spares]
+    clusters = collections.Counter(area for area, _ in {found.groups()[:2] for found in names if found})
+    for area in areas:
+        report.figure(f"spare_cells_area_{area}", by_area[area])
+    report.figure("spares_unused", len(design["spares_unused"]))
+    few = [area for area in areas if clusters[area] < SPARE_MIN_CLUSTERS]
+    report.check(f"spare clusters, at least {SPARE_MIN_CLUSTERS} in every area", not few,
+                 ", ".join(f"{area} {clusters[area]}" for area in areas))
+
+    # Share of the standard cells, fill, tap cells and spares left out
+    total = sum(area_of(name) for name in spares)
+    cells = sum(area_of(name) for name in components if name not in spares and logic(name))
+    share = 100.0 * total / cells if cells else 0.0
+    report.figure("spare_area_um2", f"{total:.0f}")
+    report.figure("spare_share_pct", f"{share:.2f}")
+    report.check("spare share of the standard-cell area", share <= SPARE_SHARE_PCT,
+                 f"{total:.0f} um2, {share:.2f}% of {cells:.0f} um2 against at most {SPARE_SHARE_PCT}%")
+
+    # East region with its spares
+    east = SPARE_REGIONS["e"]
+    fences = design["regions"].get(east, [])
+    region_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in fences) / units**2
+    inside_east = [name for name, component in components.items() if component["region"] == east and logic(name)]
+    filled = sum(area_of(name) for name in inside_east)
+    spare_part = sum(area_of(name) for name in inside_east if name in spares)
+    density = filled / region_area if region_area else 1.0
+    report.figure("density_aon_east_with_spares", f"{density:.3f}")
+    report.check(f"{east} density with its spares", bool(fences) and density <= EAST_DENSITY,
+                 f"{density:.3f}, of it spares {spare_part / region_area if region_area else 0:.3f}, against at "
+                 f"most {EAST_DENSITY:.2f}" if fences else f"no {east} region")
+
+
 def check_compact_gates(report, design, settings, masters, stage):
     components = design["components"]
     units = design["units"]
@@ -882,6 +1171,8 @@ def main():
     parser.add_argument("--tree-def", dest="tree_def",
                         help="DEF of the clock tree stage, by default the build's (the stage's own at the tree stage)")
     parser.add_argument("--settings", default=str(Path(__file__).with_name("settings.tcl")))
+    parser.add_argument("--eco", action="store_true",
+                        help="the DEF is an ECO's, which may take spares into use; in the base layout none is")
     args = parser.parse_args()
     def_path = Path(args.def_path or build / args.stage / f"{args.stage}.def")
     tree_path = Path(args.tree_def or (def_path if args.stage == "tree" else build / "tree/tree.def"))
@@ -889,7 +1180,7 @@ def main():
 
     settings = read_settings(Path(args.settings).resolve())
     masters, grid, sites = read_lef([settings["tech_lef"][0], settings["cell_lef"][0]] + settings["macro_lefs"])
-    design = read_def(def_path)
+    design = read_def(def_path, masters)
     units = design["units"]
     die = design["die"]
     core = [die[0] + round(float(settings["core_margin_x"][0]) * units),
@@ -909,6 +1200,13 @@ def main():
     check_clock_gates(report, design, masters)
     check_delay_cells(report, design, masters)
     check_switched_drivers(report, design, settings, masters, label)
+    check_spares(report, design, settings, masters, core, label)
+    check_spare_budget(report, design, settings, masters, core)
+    if args.eco:
+        report.figure("spares_in_use", len(design["spares"]) - len(design["spares_unused"]))
+    else:
+        used = sorted(design["spares"] - design["spares_unused"])
+        report.check(f"no spare in use in the base layout's {label} DEF", not used, ", ".join(used[:5]))
     if args.stage == "place":
         report.skip("compact clock gates drive their flops directly", "no clock tree in the placed DEF")
     else:
@@ -917,8 +1215,9 @@ def main():
     # Clock and scan enable distribution as the tree stage left it, where that is another DEF
     if tree_path.resolve() != def_path.resolve():
         if tree_path.is_file():
-            tree = read_def(tree_path)
+            tree = read_def(tree_path, masters)
             check_domains(report, tree, settings, masters, "tree")
+            check_spares(report, tree, settings, masters, core, "tree")
             check_switched_drivers(report, tree, settings, masters, "tree")
             check_compact_gates(report, tree, settings, masters, "tree")
         elif args.stage == "place":

@@ -11,8 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "flow/check_floorplan.py"
-KEYS = {"stage", "def", "instance", "cell", "fence", "on", "pin", "net", "tie", "insert", "master", "region", "move",
-        "rename", "die", "expect"}
+KEYS = {"stage", "def", "instance", "group", "cell", "fence", "on", "pin", "net", "tie", "insert", "master", "region",
+        "move", "supply", "rename", "die", "expect"}
 STAGES = ("place", "tree")
 
 
@@ -41,6 +41,13 @@ def read_fault(path):
         raise ValueError(f"{path}: the die is not four integers")
     if "move" in fields and not re.fullmatch(r"-?\d+ -?\d+", fields["move"]):
         raise ValueError(f"{path}: the place to move to is not two integers")
+    if "group" in fields:
+        if "instance" in fields or not ({"move", "region", "supply"} & fields.keys()):
+            raise ValueError(f"{path}: a group takes no instance, and needs a move, region or supply")
+        if fields.keys() & {"cell", "fence", "on", "pin", "net", "tie", "insert", "master", "rename"}:
+            raise ValueError(f"{path}: a group takes only a move, region and supply")
+    if "supply" in fields and ("group" not in fields or len(fields["supply"].split()) != 2):
+        raise ValueError(f"{path}: supply needs a group, and the special net to leave and the one to join")
     return fields
 
 
@@ -142,6 +149,90 @@ def insert(text, name, position, pin, master, input_pin, output_pin):
     return text, f"{master} {new} inserted between {plain(name)} {pin} and the rest of {plain(net)}"
 
 
+def rows(text):
+    """Orientation of the rows, by the height of their origin."""
+    return {int(y): orient for y, orient in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) (\w+)", text, re.M)}
+
+
+def move_supply(text, names, old, new):
+    """The DEF text with the supply pins of the components named moved from one special net to another."""
+    start, end = section(text, "SPECIALNETS")
+    body = text[start:end]
+    heads = {plain(found.group(1)): found.end() for found in re.finditer(r"^\s*- (\S+)", body, re.M)}
+    for net in (old, new):
+        if net not in heads:
+            raise ValueError(f"the DEF has no special net {net}")
+
+    # Connections stand between the net's name and its first option.
+    head = heads[old]
+    stop = body.index(";", head)
+    option = body.find("+", head, stop)
+    pins_end = option if option >= 0 else stop
+    moved = []
+
+    def take(found):
+        if found.group(1) in names:
+            moved.append(found.group(0).strip())
+            return ""
+        return found.group(0)
+
+    kept = re.sub(r"\( (\S+) (\S+) \) ?", take, body[head:pins_end])
+    if not moved:
+        raise ValueError(f"no supply pin of the group on {old}")
+    body = body[:head] + kept + body[pins_end:]
+    head = next(found.end() for found in re.finditer(r"^\s*- (\S+)", body, re.M) if plain(found.group(1)) == new)
+    body = body[:head] + " " + " ".join(moved) + body[head:]
+    return text[:start] + body + text[end:], len(moved)
+
+
+def apply_group(fault, text):
+    """The DEF text with every component whose plain name matches the group's pattern moved, given a region or
+    put on another supply. A move keeps the cells' places to each other and takes the group's lower left corner
+    to the place given, or to the next row up where that row has the other orientation, so that every cell
+    keeps the orientation of its row."""
+    pattern = re.compile(re.escape(fault["group"]).replace(r"\*", ".*"))
+    found = [(name, start, end) for name, _, start, end in components(text) if pattern.fullmatch(plain(name))]
+    if not found:
+        raise ValueError(f"no component matches {fault['group']}")
+    changes = []
+    shift = None
+    if "move" in fault:
+        places = {name: re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text[start:end])
+                  for name, start, end in found}
+        if not all(places.values()):
+            raise ValueError(f"{plain(next(name for name, place in places.items() if not place))} is not placed")
+        low_x = min(int(place.group(1)) for place in places.values())
+        low_y = min(int(place.group(2)) for place in places.values())
+        x, y = (int(value) for value in fault["move"].split())
+        orient = rows(text)
+        heights = sorted(height for height in orient if height >= y)
+        target = next((height for height in heights if orient[height] == orient.get(low_y)), None)
+        if target is None:
+            raise ValueError(f"no row at or above {y} of the orientation of the group's lowest row")
+        shift = (x - low_x, target - low_y)
+        changes.append(f"moved by ({shift[0]} {shift[1]}) to ({x} {target})")
+    if "region" in fault:
+        changes.append(f"in region {fault['region']}")
+
+    for name, start, end in reversed(found):
+        statement = text[start:end]
+        if shift:
+            statement = re.sub(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                               lambda place: f"+ {place.group(1)} ( {int(place.group(2)) + shift[0]} "
+                                             f"{int(place.group(3)) + shift[1]} )", statement, 1)
+        if "region" in fault:
+            statement = re.sub(r" \+ REGION \S+", "", statement)
+            if fault["region"] != "none":
+                statement = statement[:-1].rstrip() + f" + REGION {fault['region']} ;"
+        text = text[:start] + statement + text[end:]
+
+    if "supply" in fault:
+        old, new = fault["supply"].split()
+        text, count = move_supply(text, {name for name, _, _ in found}, old, new)
+        changes.append(f"{count} supply pins moved from {old} to {new}")
+    return text, f"{len(found)} cells of {fault['group']} " + ", ".join(changes)
+
+
 def apply(fault, text):
     """The DEF text with the fault's change, and a line that says what changed."""
     changes = []
@@ -151,6 +242,9 @@ def apply(fault, text):
         if count != 1:
             raise ValueError("the DEF has no DIEAREA")
         changes.append(f"die area ({box[0]} {box[1]}) ({box[2]} {box[3]})")
+    if "group" in fault:
+        text, change = apply_group(fault, text)
+        changes.append(change)
     if "instance" not in fault:
         return text, "; ".join(changes) or "no change"
 
