@@ -103,6 +103,9 @@ include verify/scan.mk
 include verify/verify.mk
 include verify/capture.mk
 include doc/doc.mk
+# ECO 1 on the layout of release 1.5: the patched copies and their synthesis, then the metal-only layout change
+-include eco/eco.mk
+-include eco/layout.mk
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan,scan_swap,$(BUILD)/floorplan/floorplan.odb))
@@ -135,6 +138,11 @@ ci:
 	@passed=0; failed=0; \
 	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
 	run signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage; \
+	if run $(MAKE) --no-print-directory eco-rtl; then \
+	    run signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco1_ci; \
+	else \
+	    failed=$$((failed + 1)); \
+	fi; \
 	if run $(MAKE) --no-print-directory place; then \
 	    run $(MAKE) --no-print-directory early; \
 	    run $(MAKE) --no-print-directory eq; \
@@ -151,8 +159,9 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off of the finished layout, the floorplan check on its DEF, and the netlist simulations of its
-# netlist. Each runs, whatever the others give. Timing repair after the tree can restructure logic beside the
-# isolation clamps, so the check of switched drivers runs on the final DEF too.
+# netlist, then the same for ECO 1 on that layout (eco/eco.mk). Each runs, whatever the others give. Timing
+# repair after the tree can restructure logic beside the isolation clamps, so the check of switched drivers
+# runs on the final DEF too.
 SIGNOFF_STAGE ?= final
 signoff: $(SIGNOFF_STAGE) views
 	@status=0; \
@@ -162,6 +171,7 @@ signoff: $(SIGNOFF_STAGE) views
 	    || status=1; \
 	$(MAKE) --no-print-directory verify VERIFY_NETLIST=$(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -1,0 +1,99 @@
+# Settings of sas_former that the base part and ECO 1 share
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Registers sit at word addresses, so the byte offset of an AXI4-Lite address is not read.
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "byte offset within a 32-bit register word"
+
+# Crossings
+
+# In shift and capture, test_mode takes every reset straight from rst_n, which the tester holds steady
+# through the whole scan test, so no release happens while the chains shift or capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "resets bypass their synchronizers in shift and capture, and rst_n is static there"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "outside pin, asserted at once and released through a two-flop synchronizer on clk and on ctl_clk"
+
+# tap_trst_n clears the TAP's tck registers at once, as IEEE 1149.1 has it, and is released while
+# tck is quiet. Its clk-side registers are released through their own synchronizer (u_tap.u_trst_sync).
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "TRST of IEEE 1149.1, released while tck is quiet; the clk side is released through u_tap.u_trst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_instruction", "u_tap.start_toggle"]
+reason = "MBIST instruction select and start toggle, from tck into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done*"]
+gated_by = ["u_clock_reset.iso_active"]
+reason = "memory test done, from clk into tck through the west output clamp"
+
+# The west output clamps gate done and fail with the isolation state. The TAP reads both only while
+# it holds the MBIST instruction, and isolation is released and stays so for that whole time.
+[[crossing]]
+scheme = "static"
+from = ["u_clock_reset.iso_active"]
+to = ["u_tap.*"]
+reason = "isolation holds still while the TAP holds the MBIST instruction, the only time it reads done and fail"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.*fail*"]
+gated_by = ["u_clock_reset.iso_active"]
+reason = "fail bits are stable while the synchronized done bit is high, and the TAP samples them only then"
+
+# Scan
+
+# The scan ports carry data only in shift, where the tester takes half of its period. The specification
+# budgets them in no other mode, so func and mbist give the outside the same half of the core period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, and the chains and the clamps of the switched chains are added after placement"
+
+# Power window: one steady-state scatter interval of the workload run
+
+[power]
+mode = "func"
+from_ns = "scatter_start_ns"
+to_ns = "scatter_end_ns"
+
+# The kit's extra DRC rules run on one core and take most of a whole run at this size. A release of
+# over 10,000 cells leaves them out too, so every run does as a release does.
+[decks]
+extra_rules = false
