@@ -16,7 +16,8 @@ check_run -allow {STA-9719 STA-1556 DRT-9890 LPN-0006 STA-3192} $::env(PNR_CHECK
 # of logic: rebuilt cones took in the isolation clamps of the scan inputs, which cut three chains, and in
 # release 1.3 put switched logic into the always-on corridor. Repair on the routed database also keeps
 # every cell where it stands and leaves the clock tree alone, because only the new and resized cells are
-# legalized and only their nets are routed again.
+# legalized and only their nets are routed again. The metal-only ECO's detailed route cures an antenna by
+# a jump to a higher layer and never by a diode, which would add a cell.
 proc tool_options {command} {
     switch $command {
         repair_timing {
@@ -24,6 +25,9 @@ proc tool_options {command} {
         }
         repair_timing_placed {
             return [list -skip_remap]
+        }
+        detailed_route_metal {
+            return [list -bridge_antennas]
         }
         default {
             return {}
