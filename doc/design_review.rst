@@ -437,3 +437,72 @@ release 1.4. Each has the check or run that covers it.
        buffers are sized by their load.
      - sign-off clock power, with the breakdown by part in
        ``runs/clock-02.rst``
+
+Release 1.5
+-----------
+
+The plan for spare cells and for ECO 1 in metal only was reviewed before the
+first layout of release 1.5. Each case has the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R29
+     - ECO 1 may not fit the west region's spares. Clusters in proportion to
+       placed cells give the west region about eight clusters and 72
+       combinational cells. With inputs tied low and no AND or OR gate, each
+       cleared bit of ``DROP_COUNT`` takes two cells, and the clear also needs
+       the decode of word 0x00F and buffers for its loads, so the clear alone
+       takes more than half of them, many far from ``cfg_regs``.
+     - high
+     - ECO 1 is mapped by hand on the release 1.4 netlist first and counted by
+       type (43 cells, 29 of them AND gates). The west region gets twice that
+       count of each type within reach of ``cfg_regs``: eight clusters with
+       eight AND gates each. Every cluster carries AND and OR gates.
+     - the mapping against the west region's spares in ``runs/eco-01.rst``;
+       ECO 1's sign-off with no cell added
+   * - R30
+     - Always-on spare flops in the corridor and the east region could never
+       be clocked, because no always-on clock reaches the east and the
+       corridor's only always-on clock is the trunk.
+     - low
+     - Corridor and east clusters hold no flop, and their AND gates can serve
+       as clamps. The east region's density is checked with its spares.
+     - the floorplan check on the final DEF
+   * - R31
+     - Spare scan flops placed before the tree and stitch stages fall inside
+       the queries of the leaf builder, the stitcher and the reports, so they
+       would get a clock on pins meant to be tied and join the chains and the
+       gating counts.
+     - medium
+     - Every spare is marked by its name at insertion, and the flow's queries
+       leave marked cells out. The floorplan check fails where an unused
+       spare's pin is on a clock, reset, scan or functional net.
+     - the floorplan check with the broken inputs
+       ``spare_switched_cluster_on_aon_row`` and ``spare_flop_clock_on_leaf``;
+       the chain flush; the clock report's sink counts
+   * - R32
+     - The ``[frozen]`` check compares the ECO with the base of the same build.
+       If a script or tool change moved one base cell after the masks were
+       made, the ECO would still find its spares by query and pass, though it
+       no longer matched the masks.
+     - low
+     - Before ECO 1 is built, the rebuilt base's final DEF and GDS are
+       compared with the digests recorded for the release 1.5 masks
+       (``eco/base_digests.txt``), and the build stops where they differ.
+     - ``make signoff`` from a fresh clone
+   * - R33
+     - The broken-input cases of the floorplan check were called tests of a
+       build script, which the requirements put out of scope.
+     - none
+     - Not taken. The floorplan check is the project's own check of the
+       floorplan and scan targets, which the requirements ask for in CI, and
+       a check that the project writes must be seen to fail on a bad input.
+       The cases test that check, not a build script.
+     - not applicable

@@ -27,3 +27,13 @@ GATING_RUN ?= the last sign-off run
 gating-power:
 	python3 doc/gating_power.py --activity $(SIGNOFF_DIR)/activity/activity.tcl --power $(SIGNOFF_DIR)/power/instances.tsv \
 	    --def $(INTEGRATION_DEF) --run "$(GATING_RUN)" --out doc/gating_power.rst
+
+# The spare table follows the placed layout as it stands, and never starts a layout stage.
+SPARE_DEF ?= $(BUILD)/place/place.def
+SPARE_REPORT ?= $(BUILD)/place/spares.rpt
+.PHONY: spare-table
+
+spare-table: doc/spare_table.rst
+
+doc/spare_table.rst: $(SPARE_DEF) $(SPARE_REPORT) doc/spare_table.py
+	python3 doc/spare_table.py --def $(SPARE_DEF) --report $(SPARE_REPORT) --lef $(CELL_LEF) --out $@

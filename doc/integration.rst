@@ -769,6 +769,31 @@ simulation of the memory test (``make verify-mbist``) done was read within
 5,278 ``clk`` cycles of the start, polling at 20 MHz, both for the clean
 macros (0x001) and with a stuck cell in ``u_bank[3]`` (0x023).
 
+Spare cells and ECO 1
+---------------------
+
+The block is handed off in two parts with the same outline, pins and LEF. The
+base part is release 1.5 with spare cells. The ECO 1 part is the same masks
+below Metal1 with new wiring on Metal2 to Metal5, and reads ``ID`` as
+0x5A5F0002. Its views are written by ``make eco-views`` into
+``build/sas_former_eco1/views``, and its LEF and Liberty models are committed
+in ``views/eco1``.
+
+The spares are 42 clusters, 936 cells with their tie cells, about 1.5% of the
+cell area, placed in both domains (the specification, section Spare cells).
+They draw only leakage, and the spare flops are held in reset with their clock
+low. A later fix of the block's function can use them in metal alone, but only
+through the block's own flow, which finds them by their names
+(``spare_<area>_<cluster>_<cell>_<n>``) and signs off the changed block. The
+chip's own tools must not take them for unused logic and remove them, and a
+chip-level fill or ECO must keep them in place.
+
+For test, a spare is logic that no pattern reaches. Its inputs are tied and
+its outputs unconnected, so the chip's test generation sees it as untestable
+and must not count it in the coverage. The spare flops are on no scan chain.
+A spare taken into use by an ECO becomes testable through the logic that it
+joins, but a spare flop used as a new register would stay off the chains.
+
 Not checked at block level
 --------------------------
 

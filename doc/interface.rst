@@ -352,3 +352,52 @@ Where requests meet
      - the read returns the old value
    * - ``rst_n`` while an image is leaving
      - the image is cut; ``image_tvalid`` falls with the reset
+
+ECO 1
+-----
+
+ECO 1 is a metal-only change of the release 1.5 layout, made on its spare
+cells. It changes two registers and nothing else at the ports. The base part
+keeps the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5A5F0002
+     - block identifier of the ECO 1 part
+   * - 0x03C
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0x0
+     - bits 15:0, pings discarded since ``rst_n`` or the last write, wrapping
+
+Software reads ``DROP_COUNT`` and then writes it once a frame. The write
+clears the count whatever its data and its strobes, ``cfg_wstrb`` of 0
+included, and returns ``OKAY``. The count changes at the clock edge that ends
+the cycle in which the write is done, which is the cycle after both its
+address and its data are held. A write to any other address leaves it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case on ``DROP_COUNT``
+     - outcome
+   * - a write, with any data and any strobes, none included
+     - the count is 0 after the write
+   * - a dropped ping counted in the cycle of the write
+     - the count is 1 after the write, as an event wins over a clear in
+       ``IRQ_STATUS``
+   * - a read and the write taken in one cycle
+     - the read returns the count from before the write
+   * - a dropped ping counted in the cycle of a read, with no write
+     - the read returns the count from before the ping
+   * - a count of 0xFFFF and one more dropped ping
+     - the count wraps to 0, as before ECO 1
