@@ -223,7 +223,8 @@ set gate_slew_limit 0.20
 set gate_group_span 200.0
 # Leaf trees: a buffer of each size drives up to this load in pF, pins and wire, the wire at this much a um
 # of the group's half perimeter. The first build takes a gate's delay to its registers as its own delay
-# and a level for each buffer below it, and later builds measure them, up to leaf_passes builds in all.
+# and a level for each buffer below it. Each build is then measured and built again with the levels that
+# the gates ask for, until none asks another or leaf_passes builds have been measured.
 set leaf_buffer_loads {sg13g2_buf_4 0.060 sg13g2_buf_8 0.150 sg13g2_buf_16 0.250}
 set leaf_wire_load 0.00024
 set clock_gate_delay 0.25

@@ -39,7 +39,9 @@ if {$mode eq [lindex $modes 0]} {
 }
 write_timing_model -library_name $name -cell_name $top $out/$name.lib
 mark_generated $out/$name.lib "/*" " */"
+# Each layer that the block routes on is obstructed whole, so that a metal-only ECO, whose wires move,
+# keeps the abstract of the masks.
 if {$mode eq [lindex $modes 0] && $corner eq [lindex $signoff_corners 0]} {
-    write_abstract_lef $out/$top.lef
+    write_abstract_lef -bloat_occupied_layers $out/$top.lef
     mark_generated $out/$top.lef "#" ""
 }
