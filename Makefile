@@ -174,6 +174,18 @@ signoff: $(SIGNOFF_STAGE) views
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
+# Spare clusters over the final floorplan, always-on and switched in colours of their own, drawn by their
+# tie nets and tie cells, with the clock trunk, H-tree and taps that they keep clear of. It sits here rather
+# than in flow/flow.mk, whose changes start every layout stage again.
+.PHONY: picture-spares
+picture-spares: $(BUILD)/final/spares.png
+
+$(BUILD)/final/spares.png: $(BUILD)/final/final.odb flow/picture_floorplan.tcl
+	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2 \
+	    PICTURE_NETS="{spare_w_*_tie_* spare_c_*_tie_* spare_e_*_tie_*} {spare_?s_*_tie_* spare_?n_*_tie_*} {clk_trunk_* clk_htree_* clk_tap_*}" \
+	    $(PICTURE_CMD) > $(BUILD)/final/spares_picture.log 2>&1 || { tail -20 $(BUILD)/final/spares_picture.log; exit 1; }
+	@grep '^Nets' $(BUILD)/final/spares_picture.log
+
 clean:
 	rm -rf $(BUILD)
 

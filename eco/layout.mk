@@ -99,3 +99,15 @@ $(ECO_VIEWS)/$(DESIGN).gds: $(ECO_FINAL)/final.gds
 eco-views-commit: $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEW_LIBS)
 	@mkdir -p views/eco1
 	cp $^ views/eco1/
+
+# The nets of ECO 1 over the west end of the floorplan: its new nets with the spares that drive them, and
+# the nets of the registers that it reads
+.PHONY: picture-eco
+picture-eco: $(ECO_FINAL)/eco1.png
+
+$(ECO_FINAL)/eco1.png: $(ECO_FINAL)/final.odb eco/picture.tcl
+	PICTURE_DEF=$(ECO_FINAL)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 PICTURE_AREA="0 190 260 800" \
+	    PICTURE_NETS="{eco1_*} {u_cfg_regs.write_word* u_cfg_regs.read_word* u_cfg_regs.write_*_full u_cfg_regs.read_address_full u_cfg_regs.ping_dropped_sampled}" \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads $(THREADS) eco/picture.tcl \
+	    > $(ECO_FINAL)/eco1_picture.log 2>&1 || { tail -20 $(ECO_FINAL)/eco1_picture.log; exit 1; }
+	@grep '^Nets' $(ECO_FINAL)/eco1_picture.log
