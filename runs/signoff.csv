@@ -3,16 +3,16 @@ sas_former,bench_frame_close_cycles,57517
 sas_former,bench_ping_cycles,2220
 sas_former,bench_scatter_end_ns,101887
 sas_former,bench_scatter_start_ns,92983
-sas_former,cell_area_um2,681267
+sas_former,cell_area_um2,696428
 sas_former,core_area_um2,2.64014e+06
 sas_former,die_area_um2,4.11495e+06
 sas_former,excepted_endpoints,33098
 sas_former,exceptions,19
-sas_former,hold_slack_ns,0.01338
+sas_former,hold_slack_ns,0.005417
 sas_former,max_delays_ns,8.695
 sas_former,period_ns,8.695
-sas_former,power_mw,68.025
-sas_former,setup_slack_ns,0.508773
+sas_former,power_mw,68.4412
+sas_former,setup_slack_ns,0.53701
 sas_former,synth_cells,28876
 sas_former,timed_endpoints,69319
-sas_former,wire_length_um,3.5737e+06
+sas_former,wire_length_um,3.60042e+06
