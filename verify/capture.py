@@ -21,6 +21,7 @@ TOP = "capture_tb"
 REFERENCE_TOP = "capture_reference_tb"
 
 FLOP_CELL = re.compile(r"sg13g2_s?dfrbpq_\d+")
+SPARE_PREFIX = "spare_"
 SCAN_FLOP_CELL = re.compile(r"sg13g2_sdfrbpq_\d+")
 GATE_CELL = "sg13g2_slgcp_1"
 # Gates of the RTL's clock_gate wrappers take test_mode and are open in capture
@@ -73,7 +74,9 @@ class Design:
                         self.driver[bit] = (name, pin)
                     else:
                         self.loads[bit].append((name, pin))
-        self.flops = {name for name, instance in self.instances.items() if FLOP_CELL.fullmatch(instance.cell)}
+        # Spare flops are tied low and held in reset, off the chains, and take no part in capture.
+        self.flops = {name for name, instance in self.instances.items()
+                      if FLOP_CELL.fullmatch(instance.cell) and not name.startswith(SPARE_PREFIX)}
         self.gates = {name for name, instance in self.instances.items() if instance.cell == GATE_CELL}
         self.macros = sorted(name for name, instance in self.instances.items() if instance.cell in MACRO_CELLS)
         self.reach = {}
