@@ -16,3 +16,20 @@ sas_former,setup_slack_ns,0.53701
 sas_former,synth_cells,28876
 sas_former,timed_endpoints,69319
 sas_former,wire_length_um,3.60042e+06
+sas_former_eco1,bench_frame_close_cycles,57517
+sas_former_eco1,bench_ping_cycles,2220
+sas_former_eco1,bench_scatter_end_ns,101887
+sas_former_eco1,bench_scatter_start_ns,92983
+sas_former_eco1,cell_area_um2,696428
+sas_former_eco1,core_area_um2,2.64014e+06
+sas_former_eco1,die_area_um2,4.11495e+06
+sas_former_eco1,excepted_endpoints,33098
+sas_former_eco1,exceptions,19
+sas_former_eco1,hold_slack_ns,0.005417
+sas_former_eco1,max_delays_ns,8.695
+sas_former_eco1,period_ns,8.695
+sas_former_eco1,power_mw,68.4426
+sas_former_eco1,setup_slack_ns,0.537011
+sas_former_eco1,synth_cells,28793
+sas_former_eco1,timed_endpoints,69319
+sas_former_eco1,wire_length_um,3.60572e+06
