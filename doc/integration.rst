@@ -1,22 +1,22 @@
-.. Sign-off figures of the released layout, from the whole sign-off run in runs/clock-02.rst,
+.. Sign-off figures of the release 1.5 base layout, from the whole sign-off run in runs/spare-01.rst,
 .. each set here once and used below
 
-.. |POWER_MW| replace:: 68.0 mW
-.. |IR_VDD_MV| replace:: 15.3 mV (1.27%)
-.. |IR_VDD_SW_MV| replace:: 3.52 mV (0.29%)
-.. |IR_VSS_MV| replace:: 2.80 mV (0.23%)
-.. |IR_CHIP_VDD_MV| replace:: 4.9 mV
-.. |IR_CHIP_VDD_SW_MV| replace:: 19.6 mV
+.. |POWER_MW| replace:: 68.4 mW
+.. |IR_VDD_MV| replace:: 14.9 mV (1.25%)
+.. |IR_VDD_SW_MV| replace:: 4.60 mV (0.38%)
+.. |IR_VSS_MV| replace:: 2.81 mV (0.23%)
+.. |IR_CHIP_VDD_MV| replace:: 5.3 mV
+.. |IR_CHIP_VDD_SW_MV| replace:: 18.3 mV
 .. |IR_CHIP_VSS_MV| replace:: 20.5 mV
-.. |SETUP_FUNC_NS| replace:: +0.509 ns
-.. |SETUP_MBIST_NS| replace:: +0.509 ns
-.. |SETUP_SHIFT_NS| replace:: +1.550 ns
-.. |SETUP_CAPTURE_NS| replace:: +1.550 ns
-.. |SCAN_EN_SETUP_NS| replace:: +18.626 ns
-.. |SCAN_EN_HOLD_NS| replace:: +0.155 ns
-.. |HOLD_NS| replace:: +0.013 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.30 ns at the slow corner and 1.07 ns at the fast one
-.. |PORT_SKEW_NS| replace:: 0.19 ns
+.. |SETUP_FUNC_NS| replace:: +0.537 ns
+.. |SETUP_MBIST_NS| replace:: +0.537 ns
+.. |SETUP_SHIFT_NS| replace:: +2.453 ns
+.. |SETUP_CAPTURE_NS| replace:: +2.453 ns
+.. |SCAN_EN_SETUP_NS| replace:: +18.761 ns
+.. |SCAN_EN_HOLD_NS| replace:: +0.227 ns
+.. |HOLD_NS| replace:: +0.005 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.61 ns at the slow corner and 1.09 ns at the fast one
+.. |PORT_SKEW_NS| replace:: 0.20 ns
 .. |READBACK_SCAN_EN_HOLD| replace:: 1.42 ns at the slow corner and 0.68 ns at the fast one
 .. |CAPTURE_RUN| replace:: ``runs/test-01.rst``
 
@@ -203,7 +203,7 @@ its supply to the taps, is left with the rest. For example, a block drop of
 3.5 mV leaves 24 - 1.25 x 3.5 = 19.6 mV to the chip. VDD's drop sits at the
 always-on clock trunk's buffer on the corridor at the strip's centre, 1.9 mm
 from the VDD taps over the west region, and leaves the chip's VDD grid only
-4.9 mV, so the chip should bring VDD to those taps with little drop of its
+5.3 mV, so the chip should bring VDD to those taps with little drop of its
 own.
 
 .. list-table::

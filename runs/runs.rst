@@ -308,3 +308,73 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 681,267
      - ``clock-02.rst``
+   * - spare-01, trial 1
+     - (49e9912 before the leaf change)
+     - final layout and whole sign-off: all passed but the committed views
+     - +0.638
+     - 0.0
+     - +0.016
+     -
+     - 0
+     - 694,710
+     - ``spare-01.rst``
+   * - spare-01, trial 2a
+     - (before 49e9912)
+     - placement: the floorplan check failed, 51 spare cells outside their tiles
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spare-01.rst``
+   * - spare-01, trial 2
+     - (before 49e9912)
+     - final layout and clock report: spread within tile 2s 0.372 ns
+     - +0.501 (stage)
+     -
+     - +0.017 (stage)
+     -
+     - 0
+     -
+     - ``spare-01.rst``
+   * - spare-01, trial 3
+     - 49e9912
+     - final layout and whole sign-off: all passed but the committed views and the record
+     - +0.537
+     - 0.0
+     - +0.005
+     -
+     - 0
+     - 696,428
+     - ``spare-01.rst``
+   * - spare-01, release base
+     - 007ebee
+     - release base layout, bit for bit trial 3's; whole sign-off with --record: SIGNOFF PASS
+     - +0.537
+     - 0.0
+     - +0.005
+     -
+     - 0
+     - 696,428
+     - ``spare-01.rst``
+   * - eco-01, trial bases
+     - (before f0b1fa1)
+     - ECO 1 on copies of trials 1 and 3: built clean; its LEF differed from the base's until the views obstructed each routed layer whole
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``eco-01.rst``
+   * - eco-01, release
+     - 007ebee and the ECO script of f0b1fa1
+     - ECO 1 on the release base; whole sign-off with --record: SIGNOFF PASS, no cell added, moved or resized
+     - +0.537
+     - 0.0
+     - +0.005
+     -
+     - 0
+     - 696,428
+     - ``eco-01.rst``
