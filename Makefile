@@ -182,7 +182,7 @@ picture-spares: $(BUILD)/final/spares.png
 
 $(BUILD)/final/spares.png: $(BUILD)/final/final.odb flow/picture_floorplan.tcl
 	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2 \
-	    PICTURE_NETS="{spare_w_*_tie_* spare_c_*_tie_* spare_e_*_tie_*} {spare_?s_*_tie_* spare_?n_*_tie_*} {clk_trunk_* clk_htree_* clk_tap_*}" \
+	    PICTURE_NETS="{spare_w_*_tielo_* spare_c_*_tielo_* spare_e_*_tielo_*} {spare_?s_*_tielo_* spare_?n_*_tielo_*} {clk_trunk_* clk_htree_* clk_tap_*}" \
 	    $(PICTURE_CMD) > $(BUILD)/final/spares_picture.log 2>&1 || { tail -20 $(BUILD)/final/spares_picture.log; exit 1; }
 	@grep '^Nets' $(BUILD)/final/spares_picture.log
 
