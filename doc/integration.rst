@@ -17,7 +17,7 @@
 .. |HOLD_NS| replace:: +0.005 ns (fast corner)
 .. |CLK_LATENCY_NS| replace:: 2.61 ns at the slow corner and 1.09 ns at the fast one
 .. |PORT_SKEW_NS| replace:: 0.20 ns
-.. |READBACK_SCAN_EN_HOLD| replace:: 1.42 ns at the slow corner and 0.68 ns at the fast one
+.. |READBACK_SCAN_EN_HOLD| replace:: 1.67 ns at the slow corner and 0.79 ns at the fast one
 .. |CAPTURE_RUN| replace:: ``runs/test-01.rst``
 
 SAS image former: integration notes
@@ -472,9 +472,9 @@ pin. The block's own distribution is designed (a trunk and an H-tree to eight
 taps, with the always-on registers balanced to the switched ones, as the
 specification describes), and the Liberty views carry its latency in their
 arcs. The balance is needed: with ``clk`` driven straight from the top's clock
-port, the image outputs miss setup by 0.147 ns at the slow corner in the
+port, the image outputs miss setup by 0.503 ns at the slow corner in the
 read-back of the views (``make views-check``), and the echo inputs changing
-at 0 ns miss hold by 1.26 ns. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
+at 0 ns miss hold by 1.50 ns. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
 chip times its master against the forwarded clock as it leaves the block.
 
 The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with

@@ -8,7 +8,7 @@ from pathlib import Path
 
 AREAS = ["aon_west", "aon_corridor", "aon_east", "0s", "1s", "2s", "3s", "0n", "1n", "2n", "3n"]
 LABELS = {"aon_west": "w", "aon_corridor": "c", "aon_east": "e"}
-NAMES = {"aon_west": "west region (always-on)", "aon_corridor": "corridor (always-on)",
+NAMES = {"aon_west": "west region (always-on, its ``cfg_regs`` cells)", "aon_corridor": "corridor (always-on)",
          "aon_east": "east region (always-on)"}
 
 
@@ -65,7 +65,7 @@ def main():
         counts = by_area[label]
         ties = counts.get("sg13g2_tielo", 0)
         share = f"{100.0 * placed[area] / switched:.1f}%" if area not in LABELS else ""
-        lines += [f"   * - {NAMES.get(area, 'tile ' + area)}", f"     - {placed[area]:,}", f"     - {share}",
+        lines += [f"   * - {NAMES.get(area, 'tile ' + area)}", f"     - {placed[area]:,}", "     -" + (f" {share}" if share else ""),
                   f"     - {clusters[area]}", f"     - {sum(counts.values()) - ties} ({ties})",
                   f"     - {area_um2[label]:,.0f}"]
         totals["clusters"] += clusters[area]
