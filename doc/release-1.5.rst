@@ -6,7 +6,8 @@ the frozen RTL, outline, pins, regions, modes, limits and clock distribution
 of release 1.4, with 42 clusters of spare cells in both domains. ECO 1 is a
 metal-only change of that layout on its spares, which makes ``ID`` read
 0x5A5F0002 and lets any write clear ``DROP_COUNT``. Its masks below Metal1
-are the base's, and its LEF equals the base's.
+are the base's, and its LEF equals the base's. Its layout is made by the
+script of commit f0b1fa1 on the base of commit 007ebee.
 
 Release 1.4 stays at commit b9f4a3c (layout of commit 01bedfa), and a build of
 that commit gives its layout.
@@ -56,15 +57,15 @@ release layouts (``runs/release-1.5.rst``). The records are
    * - setup slack, func and mbist, slow
      - +0.509 ns
      - +0.537 ns
-     - see ``runs/release-1.5.rst``
+     - +0.537 ns
    * - hold slack, worst (fast)
      - +0.013 ns
      - +0.005 ns
-     - see ``runs/release-1.5.rst``
+     - +0.005 ns
    * - sign-off clock skew
      - 0.339 ns
      - 0.329 ns
-     - see ``runs/release-1.5.rst``
+     - 0.329 ns
    * - register spread within a tile, largest
      - 0.348 ns
      - 0.266 ns
@@ -80,7 +81,7 @@ release layouts (``runs/release-1.5.rst``). The records are
    * - clock network power / total power
      - 9.47 / 68.03 mW
      - 9.56 / 68.44 mW
-     - see ``runs/release-1.5.rst``
+     - 9.56 / 68.44 mW
 
 Known weaknesses
 ----------------
