@@ -1,7 +1,8 @@
 # Asynchronous inputs and the crossings between tck and the core clocks
 
-# Each bound is one core clock period, which keeps every synchronizer's first stage close to its source.
-set sync_bound 8.695
+# Each bound is one core clock period of the grade (constraints/clocks.sdc reads it), which keeps every
+# synchronizer's first stage close to its source.
+set sync_bound $grade_clk_period
 
 if {[info exists sdc_synthesis] && $sdc_synthesis} {
     # Synthesis alone times rst_n and test_mode as inputs of clk. The switched registers are reset through

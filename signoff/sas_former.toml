@@ -1,4 +1,4 @@
-include = ["signoff/sas_former.limits.toml", "signoff/sas_former_common.toml"]
+include = ["signoff/sas_former.limits.toml", "signoff/sas_former_common.toml", "signoff/modes_115mhz.toml"]
 design = "design.json"
 
 [files]

@@ -1,20 +1,5 @@
-# Settings of sas_former that the base part and ECO 1 share
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+# Settings of sas_former that the 115 MHz part, ECO 1 and the 125 MHz grade share. The modes are read by grade
+# (signoff/modes_115mhz.toml, signoff/modes_125mhz.toml).
 
 # Registers sit at word addresses, so the byte offset of an AXI4-Lite address is not read.
 [[allow]]

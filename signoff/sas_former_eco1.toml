@@ -1,4 +1,4 @@
-include = ["signoff/sas_former.limits.toml", "signoff/sas_former_common.toml"]
+include = ["signoff/sas_former_eco1.limits.toml", "signoff/sas_former_common.toml", "signoff/modes_115mhz.toml"]
 name = "sas_former_eco1"
 design = "eco/design.json"
 
