@@ -1,7 +1,10 @@
 # Build of sas_former from RTL to the placed design, and its checks
 
 DESIGN := sas_former
-BUILD := build/$(DESIGN)
+# Level: the 115 MHz part (sas_former) or its 125 MHz grade (sas_former_125mhz), built from the same RTL,
+# each in a folder of its own
+LEVEL ?= sas_former
+BUILD := build/$(LEVEL)
 THREADS ?= 4
 # Parameters of the top for trial builds, such as LANES=2; sign-off takes the RTL's defaults.
 PARAMS ?=
@@ -27,6 +30,22 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(PING_MACRO)_slow_1p08V_125C.lib
 export FLOW_HOME PDK_ROOT PLATFORM_DIR SRAM_DIR
 
+# Grades. The grade names its constraint file (constraints/grade_$(GRADE).sdc), which the constraints
+# read through SAS_GRADE, and the layout scripts take the settings of their level through SAS_LEVEL
+# (flow/settings.tcl).
+GRADE_sas_former := 115mhz
+GRADE_sas_former_125mhz := 125mhz
+GRADE := $(GRADE_$(LEVEL))
+ifeq ($(GRADE),)
+$(error LEVEL=$(LEVEL) is neither sas_former nor sas_former_125mhz)
+endif
+export SAS_GRADE := $(GRADE)
+export SAS_LEVEL := $(LEVEL)
+CONFIG := signoff/$(LEVEL).toml
+VIEWS_COMMIT_DIR_sas_former := views
+VIEWS_COMMIT_DIR_sas_former_125mhz := views/125mhz
+VIEWS_COMMIT_DIR := $(VIEWS_COMMIT_DIR_$(LEVEL))
+
 # Sources
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc
@@ -49,21 +68,27 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Synthesis
+# Synthesis. One recipe serves both grades and ECO 1's patched copy (eco/eco.mk): $(1) is the RTL, and
+# the folder is that of the target.
 synth: $(NETLIST)
 
+SYNTH_STAMP = $(SYNTH_VERSION) $(PARAMS) $(SLOW_LIBS) $(GATE_CELL) $(GATE_MIN_BITS) $(GATE_MAX_BITS) $(GATE_EXCEPT) $(GRADE)
+define synthesize
+rm -rf $(@D)/stages
+SYNTH_DIR=$(@D) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(1)" SYNTH_PARAMS="$(PARAMS)" \
+SYNTH_RESETS="rst_n tap_trst_n" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
+SYNTH_GATE_CELL=$(GATE_CELL) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(GATE_MAX_BITS) \
+SYNTH_GATE_EXCEPT="$(GATE_EXCEPT)" \
+$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+@cat $(@D)/cell_count.txt
+endef
+
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(PARAMS) $(SLOW_LIBS) $(GATE_CELL) $(GATE_MIN_BITS) $(GATE_MAX_BITS) $(GATE_EXCEPT))
+	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_STAMP))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
-	rm -rf $(@D)/stages
-	SYNTH_DIR=$(@D) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" SYNTH_PARAMS="$(PARAMS)" \
-	SYNTH_RESETS="rst_n tap_trst_n" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
-	SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
-	SYNTH_GATE_CELL=$(GATE_CELL) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(GATE_MAX_BITS) \
-	SYNTH_GATE_EXCEPT="$(GATE_EXCEPT)" \
-	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@cat $(@D)/cell_count.txt
+	$(call synthesize,$(RTL))
 
 # Layout stages. Stage STAGE runs flow/SCRIPT.tcl, which reads the database of the stage before it
 # (the netlist for the floorplan) and writes $(BUILD)/STAGE/STAGE.odb and .def. Every script sees
@@ -77,7 +102,7 @@ define layout_stage
 $(1): $(BUILD)/$(1)/$(1).odb
 
 $(BUILD)/$(1)/inputs.sha: FORCE | $(3)
-	$$(call stamp,$(3) flow/$(2).tcl tools/pnr_stage.tcl $(SDC_FILES) $(wildcard flow/*.tcl flow/*.mk),$(PNR_VERSION) $(pnr_checks_$(1)))
+	$$(call stamp,$(3) flow/$(2).tcl tools/pnr_stage.tcl $(SDC_FILES) $(wildcard flow/*.tcl flow/*.mk),$(PNR_VERSION) $(pnr_checks_$(1)) $(LEVEL) $(GRADE))
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	$(LAYOUT_ENV) $(call pnr_stage,$(1),flow/$(2).tcl,$(BUILD)/$(1)) \
@@ -114,7 +139,7 @@ $(eval $(call layout_stage,place,place,$(BUILD)/pdn/pdn.odb))
 
 # Constraints and taps of the placed design
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def
+	signoff run $(CONFIG) --early $(BUILD)/place/place.def
 
 # Equivalence of the placed netlist with the RTL
 eq: place
@@ -137,41 +162,71 @@ check-floorplan-faults: $(BUILD)/place/place.odb $(BUILD)/tree/tree.odb
 ci:
 	@passed=0; failed=0; \
 	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
-	run signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage; \
+	run signoff run signoff/sas_former.toml --only lock,design,bench,mutants,coverage; \
 	if run $(MAKE) --no-print-directory eco-rtl; then \
-	    run signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco1_ci; \
+	    run signoff run signoff/sas_former_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco1_ci; \
 	else \
 	    failed=$$((failed + 1)); \
 	fi; \
-	if run $(MAKE) --no-print-directory place; then \
-	    run $(MAKE) --no-print-directory early; \
-	    run $(MAKE) --no-print-directory eq; \
-	    if run $(MAKE) --no-print-directory tree; then \
+	run signoff run signoff/sas_former_125mhz.toml --only lock,design,bench --out build/signoff/grade125_ci; \
+	if run $(MAKE) --no-print-directory LEVEL=sas_former place; then \
+	    run $(MAKE) --no-print-directory LEVEL=sas_former base-digests-check; \
+	    run $(MAKE) --no-print-directory LEVEL=sas_former early; \
+	    run $(MAKE) --no-print-directory LEVEL=sas_former eq; \
+	    if run $(MAKE) --no-print-directory LEVEL=sas_former tree; then \
 	        run python3 flow/check_floorplan.py; \
-	        run $(MAKE) --no-print-directory check-floorplan-faults; \
+	        run $(MAKE) --no-print-directory LEVEL=sas_former check-floorplan-faults; \
 	    else \
 	        failed=$$((failed + 2)); \
 	    fi; \
 	else \
-	    failed=$$((failed + 5)); \
+	    failed=$$((failed + 6)); \
+	fi; \
+	if run $(MAKE) --no-print-directory LEVEL=sas_former_125mhz place; then \
+	    run $(MAKE) --no-print-directory LEVEL=sas_former_125mhz early; \
+	else \
+	    failed=$$((failed + 1)); \
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the finished layout, the floorplan check on its DEF, and the netlist simulations of its
-# netlist, then the same for ECO 1 on that layout (eco/eco.mk). Each runs, whatever the others give. Timing
-# repair after the tree can restructure logic beside the isolation clamps, so the check of switched drivers
-# runs on the final DEF too.
+# The 115 MHz base's synthesized netlist and placed DEF against their digests, so that a change to a shared
+# file that moves the base shows before layout. base-digests wrote them from a build of release 1.5's inputs
+# (commit b757ba9) at THREADS=4, as CI builds.
+BASE_DIGESTS := tests/cases/base_digests.txt
+.PHONY: base-digests base-digests-check
+BASE_DIGESTS_BUILD = @test "$(LEVEL) $(THREADS)" = "sas_former 4" \
+	|| { echo "base digests hold for LEVEL=sas_former THREADS=4, not $(LEVEL) $(THREADS)"; exit 1; }
+
+base-digests: $(NETLIST) $(BUILD)/place/place.odb
+	$(BASE_DIGESTS_BUILD)
+	cd $(BUILD) && md5sum synth/$(DESIGN).v place/place.def > $(CURDIR)/$(BASE_DIGESTS)
+
+base-digests-check: $(NETLIST) $(BUILD)/place/place.odb
+	$(BASE_DIGESTS_BUILD)
+	cd $(BUILD) && md5sum -c $(CURDIR)/$(BASE_DIGESTS)
+
+# Sign-off of a level's finished layout, the floorplan check on its DEF, and the netlist simulations and
+# chain flush of its netlist. Each runs, whatever the others give. Timing repair after the tree can
+# restructure logic beside the isolation clamps, so the check of switched drivers runs on the final DEF too.
 SIGNOFF_STAGE ?= final
-signoff: $(SIGNOFF_STAGE) views
+.PHONY: signoff-level
+signoff-level: $(SIGNOFF_STAGE) views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run $(CONFIG) || status=1; \
 	python3 flow/check_floorplan.py --stage $(SIGNOFF_STAGE) --def $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).def \
 	    --tree-def $(BUILD)/tree/tree.def \
 	    || status=1; \
 	$(MAKE) --no-print-directory verify VERIFY_NETLIST=$(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=$(SIGNOFF_STAGE) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# The 115 MHz base, ECO 1 on its layout (eco/eco.mk) and the 125 MHz grade, whatever each of the others gives
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=sas_former signoff-level || status=1; \
+	$(MAKE) --no-print-directory LEVEL=sas_former eco-signoff || status=1; \
+	$(MAKE) --no-print-directory LEVEL=sas_former_125mhz signoff-level || status=1; \
 	exit $$status
 
 # Spare clusters over the final floorplan, always-on and switched in colours of their own, drawn by their

@@ -5,7 +5,7 @@
 ECO_BUILD := build/sas_former_eco1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
-ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO_CONFIG := signoff/sas_former_eco1.toml
 
 # Patches. The bench patch is optional until it is written, and a missing one leaves the bench as it is.
 # A hunk that needs fuzz, is already applied or finds no file fails the copy.
@@ -37,23 +37,14 @@ $(ECO_SRC)/sources.sha: $(ECO_SRC)/inputs.sha
 	cd $(ECO_SRC) && find . -type f ! -name '*.sha*' | sort | xargs sha256sum > $(@F).new
 	mv $@.new $@
 
-# Synthesis of the patched RTL. The recipe repeats the Makefile's $(NETLIST) rule with the copies in
-# place of rtl/. The equivalence check pairs the ECO's netlist with this one register by register, so a
-# change to that rule must be made here too.
+# Synthesis of the patched RTL, by the Makefile's recipe with the copies in place of rtl/
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_BUILD)/synth/inputs.sha: $(ECO_SRC)/sources.sha FORCE
-	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(PARAMS) $(SLOW_LIBS) $(GATE_CELL) $(GATE_MIN_BITS) $(GATE_MAX_BITS) $(GATE_EXCEPT))
+	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_STAMP))
 
 $(ECO_NETLIST): $(ECO_BUILD)/synth/inputs.sha
-	rm -rf $(@D)/stages
-	SYNTH_DIR=$(@D) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(ECO_RTL)" SYNTH_PARAMS="$(PARAMS)" \
-	SYNTH_RESETS="rst_n tap_trst_n" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
-	SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
-	SYNTH_GATE_CELL=$(GATE_CELL) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(GATE_MAX_BITS) \
-	SYNTH_GATE_EXCEPT="$(GATE_EXCEPT)" \
-	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@cat $(@D)/cell_count.txt
+	$(call synthesize,$(ECO_RTL))
 
 # Bench of the patched copies in sign-off
 eco-bench: $(ECO_SRC)/sources.sha

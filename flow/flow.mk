@@ -134,8 +134,8 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/final/final.gds
 VIEWS_COMMITTED := $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
 .PHONY: views-commit
 views-commit: $(VIEWS_COMMITTED)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $^ $(VIEWS_COMMIT_DIR)/
 
 # Read-back of the views as the top level reads them. The router links each model with the abstract under a
 # top, one model a session, and the GDS is then compared with the abstract. The router runs with

@@ -15,7 +15,7 @@ VERIFY_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 VERIFY_STAGE := $(notdir $(patsubst %/,%,$(dir $(VERIFY_NETLIST))))
 VERIFY_DB := $(if $(filter synth,$(VERIFY_STAGE)),,$(basename $(VERIFY_NETLIST)).odb)
 VERIFY_SOURCE := $(if $(VERIFY_DB),$(VERIFY_DB),$(VERIFY_NETLIST))
-VERIFY_DIR := build/verify/$(VERIFY_STAGE)
+VERIFY_DIR := build/verify/$(LEVEL)/$(VERIFY_STAGE)
 
 # Kit models and the drivers of the top-level testbench
 VERIFY_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
