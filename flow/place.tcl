@@ -15,8 +15,17 @@ source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
 
+# Read registers at their SRAMs, where the level asks for it
+if {$read_path_at_macro} {
+    source $flow_dir/tiles.tcl
+    source $flow_dir/read_path.tcl
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density
+if {$read_path_at_macro} {
+    free_read_path
+}
 
 # Spare cells, fixed before the chains and the legalizer see the placement
 source $flow_dir/spares.tcl

@@ -12,18 +12,15 @@ read_sdc $::env(SDC)
 source $flow_dir/rc.tcl
 estimate_parasitics -placement
 
-# The SDC sets the same derate and uncertainty. They are set again here, so that this report holds to the
-# targets whatever SDC it is given.
+# The SDC sets the same derate. It is set again here, so that this report holds to the target whatever SDC
+# it is given.
 set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_timing_derate -late [expr {1.0 + $ocv_derate}]
 set report [open $::env(TIMING_REPORT) w]
-puts $report "# [file tail $::env(TIMING_DB)], [file tail $::env(SDC)], slow corner, placement parasitics"
-puts $report [format "# OCV derate %.0f%%, setup uncertainty %.0f%% of each period" \
-    [expr {100 * $ocv_derate}] [expr {100 * $setup_uncertainty}]]
+puts $report "# [file tail $::env(TIMING_DB)], [file tail $::env(SDC)], grade $::env(SAS_GRADE), slow corner, placement parasitics"
+puts $report [format "# OCV derate %.0f%%, setup uncertainty as the grade's constraints set it" [expr {100 * $ocv_derate}]]
 foreach clock [all_clocks] {
-    set period [get_property $clock period]
-    set_clock_uncertainty -setup [expr {$setup_uncertainty * $period}] $clock
-    puts $report [format "# clock %-9s period %7.3f ns" [get_name $clock] $period]
+    puts $report [format "# clock %-9s period %7.3f ns" [get_name $clock] [get_property $clock period]]
 }
 
 set wns [worst_slack -max]

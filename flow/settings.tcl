@@ -168,7 +168,6 @@ set spare_run_width 30.0
 
 # Timing
 set ocv_derate 0.05
-set setup_uncertainty 0.03
 # Setup slack that the repairs after the tree aim for, the specification's target for func and mbist
 set setup_target 0.50
 set modes {func shift capture mbist}
@@ -255,3 +254,27 @@ set eco_rounds 4
 
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Levels
+# The 125 MHz grade (doc/specification.rst, "The 125 MHz grade") changes the settings below from the
+# 115 MHz part's, which keeps those given above. The Makefile names the level in SAS_LEVEL.
+if {![info exists ::env(SAS_LEVEL)]} {
+    error "SAS_LEVEL is not set; it names the level, sas_former or sas_former_125mhz"
+}
+set level $::env(SAS_LEVEL)
+# Each bank's read registers in rows beside its SRAM's A_DOUT pins, in the SRAM's tile (flow/read_path.tcl)
+set read_path_at_macro 0
+set read_path_macros {gen_bank*.u_bank.u_sram.u_macro}
+set read_path_data_pins {A_DOUT*}
+set read_path_clock_pin A_CLK
+set read_path_row_fill 0.6
+switch -- $level {
+    sas_former {}
+    sas_former_125mhz {
+        set setup_target 0.25
+        set read_path_at_macro 1
+    }
+    default {
+        error "level $level is neither sas_former nor sas_former_125mhz"
+    }
+}
