@@ -17,7 +17,8 @@ foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock "Instances/Physic
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
-# New nets with their spares in one colour, the registers' nets that they load in another
+# New nets with their spares in one colour, the registers' nets that they load in another. In the
+# legend, a group whose patterns share one instance is listed under that instance's name.
 set colours {green yellow cyan magenta}
 set legend {}
 foreach patterns $::env(PICTURE_NETS) group {1 2 4 3} {
@@ -43,15 +44,48 @@ foreach patterns $::env(PICTURE_NETS) group {1 2 4 3} {
     if {$count == 0} {
         error "no net matches [join $patterns]"
     }
-    lappend legend "[join $patterns] ($count)" [lindex $colours $group]
+
+    set colour [lindex $colours $group]
+    set parents [lsort -unique [lmap pattern $patterns {regsub {\.[^.]*$} $pattern ""}]]
+    if {[llength $patterns] > 1 && [llength $parents] == 1 && [lindex $parents 0] ne [lindex $patterns 0]} {
+        set parent [lindex $parents 0]
+        lappend legend "$parent ($count)" $colour 0
+        foreach pattern $patterns {
+            lappend legend [string range $pattern [string length $parent.] end] $colour 1
+        }
+    } else {
+        lappend legend "[join $patterns] ($count)" $colour 0
+    }
 }
 
-# Legend along the foot of the chosen area, {x0 y0 x1 y1} in um
+# Legend in a box at the top right of the chosen area {x0 y0 x1 y1} (um), below the outlines that run
+# along its top. The box is a region made in memory only, which the viewer fills as it fills the
+# always-on regions, and nothing is written back. The viewer cannot measure text, so the box is sized
+# from a generous estimate of the font's width.
 set resolution $::env(PICTURE_RESOLUTION)
 lassign $::env(PICTURE_AREA) x0 y0 x1 y1
-set x [expr {$x0 + 5.0}]
-foreach {text colour} $legend {
-    add_label -position [list $x [expr {$y0 + 8.0}]] -anchor "left center" -color $colour -size 14 $text
-    set x [expr {$x + ([string length $text] + 4) * 0.65 * 14 * $resolution}]
+set text_size 11
+set line_height [expr {1.7 * $text_size * $resolution}]
+set char_width [expr {0.85 * $text_size * $resolution}]
+set indent [expr {2 * $char_width}]
+set pad [expr {0.5 * $line_height}]
+set width 0
+foreach {text colour level} $legend {
+    set width [expr {max($width, $level * $indent + [string length $text] * $char_width)}]
+}
+set box_x1 [expr {$x1 - 2.0}]
+set box_y1 [expr {$y1 - 30.0}]
+set box_x0 [expr {$box_x1 - $width - 2 * $pad}]
+set box_y0 [expr {$box_y1 - [llength $legend] / 3 * $line_height - 2 * $pad}]
+set dbu [$block getDbUnitsPerMicron]
+set box [odb::dbRegion_create $block legend]
+odb::dbBox_create $box [expr {round($box_x0 * $dbu)}] [expr {round($box_y0 * $dbu)}] \
+    [expr {round($box_x1 * $dbu)}] [expr {round($box_y1 * $dbu)}]
+
+set y [expr {$box_y1 - $pad - 0.5 * $line_height}]
+foreach {text colour level} $legend {
+    set x [expr {$box_x0 + $pad + $level * $indent}]
+    add_label -position [list $x $y] -anchor "left center" -color $colour -size $text_size $text
+    set y [expr {$y - $line_height}]
 }
 save_image -area [list $x0 $y0 $x1 $y1] -resolution $resolution $::env(PICTURE_PNG)

@@ -9,6 +9,13 @@ copies, the patched RTL is synthesized again for the equivalence check, and
 base (layout of commit 007ebee), whose DEF and GDS digests it first checks
 against ``eco/base_digests.txt``.
 
+The unit bench of ``cfg_regs`` now runs on the patched copies too (``make
+eco-unit``, which ``make eco-signoff`` runs), with the new ``ID`` and tests of
+the clear aimed at the clock edges of the write, a read and a dropped ping. It
+passed on the patched RTL and failed at its first read of ``ID`` on the
+unpatched RTL (85 errors when let run on, every clear case among them), as the
+unpatched bench failed on the patched RTL.
+
 .. image:: eco1.png
    :alt: ECO 1's new nets and the register nets that they read, over the always-on west region
    :width: 40%
@@ -161,6 +168,4 @@ Not run
 
 The hold margin check on changed paths never fired, and the branch that takes
 a signal from a buffer where a register's output is at the fanout limit never
-ran (the busiest output went from 6 to 7 loads). ECO 1 was not built on the
-unit bench ``tb/unit/cfg_regs_tb.sv``, which still expects the old ``ID``;
-the top-level bench's patched runs cover the change.
+ran (the busiest output went from 6 to 7 loads).
