@@ -35,4 +35,10 @@ proc tool_options {command} {
     }
 }
 
+# Longest routed length of a net in microns, which the global and detailed routers keep to as far as they
+# can by routing the net first and making it give way last
+proc keep_route_length {net length} {
+    set_net_routing -max_length $length $net
+}
+
 source $::env(PNR_SCRIPT)
