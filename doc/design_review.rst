@@ -506,3 +506,72 @@ first layout of release 1.5. Each case has the check or run that covers it.
        a check that the project writes must be seen to fail on a bad input.
        The cases test that check, not a build script.
      - not applicable
+
+Release 1.6
+-----------
+
+The plan for the 125 MHz grade was reviewed before the grade's first layout,
+with cases worked against its budgets and at the change of grade. One figure of
+the plan was corrected after the release 1.5 layout's paths were read again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R34
+     - Uncertainties derived as 3% of a shared period give 0.26085 ns for
+       ``clk`` and 0.5217 ns for ``ctl_clk`` at 115 MHz, against 0.261 and
+       0.522 ns in the limits. Sign-off's constraint check allows 1e-5 ns, so
+       both 115 MHz levels would fail it, and the base's repairs would see less
+       uncertainty than at release 1.5 and move its layout off ECO 1's base.
+     - high
+     - Each grade's constraint file states each uncertainty as its level's
+       limits do (``constraints/grade_115mhz.sdc``,
+       ``constraints/grade_125mhz.sdc``).
+     - sign-off ``sdc`` on all three levels; ECO 1's base digest step
+   * - R35
+     - The hold repair's setup floor, the read path's placement and any change
+       of the leaf builder do not follow from the period. Shared, they would
+       rebuild the base differently, its final DEF would miss the release 1.5
+       digest and ECO 1's build would stop; kept at +0.50 ns, the floor would
+       keep hold repair off the grade's paths between +0.25 and +0.50 ns.
+     - high
+     - Every such setting is chosen by level at the end of
+       ``flow/settings.tcl``, and the base keeps release 1.5's values. CI
+       compares the base's synthesized netlist and placed DEF with digests of
+       release 1.5's inputs (``make base-digests-check``).
+     - CI; ECO 1's base digest step in ``make signoff``
+   * - R36
+     - A late clock on the read registers, as first planned, breaks the skew
+       targets: about 0.41 ns of added capture delay would exceed the 0.35 ns
+       spread within a tile and give about 0.53 ns of sign-off skew. On the
+       worst read bit the register sat in tile 1s, clocked 0.29 ns before its
+       SRAM in tile 0s, behind a ``sg13g2_buf_1`` driving 78 fF (a 0.50 ns edge
+       and 0.47 ns of setup).
+     - medium
+     - The read registers and read gate of each bank are placed at their SRAM's
+       ``A_DOUT`` pins, in its tile and on its tap (``flow/read_path.tcl``).
+       No late clock is used.
+     - sign-off setup at slow by bank and the clock report of the grade in
+       ``runs/grade125-01.rst``
+   * - R37
+     - The plan put 185 endpoints below +0.25 ns into five groups, with 317
+       read bits and the Stolt mapper among them.
+     - low
+     - Recounted on the release 1.5 layout at 8.0 ns: 154 read bits, 11 into
+       ``A_DIN``, 4 in the weight lookup and 16 in the butterfly; the Stolt
+       mapper keeps +0.426 ns.
+     - the group table in ``runs/grade125-01.rst``
+   * - R38
+     - An early sign-off run of the grade on its synthesized netlist finds no
+       scan data pins for the exception ``set_false_path -to [get_pins */SCD]``
+       in func and mbist, so the constraint check would fail at every landing.
+     - low
+     - CI runs the grade's flow through placement and its early run on the
+       placed database, where the scan flops exist.
+     - CI
