@@ -229,6 +229,27 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=sas_former_125mhz signoff-level || status=1; \
 	exit $$status
 
+# Analyses of a routed layout at slow: the setup endpoints under the grade's target by group, and the clock
+# latency part by part. Sign-off's own extraction can be given in place of the layout's.
+.PHONY: grade-paths latency-trace
+ANALYSIS_DB ?= $(BUILD)/final/final.odb
+ANALYSIS_SPEF ?= $(BUILD)/final/final_slow.spef
+ANALYSIS_OUT ?= $(BUILD)/analysis
+
+grade-paths:
+	@mkdir -p $(ANALYSIS_OUT)/grade_paths
+	GRADE_DB=$(ANALYSIS_DB) GRADE_SPEF=$(ANALYSIS_SPEF) GRADE_OUT=$(ANALYSIS_OUT)/grade_paths SDC=$(SDC) THREADS=$(THREADS) \
+	    $(PNR_ANALYSIS_CMD) flow/analysis/grade_paths.tcl > $(ANALYSIS_OUT)/grade_paths/run.log 2>&1 \
+	    || { tail -20 $(ANALYSIS_OUT)/grade_paths/run.log; exit 1; }
+	@ls $(ANALYSIS_OUT)/grade_paths
+
+latency-trace:
+	@mkdir -p $(ANALYSIS_OUT)
+	TRACE_DB=$(ANALYSIS_DB) TRACE_SPEF=$(ANALYSIS_SPEF) TRACE_REPORT=$(ANALYSIS_OUT)/latency.txt SDC=$(SDC) THREADS=$(THREADS) \
+	    $(PNR_ANALYSIS_CMD) flow/analysis/latency_trace.tcl > $(ANALYSIS_OUT)/latency.log 2>&1 \
+	    || { tail -20 $(ANALYSIS_OUT)/latency.log; exit 1; }
+	@head -20 $(ANALYSIS_OUT)/latency.txt
+
 # Spare clusters over the final floorplan, always-on and switched in colours of their own, drawn by their
 # tie nets and tie cells, with the clock trunk, H-tree and taps that they keep clear of. It sits here rather
 # than in flow/flow.mk, whose changes start every layout stage again.
