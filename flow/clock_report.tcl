@@ -231,16 +231,33 @@ set tile_names {}
 foreach tile [tiles] {
     lappend tile_names [dict get $tile name]
 }
+# Read registers whose gate has delay stages of its own ahead of it (flow/eco.tcl) are a class apart, which
+# the tile figures and path skews leave out.
+set late_read_gates {}
+dict for {name iterm} $gate_clock_pins {
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match ${read_clock_prefix}_* [[$driver getInst] getName]]} {
+            lappend late_read_gates $name
+        }
+    }
+}
 set group_names [list switched {*}$tile_names aon ctl]
+if {[llength $late_read_gates]} {
+    lappend group_names read
+}
 set groups [dict create]
 set misplaced 0
 foreach sink $clock_sinks {
-    lassign $sink iterm buffers gates root
+    lassign $sink iterm buffers gates root above
     set inst [$iterm getInst]
     dict lappend groups $root $sink
     if {$root eq "switched"} {
         if {[domain_of $inst] ne "switched"} {
             incr misplaced
+            continue
+        }
+        if {[llength [lmap gate $above {expr {$gate in $late_read_gates ? $gate : [continue]}}]]} {
+            dict lappend groups read $sink
             continue
         }
         dict lappend groups [tile_of $inst] $sink
@@ -327,7 +344,7 @@ proc network_delay {scene args} {
     return [lindex $delays [expr {$capture ? "end" : 1}]]
 }
 
-set group_clocks [dict create switched clk aon clk ctl ctl_clk]
+set group_clocks [dict create switched clk aon clk ctl ctl_clk read clk]
 foreach tile $tile_names {
     dict set group_clocks $tile clk
 }
@@ -841,7 +858,7 @@ proc label {group} {
     if {$group in $::tile_names} {
         return "  tile $group"
     }
-    return [dict get {switched switched aon always-on ctl "on ctl_clk"} $group]
+    return [dict get {switched switched aon always-on ctl "on ctl_clk" read "late read class"} $group]
 }
 
 proc levels {sinks index} {
@@ -945,6 +962,27 @@ foreach scene $all_scenes {
         $aon $ctl $port $spread
     report_line "register spread within a tile, largest %.3f" $largest
     report_line ""
+}
+# Read registers against their SRAM, where the level places them at it, those of the late read class marked
+if {$read_clock_order} {
+    source $flow_dir/read_path.tcl
+    foreach scene $func_scenes {
+        report_line "# read registers in %s, %s arrival (ns): the SRAM's clock pin, its read registers' earliest,\
+            mean and latest, and how far they come after the SRAM's clock" $scene [side_of $scene]
+        report_line "%-40s %-6s %8s %8s %8s %8s %8s %8s" SRAM class clock first mean last "first -" "last -"
+        foreach inst [read_macros] {
+            set gate [register_gate [lindex [read_pins $inst] 0 1]]
+            set class [expr {[$gate getName] in $late_read_gates ? "late" : "tile"}]
+            set values [lmap pin [read_pins $inst] {
+                arrival [sta::db_to_sta_pin [[lindex $pin 1] findITerm CLK]] $scene clk
+            }]
+            lassign [stats $values] count average low high
+            set clock [arrival [sta::db_to_sta_pin [read_clock_pin $inst]] $scene clk]
+            report_line "%-40s %-6s %8.3f %8.3f %8.3f %8.3f %+8.3f %+8.3f" [$inst getName] $class $clock $low $average $high \
+                [expr {$low - $clock}] [expr {$high - $clock}]
+        }
+        report_line ""
+    }
 }
 report_line "# arrivals against report_checks' clock network delay (ns)"
 foreach check $checks {

@@ -250,6 +250,54 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 close $balance
 
+# Read registers after their SRAM
+# Where the level asks for it, each SRAM's clock pin must come no later than the earliest of its read
+# registers, at slow and at fast. A read gate whose registers come earlier gets delay stages ahead of its
+# clock pin, as few as close the gap at both corners.
+if {$read_clock_order} {
+    source $flow_dir/read_path.tcl
+    set order [open $out/read_order.txt w]
+    snapshot
+    global_route -start_incremental
+    set added {}
+    foreach inst [read_macros] {
+        set registers [lmap pin [read_pins $inst] {lindex $pin 1}]
+        set gaps {}
+        foreach scene {func_slow func_fast} {
+            set first [tcl::mathfunc::min {*}[lmap register $registers {
+                scene_arrival [$register findITerm CLK] $scene
+            }]]
+            lappend gaps [expr {[scene_arrival [read_clock_pin $inst] $scene] - $first}]
+        }
+        lassign $gaps slow_gap fast_gap
+        lassign $clock_delay_stages slow_stage fast_stage
+        set count 0
+        while {$count * $slow_stage < $slow_gap || $count * $fast_stage < $fast_gap} {
+            incr count
+        }
+        set gate [register_gate [lindex $registers 0]]
+        if {$count} {
+            set clock_pin [$gate findITerm CLK]
+            lassign [$clock_pin getAvgXY] ok x y
+            untouched [list $gate [$clock_pin getNet]] {
+                for {set index 0} {$index < $count} {incr index} {
+                    lassign [buffer_stage [fresh_name $read_clock_prefix] $clock_aon_delay_cell $x $y \
+                        [$clock_pin getNet]] stage net
+                    move_pin $clock_pin $net
+                    lappend added $stage
+                }
+            }
+        }
+        set line [format "Read order %s: SRAM clock %+.3f ns at slow, %+.3f at fast after the earliest read register, %d delay stages" \
+            [$inst getName] $slow_gap $fast_gap $count]
+        puts $line
+        puts $order $line
+    }
+    close $order
+    keep_as_built $added
+    commit_changes "read order"
+}
+
 # Repair rounds
 set rounds [open $out/rounds.txt w]
 puts $rounds [round_line 0 0 0]

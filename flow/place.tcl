@@ -19,6 +19,7 @@ set_dont_use $dont_use
 if {$read_path_at_macro} {
     source $flow_dir/tiles.tcl
     source $flow_dir/read_path.tcl
+    place_read_registers
 }
 
 # Global placement

@@ -19,6 +19,23 @@ time_modes $modes $repair_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock [join $clock_trunk_layers -]
 set_dont_use $dont_use
 
+# Trunk and H-tree kept near their shortest, where the level bounds them
+if {$clock_route_bound > 0} {
+    foreach net [get_nets $clock_bounded_nets] {
+        set xs {}
+        set ys {}
+        foreach iterm [[[ord::get_db_block] findNet [get_full_name $net]] getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        keep_route_length $net [format %.1f [expr {$clock_route_bound * [microns $span]}]]
+        puts [format "Route bound %s: %.1f um" [get_full_name $net] [expr {$clock_route_bound * [microns $span]}]]
+    }
+}
+
 # Global route
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -32,6 +49,9 @@ global_route -start_incremental
 repair_design
 repair_hold
 repair_timing -setup -setup_margin $setup_target {*}[tool_options repair_timing_placed]
+if {$design_cap_margin > 0} {
+    repair_design -cap_margin $design_cap_margin
+}
 assign_domains
 connect_supplies
 detailed_placement

@@ -268,11 +268,25 @@ set read_path_macros {gen_bank*.u_bank.u_sram.u_macro}
 set read_path_data_pins {A_DOUT*}
 set read_path_clock_pin A_CLK
 set read_path_row_fill 0.6
+set read_path_through {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
+# Routed length of the trunk and H-tree nets, at most this factor times the half perimeter of their pins
+# (0 leaves them to the router), and the share of each load limit that the repairs on global routes keep free
+set clock_route_bound 0
+set clock_bounded_nets {clk_trunk_* clk_htree_* clk_aon_trunk_*}
+set design_cap_margin 0
+# Delay stages ahead of a read gate, where its SRAM's clock pin would otherwise come after the earliest of
+# its read registers at slow or at fast (flow/eco.tcl). They make those registers a class of their own in
+# the clock report.
+set read_clock_order 0
+set read_clock_prefix clk_read
 switch -- $level {
     sas_former {}
     sas_former_125mhz {
         set setup_target 0.25
         set read_path_at_macro 1
+        set clock_route_bound 1.06
+        set design_cap_margin 10
+        set read_clock_order 1
     }
     default {
         error "level $level is neither sas_former nor sas_former_125mhz"
