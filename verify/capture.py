@@ -707,8 +707,30 @@ def main():
                 return True
         return False
 
+    # A select pin tied to 1 shows only in a load where its flop captures (its gate open, or no gate) a D bit
+    # that differs from the bit loaded into the flop before it on the chain, which its SCD would take instead.
+    gate_position = {index: position for position, gate in enumerate(gates) for index in gate_flops[gate]}
+    previous = {}
+    for port in range(CHAINS):
+        chain = chains[port]["flops"]
+        for position in range(1, len(chain)):
+            previous[index_of[chain[position]]] = index_of[chain[position - 1]]
+    select_flops = sorted(index for index in previous if index not in masked)
+
+    def selects(number):
+        state = candidates.states[number]
+        data = candidates.data[number]
+        enables = candidates.gates[number]
+        shown = set()
+        for index in select_flops:
+            if index in gate_position and enables[gate_position[index]] != "1":
+                continue
+            if data[index] in "01" and int(data[index]) != (state >> previous[index] & 1):
+                shown.add(("select", index))
+        return shown
+
     def items(number):
-        covered = set()
+        covered = selects(number)
         for position, gate in enumerate(gates):
             value = candidates.gates[number][position]
             if value == "1":
@@ -972,6 +994,18 @@ def main():
             problems.append("gate coverage")
         else:
             results.append(f"{name} capture.gate_coverage PASS: {line}")
+
+    # Select coverage: chain flops, their SCD from another flop and not masked, whose tied select some chosen
+    # load would show (reference)
+    shown_selects = set().union(*(selects(number) for number in chosen))
+    with (out / "select_coverage.txt").open("w") as stream:
+        stream.write("# chain flops whose tied select (SCE at 1) no chosen load shows: the flop captures in no load\n"
+                     "# a D bit other than the one loaded into the flop before it\n")
+        for index in select_flops:
+            if ("select", index) not in shown_selects:
+                stream.write(f"{flops[index]}\n")
+    results.append(f"{name} capture.select_coverage: {len(shown_selects)} of {len(select_flops)} chain flops "
+                   f"(SCD from a flop, not masked) with a load that shows a tied select")
 
     # Broken copies
     for path, fault in faults:
