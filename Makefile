@@ -262,6 +262,19 @@ $(BUILD)/final/spares.png: $(BUILD)/final/final.odb flow/picture_floorplan.tcl
 	    $(PICTURE_CMD) > $(BUILD)/final/spares_picture.log 2>&1 || { tail -20 $(BUILD)/final/spares_picture.log; exit 1; }
 	@grep '^Nets' $(BUILD)/final/spares_picture.log
 
+# Read registers of the west banks at their SRAMs, with the delay stage of a late read class, over the
+# final floorplan. The 115 MHz part has no such stage: READ_PICTURE_NETS="{gen_bank*.u_bank.rd_data*}".
+READ_PICTURE_NETS ?= {gen_bank*.u_bank.rd_data*} {clk_read_*}
+.PHONY: picture-read
+picture-read: $(BUILD)/final/read_path.png
+
+$(BUILD)/final/read_path.png: $(BUILD)/final/final.odb eco/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.8 PICTURE_AREA="0 0 1700 420" \
+	    PICTURE_NETS="$(READ_PICTURE_NETS)" \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads $(THREADS) eco/picture.tcl \
+	    > $(BUILD)/final/read_path_picture.log 2>&1 || { tail -20 $(BUILD)/final/read_path_picture.log; exit 1; }
+	@grep '^Nets' $(BUILD)/final/read_path_picture.log
+
 clean:
 	rm -rf $(BUILD)
 
