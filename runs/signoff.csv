@@ -16,6 +16,23 @@ sas_former,setup_slack_ns,0.53701
 sas_former,synth_cells,28876
 sas_former,timed_endpoints,69319
 sas_former,wire_length_um,3.60042e+06
+sas_former_125mhz,bench_frame_close_cycles,57517
+sas_former_125mhz,bench_ping_cycles,2220
+sas_former_125mhz,bench_scatter_end_ns,93732
+sas_former_125mhz,bench_scatter_start_ns,85540
+sas_former_125mhz,cell_area_um2,693148
+sas_former_125mhz,core_area_um2,2.64014e+06
+sas_former_125mhz,die_area_um2,4.11495e+06
+sas_former_125mhz,excepted_endpoints,33098
+sas_former_125mhz,exceptions,19
+sas_former_125mhz,hold_slack_ns,0.010514
+sas_former_125mhz,max_delays_ns,8
+sas_former_125mhz,period_ns,8
+sas_former_125mhz,power_mw,73.8918
+sas_former_125mhz,setup_slack_ns,0.35155
+sas_former_125mhz,synth_cells,29024
+sas_former_125mhz,timed_endpoints,69319
+sas_former_125mhz,wire_length_um,3.55876e+06
 sas_former_eco1,bench_frame_close_cycles,57517
 sas_former_eco1,bench_ping_cycles,2220
 sas_former_eco1,bench_scatter_end_ns,101887
