@@ -556,7 +556,10 @@ the plan was corrected after the release 1.5 layout's paths were read again.
      - medium
      - The read registers and read gate of each bank are placed at their SRAM's
        ``A_DOUT`` pins, in its tile and on its tap (``flow/read_path.tcl``).
-       No late clock is used.
+       A late clock is used only where the SRAM's clock would otherwise come
+       after its read registers, as delay stages ahead of the read gate, and
+       those registers form a class with its own window that the tile figures
+       leave out.
      - sign-off setup at slow by bank and the clock report of the grade in
        ``runs/grade125-01.rst``
    * - R37
@@ -566,7 +569,9 @@ the plan was corrected after the release 1.5 layout's paths were read again.
      - Recounted on the release 1.5 layout at 8.0 ns: 154 read bits, 11 into
        ``A_DIN``, 4 in the weight lookup and 16 in the butterfly; the Stolt
        mapper keeps +0.426 ns.
-     - the group table in ``runs/grade125-01.rst``
+     - the group table in ``runs/grade125-01.rst``, which counts 158 read bits
+       (13 below zero, -0.139 ns) on sign-off's extraction and the other
+       groups as the plan does
    * - R38
      - An early sign-off run of the grade on its synthesized netlist finds no
        scan data pins for the exception ``set_false_path -to [get_pins */SCD]``

@@ -699,14 +699,17 @@ Capture simulation
 ~~~~~~~~~~~~~~~~~~
 
 The capture simulation (``make verify-capture``, also part of ``make
-verify``) runs the protocol above on the final netlist. It shifts in 20
-register states, each with its own stated values on the primary inputs,
+verify``) runs the protocol above on the final netlist. It shifts in 76
+register states on the 115 MHz part (85 on the 125 MHz grade), each with its
+own stated values on the primary inputs,
 captures with ``scan_en`` low and unloads. The expected state after each
 capture comes from the synthesized netlist, into whose flops the same state
 is deposited before one ``clk`` pulse. Every unmasked bit and every output
 before the capture edge are compared. The loads are chosen so that each of
 the 293 inferred gates captures once with its functional enable at 0 and once
-at 1. Copies with one gate's ``SCE`` on ``test_mode``, one flop's select pin
+at 1, and so that a select pin tied high would show on every chain flop where
+some load shows it (4,932 of 5,123 chain flops on the 115 MHz part, 4,938 of
+5,128 on the grade). Copies with one gate's ``SCE`` on ``test_mode``, one flop's select pin
 tied high, and two flops of a chain exchanged must each fail. The last one
 passes the scan flush, because the chain keeps its length.
 
@@ -793,6 +796,56 @@ its outputs unconnected, so the chip's test generation sees it as untestable
 and must not count it in the coverage. The spare flops are on no scan chain.
 A spare taken into use by an ECO becomes testable through the logic that it
 joins, but a spare flop used as a new register would stay off the chains.
+
+The 125 MHz grade
+-----------------
+
+The block also comes as a 125 MHz grade, ``sas_former_125mhz``: the same RTL,
+ports, outline, pins, macros, regions, supply taps, spares and test protocol,
+laid out again for ``clk`` at 8.0 ns. Its views are written by ``make views
+LEVEL=sas_former_125mhz`` into ``build/sas_former_125mhz/views``, and its LEF
+and Liberty models are committed in ``views/125mhz``. The LEF has the same
+pins and outline as the 115 MHz part's, so either grade fits the same place in
+the chip. The figures that differ are these (sign-off run of the grade's
+release layout, ``runs/grade125-01.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 115 MHz part
+     - 125 MHz grade
+   * - ``clk`` period and setup uncertainty
+     - 8.695 ns, 0.261 ns
+     - 8.0 ns, 0.240 ns
+   * - ``ctl_clk`` and ``cfg_aclk`` period and setup uncertainty
+     - 17.39 ns, 0.522 ns
+     - 16.0 ns, 0.480 ns
+   * - port budgets outside the block
+     - echo 3.5 ns, image 4.0 ns, AXI4-Lite 8.7 ns
+     - the same nanoseconds, so 4.26, 3.76 and 6.82 ns are left inside
+   * - mean ``clk`` latency at the registers, slow and fast (clock report)
+     - 2.61 and 1.09 ns
+     - 2.36 and 0.97 ns
+   * - port skew
+     - 0.20 ns
+     - 0.18 ns
+   * - total power in the workload's scatter window, clock network power
+     - 68.4 mW, 9.56 mW
+     - 73.9 mW, 10.29 mW
+   * - static drop, VDD, VDD_SW and VSS
+     - 1.245%, 0.38%
+     - 1.348%, 0.326% and 0.246%
+   * - pings a second, at 2,220 cycles a ping
+     - about 51,800
+     - about 56,300
+   * - ``ID``
+     - 0x5A5F0001 (0x5A5F0002 with ECO 1)
+     - 0x5A5F0001
+
+The VDD drop of the grade, 16.2 mV at the always-on trunk's turn buffer,
+leaves the chip's VDD grid 3.8 mV of the 24 mV budget at 1.25 times, against
+5.3 mV for the 115 MHz part. ECO 1 exists for the 115 MHz part only.
 
 Not checked at block level
 --------------------------

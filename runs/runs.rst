@@ -378,3 +378,53 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 696,428
      - ``eco-01.rst``
+   * - grade125-01, release 1.5 at 8.0 ns
+     - b757ba9 (layout), 9abbd5b (constraints)
+     - release 1.5's final database timed with the 125 MHz constraints, sign-off's extraction
+     - -0.139
+     -
+     -
+     -
+     -
+     - 696,428
+     - ``grade125-01.rst``
+   * - grade125-01, placement
+     - 020d1e2
+     - placement of the grade, read registers at their SRAMs (ideal clocks)
+     - -0.508 (image port)
+     - -20.1
+     -
+     -
+     -
+     -
+     - ``grade125-01.rst``
+   * - grade125-01, trial 1
+     - 020d1e2
+     - whole sign-off: FAIL electrical (one buffer at 305.6 fF of 300)
+     - +0.304
+     - 0.0
+     - +0.014
+     - 0
+     - 0
+     - 692,549
+     - ``grade125-01.rst``
+   * - grade125-01, trial 2
+     - 020d1e2 with the route bound and load margin
+     - partial sign-off (timing, electrical, clocks, power): pass
+     - +0.281
+     - 0.0
+     - +0.011
+     - 0
+     -
+     -
+     - ``grade125-01.rst``
+   * - grade125-01, release
+     - 7db669d
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.352
+     - 0.0
+     - +0.011
+     - 0
+     - 0
+     - 693,148
+     - ``grade125-01.rst``
