@@ -98,7 +98,8 @@ CI
 ``.ci/run`` in fresh clones without the locked files, as ``env -i
 HOME=<empty folder> PATH=...``: on commit ed65050, 13 passed, 0 failed, exit 0,
 in 10 min 6 s; on commit 7aac7db, 13 passed, 0 failed, exit 0, in 9 min 27 s,
-beside the fresh-clone build. The runs are the lock (not applicable without
+beside the fresh-clone build; on commit b3a1b00, the release record, 13
+passed, 0 failed, exit 0, in 8 min 23 s. The runs are the lock (not applicable without
 the locked files), design, bench, mutants and coverage of the base and of
 ECO 1's patched copies, the lock, design and bench of the grade, the base's
 placement with its netlist and placed DEF against ``tests/cases/base_digests.txt``,
