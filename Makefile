@@ -68,8 +68,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Synthesis. One recipe serves both grades and ECO 1's patched copy (eco/eco.mk): $(1) is the RTL, and
-# the folder is that of the target.
+# Synthesis. One recipe serves both grades: $(1) is the RTL, and the folder is that of the target.
 synth: $(NETLIST)
 
 SYNTH_STAMP = $(SYNTH_VERSION) $(PARAMS) $(SLOW_LIBS) $(GATE_CELL) $(GATE_MIN_BITS) $(GATE_MAX_BITS) $(GATE_EXCEPT) $(GRADE)
@@ -128,9 +127,6 @@ include verify/scan.mk
 include verify/verify.mk
 include verify/capture.mk
 include doc/doc.mk
-# ECO 1 on the layout of release 1.5: the patched copies and their synthesis, then the metal-only layout change
--include eco/eco.mk
--include eco/layout.mk
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan,scan_swap,$(BUILD)/floorplan/floorplan.odb))
@@ -163,11 +159,7 @@ ci:
 	@passed=0; failed=0; \
 	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
 	run signoff run signoff/sas_former.toml --only lock,design,bench,mutants,coverage; \
-	if run $(MAKE) --no-print-directory eco-rtl; then \
-	    run signoff run signoff/sas_former_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco1_ci; \
-	else \
-	    failed=$$((failed + 1)); \
-	fi; \
+	run $(MAKE) --no-print-directory unit-cfg-regs; \
 	run signoff run signoff/sas_former_125mhz.toml --only lock,design,bench --out build/signoff/grade125_ci; \
 	if run $(MAKE) --no-print-directory LEVEL=sas_former place; then \
 	    run $(MAKE) --no-print-directory LEVEL=sas_former base-digests-check; \
@@ -191,8 +183,9 @@ ci:
 	test $$failed -eq 0
 
 # The 115 MHz base's synthesized netlist and placed DEF against their digests, so that a change to a shared
-# file that moves the base shows before layout. base-digests wrote them from a build of release 1.5's inputs
-# (commit b757ba9) at THREADS=4, as CI builds.
+# file that moves the base shows before layout. base-digests writes them at THREADS=4, as CI builds, and they
+# are written again only for a change of the base's inputs made on purpose (tests/cases/README.rst). They
+# guard synthesis and placement only; the released layouts have digests of their own (LAYOUT_DIGESTS).
 BASE_DIGESTS := tests/cases/base_digests.txt
 .PHONY: base-digests base-digests-check
 BASE_DIGESTS_BUILD = @test "$(LEVEL) $(THREADS)" = "sas_former 4" \
@@ -219,15 +212,45 @@ signoff-level: $(SIGNOFF_STAGE) views
 	    || status=1; \
 	$(MAKE) --no-print-directory verify VERIFY_NETLIST=$(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	$(MAKE) --no-print-directory layout-digests-check || status=1; \
 	exit $$status
 
-# The 115 MHz base, ECO 1 on its layout (eco/eco.mk) and the 125 MHz grade, whatever each of the others gives
+# Digests of the released layouts: the MD5 sums of each level's final DEF and GDS from the release build
+# (THREADS=8), written by layout-digests at release and committed. The check fails where a rebuilt layout
+# differs from them, or where the file holds no digests of the level, so that a later change to a routing
+# or repair stage cannot move a released layout unseen. CI's base digests guard synthesis and placement only.
+LAYOUT_DIGESTS ?= views/layout_digests.txt
+LAYOUT_FILES = $(LEVEL)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).def $(LEVEL)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
+.PHONY: layout-digests layout-digests-check
+layout-digests: $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
+	@test "$(THREADS)" = 8 || { echo "the layout digests hold for THREADS=8, not $(THREADS)"; exit 1; }
+	{ grep -v ' $(LEVEL)/' $(LAYOUT_DIGESTS) 2>/dev/null || true; cd build && md5sum $(LAYOUT_FILES); } \
+	    | sort -k 2 > $(LAYOUT_DIGESTS).new
+	mv $(LAYOUT_DIGESTS).new $(LAYOUT_DIGESTS)
+	@cat $(LAYOUT_DIGESTS)
+
+layout-digests-check: $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
+	@test -f $(LAYOUT_DIGESTS) || { echo "FAIL layout digests: $(LAYOUT_DIGESTS) not found"; exit 1; }
+	@grep ' $(LEVEL)/' $(LAYOUT_DIGESTS) > $(BUILD)/layout_digests.txt || true
+	@test "$$(awk '{print $$2}' $(BUILD)/layout_digests.txt)" = "$$(printf '%s\n' $(LAYOUT_FILES) | sort)" \
+	    || { echo "FAIL layout digests: $(LAYOUT_DIGESTS) does not give exactly $(LAYOUT_FILES)"; exit 1; }
+	@cd build && md5sum --check $(CURDIR)/$(BUILD)/layout_digests.txt \
+	    || { echo "FAIL layout digests: the layout of $(LEVEL) differs from $(LAYOUT_DIGESTS)"; exit 1; }
+	@echo "PASS layout digests: $(LAYOUT_FILES) match $(LAYOUT_DIGESTS)"
+
+# Both levels and the unit bench of cfg_regs, whatever each of the others gives
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=sas_former signoff-level || status=1; \
-	$(MAKE) --no-print-directory LEVEL=sas_former eco-signoff || status=1; \
 	$(MAKE) --no-print-directory LEVEL=sas_former_125mhz signoff-level || status=1; \
+	$(MAKE) --no-print-directory unit-cfg-regs || status=1; \
 	exit $$status
+
+# The unit bench of cfg_regs alone. It is the one bench that checks the clear of DROP_COUNT cycle by cycle
+# (doc/interface.rst), so CI and sign-off run it; the target fails unless the bench passed.
+.PHONY: unit-cfg-regs
+unit-cfg-regs: $(UNIT_BUILD)/cfg_regs_tb/result
+	@grep -Eq '^cfg_regs_tb PASS( |$$)' $< || { echo "cfg_regs_tb did not pass: $$(cat $<)"; exit 1; }
 
 # Analyses of a routed layout at slow: the setup endpoints under the grade's target by group, and the clock
 # latency part by part. Sign-off's own extraction can be given in place of the layout's.
@@ -262,16 +285,16 @@ $(BUILD)/final/spares.png: $(BUILD)/final/final.odb flow/picture_floorplan.tcl
 	    $(PICTURE_CMD) > $(BUILD)/final/spares_picture.log 2>&1 || { tail -20 $(BUILD)/final/spares_picture.log; exit 1; }
 	@grep '^Nets' $(BUILD)/final/spares_picture.log
 
-# Read registers of the west banks at their SRAMs, with the delay stage of a late read class, over the
-# final floorplan. The 115 MHz part has no such stage: READ_PICTURE_NETS="{gen_bank*.u_bank.rd_data*}".
+# Read registers of the west banks at their SRAMs, with the delay stages of a late read class, over the
+# final floorplan. A layout without such a stage takes READ_PICTURE_NETS="{gen_bank*.u_bank.rd_data*}".
 READ_PICTURE_NETS ?= {gen_bank*.u_bank.rd_data*} {clk_read_*}
 .PHONY: picture-read
 picture-read: $(BUILD)/final/read_path.png
 
-$(BUILD)/final/read_path.png: $(BUILD)/final/final.odb eco/picture.tcl
+$(BUILD)/final/read_path.png: $(BUILD)/final/final.odb flow/picture_nets.tcl
 	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.8 PICTURE_AREA="0 0 1700 420" \
 	    PICTURE_NETS="$(READ_PICTURE_NETS)" \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads $(THREADS) eco/picture.tcl \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads $(THREADS) flow/picture_nets.tcl \
 	    > $(BUILD)/final/read_path_picture.log 2>&1 || { tail -20 $(BUILD)/final/read_path_picture.log; exit 1; }
 	@grep '^Nets' $(BUILD)/final/read_path_picture.log
 

@@ -55,7 +55,7 @@
       "+test=framing",
       "+test=mbist",
       "+test=tap +stuck_cell=gen_bank[1].u_bank.u_sram.u_macro:300:37:0",
-      "+test=registers"
+      "+test=registers +drop_clear"
     ]
   },
   "spec": "doc/specification.rst",

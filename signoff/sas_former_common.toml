@@ -1,4 +1,4 @@
-# Settings of sas_former that the 115 MHz part, ECO 1 and the 125 MHz grade share. The modes are read by grade
+# Settings of sas_former that the 115 MHz part and the 125 MHz grade share. The modes are read by grade
 # (signoff/modes_115mhz.toml, signoff/modes_125mhz.toml).
 
 # Registers sit at word addresses, so the byte offset of an AXI4-Lite address is not read.

@@ -39,7 +39,7 @@ package tb_pkg;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE     = 32'h5A5F_0001;
+  localparam logic [31:0] ID_VALUE     = 32'h5A5F_0002;
   localparam logic [31:0] IDCODE_VALUE = 32'h15AF_0001;
 
   // TAP instructions

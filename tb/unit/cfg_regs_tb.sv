@@ -238,7 +238,7 @@ module cfg_regs_tb;
     repeat (8) @(posedge clk);
     #0.5;
     rst_n = 1'b1;
-    read_expect(12'h000, 32'h5A5F_0001, OKAY);
+    read_expect(12'h000, 32'h5A5F_0002, OKAY);
     read_expect(12'h004, 32'h0000_0000, OKAY);
     read_expect(12'h008, 32'h0000_0015, OKAY);
     read_expect(12'h00C, 32'h0000_0000, OKAY);
@@ -270,7 +270,7 @@ module cfg_regs_tb;
     check("unmapped bresp 2", 32'(response), 32'(SLVERR));
     read_expect(12'h020, 32'h0000_1000, OKAY);
     write_ok(12'h000, 32'h1234_5678);
-    read_expect(12'h000, 32'h5A5F_0001, OKAY);
+    read_expect(12'h000, 32'h5A5F_0002, OKAY);
   endtask
 
   // Both orders of address and data, and byte strobes
@@ -483,6 +483,209 @@ module cfg_regs_tb;
     read_expect(12'h038, 32'h0, OKAY);
   endtask
 
+  // DROP_COUNT, which any write clears
+  // The accesses and pings below are aimed at ctl_clk edges. A write taken at
+  // edge n clears at edge n+1, a read taken at edge n returns the count from
+  // before edge n+1, and a ping sampled at edge n is counted at edge n+1.
+  int     ctl_edges = 0;
+  int     clear_meets_drop = 0;
+  int     read_meets_drop = 0;
+
+  always @(posedge ctl_clk) begin
+    ctl_edges++;
+    if (dut.write_now && dut.write_word == 10'h00F && dut.ping_dropped_sampled) begin
+      clear_meets_drop++;
+    end
+    if (dut.read_now && dut.read_word == 10'h00F && dut.ping_dropped_sampled) begin
+      read_meets_drop++;
+    end
+  end
+
+  task automatic wait_ctl_edge(input int number);
+    if (ctl_edges > number) begin
+      $error("ctl_clk edge %0d has passed", number);
+      errors++;
+    end
+    while (ctl_edges < number) begin
+      @(posedge ctl_clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic aimed_ping(input int number);
+    wait_ctl_edge(number - 1);
+    ping_dropped = 1'b1;
+    repeat (2) @(posedge clk);
+    #0.2;
+    ping_dropped = 1'b0;
+    drop_pulses++;
+  endtask
+
+  task automatic aimed_clear(input int number, input logic [31:0] data, input logic [3:0] strobe);
+    wait_ctl_edge(number - 1);
+    cfg_awaddr  = 12'h03C;
+    cfg_awvalid = 1'b1;
+    cfg_wdata   = data;
+    cfg_wstrb   = strobe;
+    cfg_wvalid  = 1'b1;
+    @(posedge ctl_clk);
+    if (!(cfg_awready && cfg_wready)) begin
+      $error("DROP_COUNT write not taken at ctl_clk edge %0d", number);
+      errors++;
+    end
+    while (!(cfg_awready && cfg_wready)) begin
+      @(posedge ctl_clk);
+    end
+    #1;
+    cfg_awvalid = 1'b0;
+    cfg_awaddr  = 'x;
+    cfg_wvalid  = 1'b0;
+    cfg_wdata   = 'x;
+    cfg_bready  = 1'b1;
+    do begin
+      @(posedge ctl_clk);
+    end while (!cfg_bvalid);
+    check("aimed clear bresp", 32'(cfg_bresp), 32'(OKAY));
+    #1;
+    cfg_bready = 1'b0;
+  endtask
+
+  task automatic aimed_read(input int number, output logic [31:0] data);
+    wait_ctl_edge(number - 1);
+    cfg_araddr  = 12'h03C;
+    cfg_arvalid = 1'b1;
+    @(posedge ctl_clk);
+    if (!cfg_arready) begin
+      $error("DROP_COUNT read not taken at ctl_clk edge %0d", number);
+      errors++;
+    end
+    while (!cfg_arready) begin
+      @(posedge ctl_clk);
+    end
+    #1;
+    cfg_arvalid = 1'b0;
+    cfg_araddr  = 'x;
+    cfg_rready  = 1'b1;
+    do begin
+      @(posedge ctl_clk);
+    end while (!cfg_rvalid);
+    data = cfg_rdata;
+    check("aimed read rresp", 32'(cfg_rresp), 32'(OKAY));
+    #1;
+    cfg_rready = 1'b0;
+  endtask
+
+  task automatic set_drop_count(input int count);
+    write_ok(12'h03C, 32'h0);
+    repeat (count) pulse_ping_dropped();
+    repeat (4) @(posedge ctl_clk);
+    read_expect(12'h03C, 32'(count), OKAY);
+  endtask
+
+  task automatic check_drop_clear();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] irq_status_before;
+    logic [31:0] frame_count_before;
+    logic [11:0] address;
+    logic [1:0]  response;
+    logic [1:0]  write_response;
+    logic [3:0]  strobe;
+    int          base;
+    int          meets_before;
+
+    // Any data and strobes, none included, in each channel order
+    for (int i = 0; i < 16; i++) begin
+      set_drop_count(1 + i % 3);
+      data = (i % 4 == 0) ? 32'h0 : $urandom;
+      axi_write(12'h03C, data, i[3:0], i % 3, i % 2, 0, response);
+      check($sformatf("clear bresp, strobes %b", i[3:0]), 32'(response), 32'(OKAY));
+      read_expect(12'h03C, 32'h0, OKAY);
+    end
+
+    // Other counters and status left alone
+    set_drop_count(3);
+    pulse_frame_done();
+    repeat (4) @(posedge ctl_clk);
+    axi_read(12'h00C, 0, irq_status_before, response);
+    axi_read(12'h038, 0, frame_count_before, response);
+    write_ok(12'h03C, 32'hFFFF_FFFF);
+    read_expect(12'h03C, 32'h0, OKAY);
+    read_expect(12'h00C, irq_status_before, OKAY);
+    read_expect(12'h038, frame_count_before, OKAY);
+
+    // Writes one address bit away
+    set_drop_count(2);
+    for (int bit_index = 2; bit_index < 12; bit_index++) begin
+      address = 12'h03C ^ (12'h1 << bit_index);
+      axi_read(address, 0, data, response);
+      axi_write(address, data, 4'hF, 0, 0, 0, write_response);
+      check($sformatf("bresp %h against its rresp", address), 32'(write_response), 32'(response));
+    end
+    read_expect(12'h03C, 32'h2, OKAY);
+
+    // Read and clear taken at the same edge, and one edge apart
+    for (int skew = -1; skew <= 1; skew++) begin
+      set_drop_count(3);
+      base = ctl_edges + 4;
+      fork
+        aimed_clear(base, $urandom, 4'hF);
+        aimed_read(base + skew, data);
+      join
+      expected = (skew <= 0) ? 32'h3 : 32'h0;
+      check($sformatf("read taken %0d edges after a clear", skew), data, expected);
+      read_expect(12'h03C, 32'h0, OKAY);
+    end
+
+    // Ping counted in the cycle of the clear, and around it
+    for (int strobe_case = 0; strobe_case < 2; strobe_case++) begin
+      strobe = (strobe_case == 0) ? 4'hF : 4'h0;
+      for (int delta = -2; delta <= 2; delta++) begin
+        set_drop_count(2);
+        meets_before = clear_meets_drop;
+        base = ctl_edges + 6;
+        fork
+          aimed_clear(base, $urandom, strobe);
+          aimed_ping(base + delta);
+        join
+        check($sformatf("clear and ping %0d edges apart met", delta), 32'(clear_meets_drop - meets_before),
+              32'(delta == 0));
+        repeat (4) @(posedge ctl_clk);
+        expected = (delta >= 0) ? 32'h1 : 32'h0;
+        axi_read(12'h03C, 0, data, response);
+        check($sformatf("ping sampled %0d edges after a clear with strobes %b", delta, strobe), data, expected);
+      end
+    end
+
+    // Ping counted in the cycle of a read, and around it
+    for (int delta = -2; delta <= 2; delta++) begin
+      set_drop_count(4);
+      meets_before = read_meets_drop;
+      base = ctl_edges + 6;
+      fork
+        aimed_read(base, data);
+        aimed_ping(base + delta);
+      join
+      check($sformatf("read and ping %0d edges apart met", delta), 32'(read_meets_drop - meets_before),
+            32'(delta == 0));
+      expected = (delta >= 0) ? 32'h4 : 32'h5;
+      check($sformatf("read with a ping sampled %0d edges after it", delta), data, expected);
+      repeat (4) @(posedge ctl_clk);
+      read_expect(12'h03C, 32'h5, OKAY);
+    end
+
+    // Wrap from 0xFFFF, then a clear
+    set_drop_count(32'hFFFF);
+    pulse_ping_dropped();
+    repeat (4) @(posedge ctl_clk);
+    read_expect(12'h03C, 32'h0, OKAY);
+    pulse_ping_dropped();
+    repeat (4) @(posedge ctl_clk);
+    read_expect(12'h03C, 32'h1, OKAY);
+    write_ok(12'h03C, 32'h0);
+    read_expect(12'h03C, 32'h0, OKAY);
+  endtask
+
   initial begin
     check_reset_values();
     check_unmapped();
@@ -494,6 +697,7 @@ module cfg_regs_tb;
     check_clear_meets_event();
     check_same_cycle();
     check_reset_mid_transfer();
+    check_drop_clear();
 
     if (errors == 0) begin
       $display("PASS cfg_regs_tb");

@@ -1,6 +1,7 @@
-# Nets of ECO 1 over the west end of the final floorplan
+# Groups of nets over an area of a layout stage, from its DEF, each group in a colour of its own with the cells
+# that drive it, and a legend inside the picture
 
-set flow_dir [file normalize [file join [file dirname [file normalize [info script]]] .. flow]]
+set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
 read_lef $tech_lef
@@ -17,8 +18,8 @@ foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock "Instances/Physic
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
-# New nets with their spares in one colour, the registers' nets that they load in another. In the
-# legend, a group whose patterns share one instance is listed under that instance's name.
+# PICTURE_NETS holds up to four groups of net patterns. In the legend, a group whose patterns share one
+# instance is listed under that instance's name.
 set colours {green yellow cyan magenta}
 set legend {}
 foreach patterns $::env(PICTURE_NETS) group {1 2 4 3} {
