@@ -20,7 +20,6 @@ pnr_checks_cts = placement power_grid clocked
 pnr_checks_route = placement power_grid routed route_violations antennas
 pnr_checks_eco = placement power_grid routed route_violations antennas
 pnr_checks_final = placement power_grid routed route_violations antennas clocked
-pnr_checks_eco1 = placement power_grid routed route_violations antennas clocked
 # Analyses read a finished layout and report on it, so they run without the end checks and the stop at
 # guessed defaults (the forwarded clock port counts as an unconstrained endpoint there).
 PNR_ANALYSIS_CMD = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
