@@ -168,8 +168,7 @@ set spare_run_width 30.0
 
 # Timing
 set ocv_derate 0.05
-# Setup slack that the repairs after the tree aim for, the specification's target for func and mbist
-set setup_target 0.50
+# The setup slack that the repairs after the tree aim for (setup_target) is set by level, at the end.
 set modes {func shift capture mbist}
 set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
 # Repairs time the slow and fast corners. The final stage adds the typical one, at which sign-off judges
@@ -255,38 +254,43 @@ set eco_rounds 4
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Levels
-# The 125 MHz grade (doc/specification.rst, "The 125 MHz grade") changes the settings below from the
-# 115 MHz part's, which keeps those given above. The Makefile names the level in SAS_LEVEL.
-if {![info exists ::env(SAS_LEVEL)]} {
-    error "SAS_LEVEL is not set; it names the level, sas_former or sas_former_125mhz"
-}
-set level $::env(SAS_LEVEL)
+# Read path (doc/specification.rst, "Read registers")
 # Each bank's read registers in rows beside its SRAM's A_DOUT pins, in the SRAM's tile (flow/read_path.tcl)
-set read_path_at_macro 0
+set read_path_at_macro 1
 set read_path_macros {gen_bank*.u_bank.u_sram.u_macro}
 set read_path_data_pins {A_DOUT*}
 set read_path_clock_pin A_CLK
 set read_path_row_fill 0.6
 set read_path_through {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
-# Routed length of the trunk and H-tree nets, at most this factor times the half perimeter of their pins
-# (0 leaves them to the router), and the share of each load limit that the repairs on global routes keep free
-set clock_route_bound 0
-set clock_bounded_nets {clk_trunk_* clk_htree_* clk_aon_trunk_*}
-set design_cap_margin 0
 # Delay stages ahead of a read gate, where its SRAM's clock pin would otherwise come after the earliest of
 # its read registers at slow or at fast (flow/eco.tcl). They make those registers a class of their own in
 # the clock report.
-set read_clock_order 0
+set read_clock_order 1
 set read_clock_prefix clk_read
+
+# Clock routes and load margin
+# Routed length of the trunk and H-tree nets, at most this factor times the half perimeter of their pins
+# (0 leaves them to the router), and the share of each load limit that the repairs on global routes keep free
+set clock_route_bound 1.06
+set clock_bounded_nets {clk_trunk_* clk_htree_* clk_aon_trunk_*}
+set design_cap_margin 10
+
+# Levels
+# The 115 MHz part (sas_former) and its 125 MHz grade (sas_former_125mhz) share every setting above. Their
+# periods and the settings derived from them come from the constraints (constraints/grade_*.sdc); here the
+# level sets only the setup slack that the repairs after the tree aim for, which is also the floor that hold
+# repair keeps setup at: the specification's setup target of the level. The Makefile names the level in
+# SAS_LEVEL.
+if {![info exists ::env(SAS_LEVEL)]} {
+    error "SAS_LEVEL is not set; it names the level, sas_former or sas_former_125mhz"
+}
+set level $::env(SAS_LEVEL)
 switch -- $level {
-    sas_former {}
+    sas_former {
+        set setup_target 0.50
+    }
     sas_former_125mhz {
         set setup_target 0.25
-        set read_path_at_macro 1
-        set clock_route_bound 1.06
-        set design_cap_margin 10
-        set read_clock_order 1
     }
     default {
         error "level $level is neither sas_former nor sas_former_125mhz"
