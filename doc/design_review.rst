@@ -580,3 +580,78 @@ the plan was corrected after the release 1.5 layout's paths were read again.
      - CI runs the grade's flow through placement and its early run on the
        placed database, where the scan flops exist.
      - CI
+
+Release 2.0
+-----------
+
+The plan for release 2.0 was read by a reviewer who had no part in it, against
+the requirements, the lock and the implementation of release 1.6, with cases
+worked through each of its changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R39
+     - Nothing would hold the released 2.0 layouts to their masks. CI's base
+       digests cover only the 115 MHz level's synthesized netlist and placed
+       DEF at 4 threads, and the check of a final DEF and GDS against the
+       masks left the build with ECO 1. An edit to the ECO stage's late read class, now
+       used at 115 MHz too, or to the route stage would keep CI green, and
+       ``make signoff`` would sign off a layout that is not the masks. The
+       125 MHz level had no digest at all.
+     - medium
+     - At release the MD5 sums of both levels' final DEF and GDS from the
+       release build (``THREADS=8``) go into ``views/layout_digests.txt``
+       (``make layout-digests``). Each level's sign-off in ``make signoff``
+       runs ``layout-digests-check``, which fails where a rebuilt final DEF or
+       GDS differs from them or where the file holds no digests of the level.
+       The Makefile and the specification say that CI's base digests guard
+       synthesis and placement only.
+     - ``make signoff`` from a fresh clone, and a broken copy of the digest
+       file that it fails, both shown in ``runs/release-2.0.rst``
+   * - R40
+     - Removing ``eco/`` would break ``make picture-read``, which ran
+       ``eco/picture.tcl``, and would drop the ``cfg_regs`` unit bench, the
+       one check of the clear cycle by cycle, from every automated run, since
+       only ECO 1's sign-off ran it.
+     - low
+     - The picture script moved to ``flow/picture_nets.tcl`` before ``eco/``
+       went, and ``make picture-read`` runs it there. ``make unit-cfg-regs``
+       runs the ``cfg_regs`` unit bench alone, and CI and ``make signoff``
+       run it.
+     - CI and ``make signoff`` (``make unit-cfg-regs``); ``make
+       picture-read`` on the release layouts, shown in
+       ``runs/release-2.0.rst``
+   * - R41
+     - The bench change moves the lock under release 1.6, whose ``tb/`` still
+       reads ``ID`` 0x5A5F0001, so release 1.6 no longer passes its lock
+       check beside the new lock. The change-over is fragile too. RTL 2 with
+       ``eco/`` still in place fails ECO 1's patch step, and the new bench
+       fails on RTL 1's ``ID``.
+     - low
+     - Release 1.6 keeps its own lock in the history of the locked files, and
+       a rebuild of release 1.6 that is to sign off uses it. RTL 2 lands in
+       one change with the bench from the lock, ``+drop_clear`` in the
+       registers run of both design descriptions, ECO 1's steps removed
+       (``eco/``, its sign-off configuration and limits, ``views/eco1``, its
+       make targets and CI steps) and the base digests written again from
+       RTL 2's inputs.
+     - CI at the first landing; the ``cfg_regs`` unit bench fails on release
+       1.6's ``cfg_regs.sv`` at its first read of ``ID``
+   * - R42
+     - The list of built parts for the integration notes left out release
+       1.6's 125 MHz grade, an RTL 1 part with ``ID`` 0x5A5F0001, so a chip
+       team reading that ``ID`` from a 125 MHz part would find only the
+       115 MHz row.
+     - low
+     - The part table in ``doc/integration.rst`` (section Parts) has a row for
+       RTL 1 at 125 MHz (release 1.6 at ``8986057``, layout ``7db669d``), and
+       its row for RTL 1 at 115 MHz gives the release and layout commit of
+       every release from 1.0 to 1.5.
+     - the part table, its commits checked against the history

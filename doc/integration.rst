@@ -1,4 +1,4 @@
-.. Sign-off figures of the release 1.5 base layout, from the whole sign-off run in runs/spare-01.rst,
+.. Sign-off figures of the release 1.5 base layout (RTL 1), from the whole sign-off run in runs/spare-01.rst,
 .. each set here once and used below
 
 .. |POWER_MW| replace:: 68.4 mW
@@ -37,7 +37,10 @@ specification, and how it is built in the specification. The layout figures
 below (outline, regions, macros, taps, pins and scan chains) are written from
 the routed layout by ``doc/integration_tables.py`` (``make
 integration-tables``), and the figures of the sign-off run are marked as
-such.
+such. The sign-off figures are those of release 1.5's layout, the last
+115 MHz layout to be signed off, and the section on the 125 MHz grade gives
+those of release 1.6's layout of the grade. Both are layouts of RTL 1 (section
+Parts), and the layouts of RTL 2 are signed off at release 2.0.
 
 The hand-off views are written by ``make views`` into
 ``build/sas_former/views``. The LEF and the three Liberty models are also
@@ -64,6 +67,11 @@ built:
      - the power intent, a copy of ``constraints/sas_former.upf``
    * - ``sas_former_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
      - the constraints of each mode, as the final layout was timed
+
+At release the MD5 sums of both grades' final DEF and GDS go into
+``views/layout_digests.txt``, and ``make signoff`` fails where a rebuilt layout
+differs from them, so a rebuild of the release that signs off has the
+released layout bit for bit.
 
 Outline and pins
 ----------------
@@ -346,9 +354,9 @@ half a period later than IEEE 1149.1 asks, because the falling edge would
 leave no time for the 25 ns output budget. A board, or a TAP further along a
 chain, that samples at the next rising edge sees the same bits. For a chain
 of TAPs, the block's instruction register is 4 bits long and captures
-``0001``, and ``BYPASS`` is 1 bit. ``IDCODE`` is 0x15AF0001, with a
-manufacturer field of 0 until the chip assigns one, which is a change of the
-TAP's RTL.
+``0001``, and ``BYPASS`` is 1 bit. ``IDCODE`` is 0x15AF0001 on every part
+built so far (section Parts), with a manufacturer field of 0 until the chip
+assigns one, which is a change of the TAP's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -772,24 +780,90 @@ simulation of the memory test (``make verify-mbist``) done was read within
 5,278 ``clk`` cycles of the start, polling at 20 MHz, both for the clean
 macros (0x001) and with a stuck cell in ``u_bank[3]`` (0x023).
 
-Spare cells and ECO 1
----------------------
+Parts
+-----
 
-The block is handed off in two parts with the same outline, pins and LEF. The
-base part is release 1.5 with spare cells. The ECO 1 part is the same masks
-below Metal1 with new wiring on Metal2 to Metal5, and reads ``ID`` as
-0x5A5F0002. Its views are written by ``make eco-views`` into
-``build/sas_former_eco1/views``, and its LEF and Liberty models are committed
-in ``views/eco1``.
+Releases 1.0 to 1.6 are built from the first RTL (RTL 1), ECO 1 apart.
+Release 2.0 is built from RTL 2, which adds ECO 1's change to ``ID`` and
+``DROP_COUNT`` and nothing else. Every part that has been built is in the
+table below. A release commit is the last commit of its release, and a
+checkout of it builds the release's layouts. A layout commit is the one whose
+layout inputs made the released layout, and no later commit of the release
+changed them. Each release's record (``runs/release-1.0.rst`` to
+``runs/release-1.6.rst``) shows a fresh clone rebuilding its layouts bit for
+bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 20 8 38
+
+   * - part
+     - ``ID``
+     - ``IDCODE``
+     - ``DROP_COUNT``
+     - grade
+     - commits that build it
+   * - RTL 1, a layout for each release from 1.0 to 1.5
+     - 0x5A5F0001
+     - 0x15AF0001
+     - counts dropped pings, and a write is ignored (``OKAY``)
+     - 115 MHz
+     - * release 1.0: release commit ``29408c3``, layout commit ``4c62ba6``
+       * release 1.1: ``08ad9b6``, layout ``c61f243``
+       * release 1.2: ``25d2813``, layout ``3bc4e96``
+       * release 1.3: ``2274598``, layout ``a4bc473``
+       * release 1.4: ``b9f4a3c``, layout ``01bedfa``
+       * release 1.5: ``b757ba9``, layout ``007ebee``, which release 1.6
+         (``8986057``) also rebuilds
+   * - ECO 1, the masks of release 1.5 with new wiring on Metal2 to Metal5
+     - 0x5A5F0002
+     - 0x15AF0001
+     - counts dropped pings, and any write clears it (a drop in the cycle of
+       the write leaves 1)
+     - 115 MHz
+     - base layout ``007ebee`` and the metal-only ECO script of ``f0b1fa1``,
+       built by release 1.5 (``b757ba9``) and release 1.6 (``8986057``)
+   * - RTL 1
+     - 0x5A5F0001
+     - 0x15AF0001
+     - as RTL 1 at 115 MHz
+     - 125 MHz
+     - release 1.6: ``8986057``, layout ``7db669d``
+   * - RTL 2, release 2.0
+     - 0x5A5F0002
+     - 0x15AF0001
+     - as ECO 1
+     - 115 MHz
+     - RELEASE20_COMMIT
+   * - RTL 2, release 2.0
+     - 0x5A5F0002
+     - 0x15AF0001
+     - as ECO 1
+     - 125 MHz
+     - RELEASE20_COMMIT
+
+The interface specification gives ``DROP_COUNT`` in full. Every part reads
+``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells
+RTL 1 from the rest. An ECO 1 part and an RTL 2 part at 115 MHz read the same
+``ID`` and ``IDCODE`` and behave alike at their ports and registers, so only
+the chip's own records of which masks it carries tell them apart. They are
+different layouts, with their own timing views. The ECO 1 part's views are in
+``views/eco1`` of releases 1.5 and 1.6.
+
+Spare cells
+-----------
 
 The spares are 42 clusters, 936 cells with their tie cells, about 1.5% of the
 cell area, placed in both domains (the specification, section Spare cells).
 They draw only leakage, and the spare flops are held in reset with their clock
-low. A later fix of the block's function can use them in metal alone, but only
-through the block's own flow, which finds them by their names
-(``spare_<area>_<cluster>_<cell>_<n>``) and signs off the changed block. The
-chip's own tools must not take them for unused logic and remove them, and a
-chip-level fill or ECO must keep them in place.
+low. ECO 1 took 43 of the west region's spares on the masks of release 1.5. An
+RTL 2 part has that change in its RTL and every spare unused, and the spares
+stay so that its masks can take a metal fix too. Such a fix needs its own
+layout script in the block's flow, which finds the spares by their names
+(``spare_<area>_<cluster>_<cell>_<n>``), starts from the released layout and
+signs off the changed block. The chip's own tools must not take the spares for
+unused logic and remove them, and a chip-level fill or ECO must keep them in
+place.
 
 For test, a spare is logic that no pattern reaches. Its inputs are tied and
 its outputs unconnected, so the chip's test generation sees it as untestable
@@ -800,14 +874,17 @@ joins, but a spare flop used as a new register would stay off the chains.
 The 125 MHz grade
 -----------------
 
-The block also comes as a 125 MHz grade, ``sas_former_125mhz``: the same RTL,
-ports, outline, pins, macros, regions, supply taps, spares and test protocol,
-laid out again for ``clk`` at 8.0 ns. Its views are written by ``make views
+The block also comes as a 125 MHz grade, ``sas_former_125mhz``: the same RTL
+(RTL 2), ports, outline, pins, macros, regions, supply taps, spares and test
+protocol, laid out for ``clk`` at 8.0 ns. Its views are written by ``make views
 LEVEL=sas_former_125mhz`` into ``build/sas_former_125mhz/views``, and its LEF
 and Liberty models are committed in ``views/125mhz``. The LEF has the same
 pins and outline as the 115 MHz part's, so either grade fits the same place in
-the chip. The figures that differ are these (sign-off run of the grade's
-release layout, ``runs/grade125-01.rst``):
+the chip. Of the constraints and layout settings, only the periods, their
+uncertainties and bounds, and the repairs' setup target differ by grade. The
+layout figures below are those of the last signed-off layout of each grade,
+release 1.5's at 115 MHz (``runs/spare-01.rst``) and release 1.6's at 125 MHz
+(``runs/grade125-01.rst``), both of RTL 1.
 
 .. list-table::
    :header-rows: 1
@@ -821,31 +898,37 @@ release layout, ``runs/grade125-01.rst``):
    * - ``ctl_clk`` and ``cfg_aclk`` period and setup uncertainty
      - 17.39 ns, 0.522 ns
      - 16.0 ns, 0.480 ns
+   * - bounds of one core period (the crossings between ``tck`` and ``clk``,
+       and ``rst_n`` and ``tap_trst_n`` to their loads)
+     - 8.695 ns
+     - 8.0 ns
+   * - setup target of the layout's repairs
+     - 0.50 ns
+     - 0.25 ns
    * - port budgets outside the block
      - echo 3.5 ns, image 4.0 ns, AXI4-Lite 8.7 ns
      - the same nanoseconds, so 4.26, 3.76 and 6.82 ns are left inside
-   * - mean ``clk`` latency at the registers, slow and fast (clock report)
+   * - mean ``clk`` latency at the registers, slow and fast (clock report),
+       release 1.5 and 1.6
      - 2.61 and 1.09 ns
      - 2.36 and 0.97 ns
-   * - port skew
+   * - port skew, release 1.5 and 1.6
      - 0.20 ns
      - 0.18 ns
-   * - total power in the workload's scatter window, clock network power
+   * - total power in the workload's scatter window, clock network power,
+       release 1.5 and 1.6
      - 68.4 mW, 9.56 mW
      - 73.9 mW, 10.29 mW
-   * - static drop, VDD, VDD_SW and VSS
+   * - static drop, VDD, VDD_SW and VSS, release 1.5 and 1.6
      - 1.245%, 0.38%
      - 1.348%, 0.326% and 0.246%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800
      - about 56,300
-   * - ``ID``
-     - 0x5A5F0001 (0x5A5F0002 with ECO 1)
-     - 0x5A5F0001
 
-The VDD drop of the grade, 16.2 mV at the always-on trunk's turn buffer,
-leaves the chip's VDD grid 3.8 mV of the 24 mV budget at 1.25 times, against
-5.3 mV for the 115 MHz part. ECO 1 exists for the 115 MHz part only.
+In release 1.6 the grade's VDD drop, 16.2 mV at the always-on trunk's turn
+buffer, left the chip's VDD grid 3.8 mV of the 24 mV budget at 1.25 times,
+against 5.3 mV for the 115 MHz part of release 1.5.
 
 Not checked at block level
 --------------------------

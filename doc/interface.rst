@@ -1,8 +1,9 @@
 SAS image former: interface
 ===========================
 
-This is what ``sas_former`` shows at its ports and registers. The arithmetic
-behind the image is in the specification (``doc/specification.rst``).
+This is what ``sas_former`` shows at its ports and registers, as built from
+RTL 2 (release 2.0). The arithmetic behind the image is in the specification
+(``doc/specification.rst``).
 
 Ports
 -----
@@ -122,8 +123,8 @@ Unused bits read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5A5F0001
-     - block identifier
+     - 0x5A5F0002
+     - block identifier, naming the programming model
    * - 0x004
      - ``CTRL``
      - RW
@@ -190,14 +191,29 @@ Unused bits read as 0.
      - bits 15:0, images sent since ``rst_n``, wrapping
    * - 0x03C
      - ``DROP_COUNT``
-     - RO
+     - RO, write clears
      - 0x0
-     - bits 15:0, pings discarded since ``rst_n``, wrapping
+     - bits 15:0, pings discarded since ``rst_n`` or the last write, wrapping
 
 ``cfg_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered. A status bit that is
 set by an event and cleared by a write in the same cycle stays set. The frame
 configuration registers (0x020 to 0x034) read back what was written at once,
 and the datapath takes them when the next frame opens.
+
+Software reads ``DROP_COUNT`` and then writes it, once a frame for example. A
+write clears the count whatever its data and its strobes, ``cfg_wstrb`` of 0
+included, and returns ``OKAY``. The count changes at the clock edge that ends
+the cycle in which the write is done, which is the cycle after both its
+address and its data are held. A ping dropped in that cycle is counted after
+the clear, so the count is 1 after the write, as an event wins over a clear in
+``IRQ_STATUS``. A write to any other address leaves the count alone.
+
+Note that parts of the first RTL (RTL 1) read ``ID`` as 0x5A5F0001, and their
+``DROP_COUNT`` ignores writes, which return ``OKAY``. ECO 1 parts behave as
+RTL 2. Every part reads ``IDCODE`` 0x15AF0001, because the TAP has never
+changed, so neither ``ID`` nor ``IDCODE`` tells an ECO 1 part from an RTL 2
+part. The chip's own identification must tell them apart. The integration
+notes list every part that has been built, with the commits that build it.
 
 A write address and its data may arrive in either order and are held until
 both are there. The slave takes one write and one read at a time. When a read
@@ -348,56 +364,9 @@ Where requests meet
      - both are added, by forwarding; the result does not depend on the order
    * - ``IRQ_STATUS`` bit set by an event and cleared by a write in one cycle
      - stays set
+   * - ``DROP_COUNT`` written in the cycle in which a dropped ping is counted
+     - the count is 1 after the write
    * - read and write of one register taken in one cycle
      - the read returns the old value
    * - ``rst_n`` while an image is leaving
      - the image is cut; ``image_tvalid`` falls with the reset
-
-ECO 1
------
-
-ECO 1 is a metal-only change of the release 1.5 layout, made on its spare
-cells. It changes two registers and nothing else at the ports. The base part
-keeps the table above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - fields
-   * - 0x000
-     - ``ID``
-     - RO
-     - 0x5A5F0002
-     - block identifier of the ECO 1 part
-   * - 0x03C
-     - ``DROP_COUNT``
-     - RO, write clears
-     - 0x0
-     - bits 15:0, pings discarded since ``rst_n`` or the last write, wrapping
-
-Software reads ``DROP_COUNT`` and then writes it once a frame. The write
-clears the count whatever its data and its strobes, ``cfg_wstrb`` of 0
-included, and returns ``OKAY``. The count changes at the clock edge that ends
-the cycle in which the write is done, which is the cycle after both its
-address and its data are held. A write to any other address leaves it alone.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case on ``DROP_COUNT``
-     - outcome
-   * - a write, with any data and any strobes, none included
-     - the count is 0 after the write
-   * - a dropped ping counted in the cycle of the write
-     - the count is 1 after the write, as an event wins over a clear in
-       ``IRQ_STATUS``
-   * - a read and the write taken in one cycle
-     - the read returns the count from before the write
-   * - a dropped ping counted in the cycle of a read, with no write
-     - the read returns the count from before the ping
-   * - a count of 0xFFFF and one more dropped ping
-     - the count wraps to 0, as before ECO 1
