@@ -372,12 +372,20 @@ def read_fault(path):
         if not line or line.startswith("#"):
             continue
         key, _, value = line.partition(" ")
-        if key not in ("fault", "gate", "chain", "flop"):
+        if key not in ("fault", "gate", "chain", "flop", "register"):
             fail(f"{path}:{number}: unknown field {key}")
         fields[key] = value.split()
     if fields.get("fault") not in (["gate_test_enable"], ["select_tied"], ["swap"]):
         fail(f"{path}: fault must be gate_test_enable, select_tied or swap")
-    needed = ("gate",) if fields["fault"] == ["gate_test_enable"] else ("chain", "flop")
+    # A chain fault names its flop by chain and position, or by name, which holds from one layout to the next
+    if fields["fault"] == ["gate_test_enable"]:
+        needed = ("gate",)
+    elif "register" in fields:
+        needed = ("register",)
+        if "chain" in fields or "flop" in fields:
+            fail(f"{path}: a register is named either by name or by chain and flop, not both")
+    else:
+        needed = ("chain", "flop")
     for key in needed:
         if key not in fields:
             fail(f"{path}: no {key}")
@@ -409,10 +417,19 @@ def broken_copy(design, chains, fault, out):
         targets = design.clocked_flops(gate)
         what = f"SCE of {gate} on test_mode"
     else:
-        chain = chains[int(fault["chain"][0])]["flops"]
-        position = int(fault["flop"][0])
-        if not 0 <= position < len(chain):
-            fail(f"chain {fault['chain'][0]} has no flop {position}")
+        if "register" in fault:
+            register = fault["register"][0]
+            found = [(port, chain["flops"].index(register)) for port, chain in sorted(chains.items())
+                     if register in chain["flops"]]
+            if not found:
+                fail(f"{register} is on no scan chain")
+            port, position = found[0]
+            chain = chains[port]["flops"]
+        else:
+            chain = chains[int(fault["chain"][0])]["flops"]
+            position = int(fault["flop"][0])
+            if not 0 <= position < len(chain):
+                fail(f"chain {fault['chain'][0]} has no flop {position}")
         if kind == "select_tied":
             flop = chain[position]
             replacements = [(pin_span(text, design.instances[flop], "SCE"), "1'b1")]
