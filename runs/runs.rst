@@ -428,3 +428,23 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 693,148
      - ``grade125-01.rst``
+   * - rtl2-01, 115 MHz, trial 1 (release)
+     - 7a07fdd
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.590
+     - 0.0
+     - +0.012
+     - 0
+     - 0
+     - 693,995
+     - ``rtl2-01.rst``
+   * - rtl2-01, 125 MHz, trial 1 (release)
+     - 7a07fdd
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.409
+     - 0.0
+     - +0.016
+     - 0
+     - 0
+     - 692,584
+     - ``rtl2-01.rst``

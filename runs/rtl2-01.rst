@@ -1,0 +1,325 @@
+RTL 2 at both levels (release 2.0)
+==================================
+
+Release 2.0 lays out RTL 2, the RTL of release 1.6 with ECO 1's change to
+``cfg_regs`` and nothing else, as both levels: the 115 MHz part
+(``sas_former``) and the 125 MHz grade (``sas_former_125mhz``). Both are built
+in the frozen outline, pins, macro placement, regions, power grid, taps,
+trunk, H-tree, spare rules and test modes. Their layout inputs are those of
+commit 7a07fdd, and later commits change none of them. The first full layout
+of each level met every target, so each level's release layout is its first
+trial (``make final``, THREADS=8): 115 MHz final DEF md5 34ed6796, GDS md5
+e272d1be; 125 MHz final DEF md5 20f920ef, GDS md5 d100f704
+(``views/layout_digests.txt``).
+
+.. image:: rtl2_routed.png
+   :alt: Routed 115 MHz part of RTL 2
+   :width: 100%
+
+.. image:: rtl2_125mhz_routed.png
+   :alt: Routed 125 MHz grade of RTL 2, the same floorplan
+   :width: 100%
+
+Change-over
+-----------
+
+RTL 2 and everything that depends on it land together, because each part
+alone fails CI: RTL 2 with ``eco/`` in place fails ECO 1's patch step, and
+the locked bench fails on RTL 1's ``ID``.
+
+* ``rtl/cfg_regs.sv`` takes ECO 1's RTL change (commit 654b10d), and ``git
+  diff 8986057 -- rtl/`` is exactly ``eco/eco1_rtl.patch`` of release 1.6.
+* ``tb/`` is the locked bench, which is ECO 1's patched bench, and the
+  registers run of ``design.json`` and ``design_125mhz.json`` takes
+  ``+drop_clear``.
+* ECO 1's level is out of make, CI and ``signoff/``: ``eco/``,
+  ``signoff/sas_former_eco1.toml`` with its limits and ``views/eco1``. The
+  read registers' picture script is now ``flow/picture_nets.tcl``.
+* ``make unit-cfg-regs`` runs the ``cfg_regs`` unit bench, and CI and ``make
+  signoff`` run it.
+* CI's base digests were written again from RTL 2's inputs (654b10d), and
+  again for the settings below (7a07fdd).
+
+The bench's registers run fails on release 1.6's ``cfg_regs.sv``. In a
+scratch copy with that file, ``signoff run signoff/sas_former.toml --only
+lock,design,bench`` gave:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 16 items passed, 39 s
+           fail run/test=resets,verilator+rand+reset+2,verilator+seed+5: BENCH FAIL: 9 errors,
+             after: ERROR at 153.180 ns: read of 0x000 gave 0x5a5f0001, expected 0x5a5f0002
+           fail run/test=registers,drop_clear: BENCH FAIL: 12 errors, stopped, after: ERROR at
+             153.180 ns: read of 0x000 gave 0x5a5f0001, expected 0x5a5f0002
+   SIGNOFF FAIL sas_former (not signed off): 1 passed; failed: bench
+
+The registers run's log also has ``read of 0x03c gave 0x00000012, expected
+0x00000000``, the clear that RTL 1 lacks. In the same copy ``make
+unit-cfg-regs`` failed at the unit bench's first read of ``ID`` (``read 000:
+5a5f0001, expected 5a5f0002``). On RTL 2 both pass.
+
+``make ci`` on the change-over before the settings, in a scratch copy, gave
+10 passed and 2 failed. ``base-digests-check`` failed on the old digests, as
+it must, and ``check-floorplan-faults`` saw 15 of its 16 faults. The fault
+``aon_line_buffer_on_switched_row`` moved ``clk_ctl_line_0`` onto an FS row,
+and with RTL 2 that buffer stands in N, so the check reported a railless row
+instead of the VDD_SW row that the case expects. The case now moves the
+buffer as a group of one, which keeps its row's orientation, and the check
+sees it on both layouts. The same scratch copy, given the digests of 7a07fdd,
+failed ``base-digests-check`` on ``place/place.def`` and passed the netlist.
+
+Settings by level
+-----------------
+
+The 115 MHz part takes the layout fixes that the grade proved in release 1.6:
+read registers and read gate at their SRAM's ``A_DOUT`` pins in the SRAM's
+tile, delay stages ahead of a read gate whose registers would come before
+their SRAM's clock, the trunk and H-tree routes bounded at 1.06 times their
+pins' half perimeter, and 10% of each load limit kept free by the repairs on
+global routes. The level switch at the end of ``flow/settings.tcl`` now sets
+only the repairs' setup target, which is also hold repair's floor (0.50 ns
+at 115 MHz, 0.25 ns at 125 MHz). The periods and what follows from them come
+from ``constraints/grade_*.sdc``.
+
+Trials
+------
+
+115 MHz, trial 1 (working tree of 7a07fdd, THREADS=8, 7 minutes to the GDS).
+The ECO stage met +0.508 ns in one round with hold +0.018 ns at fast, and put
+one delay stage ahead of bank 3's read gate (its SRAM's clock was +0.035 ns
+at slow and +0.025 ns at fast after its earliest read register). Sign-off
+passed (``signoff run signoff/sas_former.toml --out build/signoff/base2_t1``).
+This is the release layout.
+
+125 MHz, trial 1 (same tree, THREADS=8, 7 minutes). The ECO stage met
++0.314 ns in two rounds with hold +0.016 ns at fast, and put a stage ahead of
+the read gates of banks 0, 3 and 7 (their SRAMs were +0.052, +0.061 and
++0.010 ns after the earliest read register at slow). Sign-off passed
+(``--out build/signoff/grade2_t1``). This is the release layout.
+
+Release layouts
+---------------
+
+Sign-off figures are from ``signoff run signoff/sas_former.toml --record`` and
+``signoff run signoff/sas_former_125mhz.toml --record``. The spread within a
+tile and the tile means are from the clock report (``make clock-report``),
+outside the late read class, and the utilization, delay cells and spares from
+the floorplan check of the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6 (115 / 125 MHz)
+     - RTL 2, 115 MHz
+     - RTL 2, 125 MHz
+     - target (115 / 125)
+   * - every sign-off check
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - each level's locked limits
+   * - setup, func and mbist, slow
+     - +0.537 / +0.352 ns
+     - +0.590 ns
+     - +0.409 ns
+     - at least +0.50 / +0.25 ns
+   * - hold, slow and fast
+     - +0.134, +0.005 / +0.136, +0.011 ns
+     - +0.109, +0.012 ns
+     - +0.146, +0.016 ns
+     - met, one margin per corner, no per-pin margins
+   * - sign-off skew
+     - 0.329 / 0.349 ns
+     - 0.315 ns
+     - 0.250 ns
+     - at most 0.45 ns
+   * - spread within a tile, tile means (slow)
+     - 0.266, 0.095 / 0.240, 0.140 ns
+     - 0.268, 0.107 ns
+     - 0.239, 0.085 ns
+     - at most 0.35, 0.15 ns
+   * - read registers at their SRAMs
+     - 125 MHz only
+     - every bank in its SRAM's tile and on its tap, SRAM clock before the
+       first read register at slow and fast
+     - the same
+     - every bank
+   * - late read class
+     - none / bank 4
+     - bank 3
+     - banks 0, 3 and 7
+     -
+   * - hold repair delay cells
+     - 357 / 371
+     - 385
+     - 401
+     - at most 453
+   * - utilization, spares
+     - 51.29% / 51.21%, 1.51%
+     - 51.23%, 1.51%
+     - 51.19%, 1.51%
+     - at most 52%, release 1.5's rules
+   * - west region density, final DEF
+     - 52.9% / 53.1%
+     - 53.3%
+     - 53.4%
+     - reported
+   * - static drop, VDD / VDD_SW / VSS
+     - 1.245 / 0.38 / 0.23% (115), 1.348 / 0.326 / 0.246% (125)
+     - 1.333 / 0.274 / 0.222% (16.0 / 3.29 / 2.66 mV)
+     - 1.395 / 0.334 / 0.244% (16.7 / 4.01 / 2.93 mV)
+     - within 1.6%
+   * - throughput
+     - 2,220 cycles a ping
+     - 2,220 cycles, about 51,800 pings a second
+     - 2,220 cycles, about 56,300 pings a second
+     - at most 3,072 cycles
+   * - mean ``clk`` latency (sign-off)
+     - 2.579 / 2.347 ns
+     - 2.468 ns
+     - 2.397 ns
+     - 1.8 ns, pending
+   * - clock power, total power
+     - 9.56, 68.4 / 10.29, 73.89 mW
+     - 9.49, 68.11 mW
+     - 10.36, 73.76 mW
+     - clock 8.06 mW, pending
+
+Hold is +0.012 ns at fast at 115 MHz and +0.016 ns at 125 MHz, inside the
+ECO stage's 15 ps fast margin against its own extraction (+0.018 and
++0.016 ns there).
+
+Read registers
+~~~~~~~~~~~~~~
+
+``GRADE_SLACK=2.5 make grade-paths`` on each final database (the stage's slow
+extraction) gives every bank's 64 read registers in the macro's tile and on
+its tap, with the read gate in the same tile. At 115 MHz the ``A_DOUT`` nets
+run 55 to 146 um on average and 236 um at most, and the read group's worst
+slack is +1.083 ns there (+0.442 ns at 125 MHz). The clock report measures
+each SRAM's clock pin against its read registers:
+
+.. list-table:: SRAM clock before its first read register (ns, clock report)
+   :header-rows: 1
+
+   * - level
+     - slow, least
+     - fast, least
+     - late read class
+   * - 115 MHz
+     - +0.036 (bank 1)
+     - +0.016 (bank 3)
+     - bank 3, one stage
+   * - 125 MHz
+     - +0.029 (bank 5)
+     - +0.007 (bank 3)
+     - banks 0, 3 and 7, one stage each
+
+Which banks need a stage follows the build, as in release 1.6, where bank 4
+needed one. The late class's registers at 125 MHz come +0.007 to +0.030 ns
+after their SRAMs at fast. At 115 MHz the worst setup path is now in the
+butterfly (``product_im_high``, +0.508 ns on the stage's extraction), and the
+read group keeps +1.083 ns.
+
+.. image:: rtl2_read.png
+   :alt: Read registers of banks 4 and 5 at their SRAMs' A_DOUT pins, 115 MHz part
+   :width: 100%
+
+West region
+~~~~~~~~~~~
+
+ECO 1's logic is now synthesized in ``cfg_regs``. The floorplan check's
+density of the west region rose from 48.9% to 49.5% at placement and from
+52.9% to 53.3% on the final DEF at 115 MHz (53.1% to 53.4% at 125 MHz), and
+its eight clusters stay unused and fixed where the spare rules put them. The
+build of RTL 2 with release 1.6's settings gave 49.3% at placement, so the
+change itself takes about 0.4 points.
+
+Clock power by part
+~~~~~~~~~~~~~~~~~~~
+
+``flow/clock_power.py`` on the sign-off runs (mW at typical):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 115 MHz
+     - 125 MHz
+   * - trunk and H-tree
+     - 0.478
+     - 0.518
+   * - taps
+     - 0.240
+     - 0.281
+   * - tap trees (``sg13g2_buf_4``, ``_8``, ``_16``)
+     - 6.510 (465 cells)
+     - 7.081 (464 cells)
+   * - gate buffers and gate trees
+     - 0.714
+     - 0.777
+   * - inferred gates, bank read gates, root gates
+     - 1.027
+     - 1.129
+   * - always-on trunk, lines and their trees
+     - 0.482
+     - 0.517
+   * - balance stages, late read stages and the rest
+     - 0.043
+     - 0.054
+   * - total
+     - 9.495 (1,207 cells)
+     - 10.357 (1,205 cells)
+
+The tap trees draw most of it, as in release 1.6. The 1.8 ns latency and
+8.06 mW clock power rows of ``signoff/pending`` stay open with these figures.
+
+Latency
+~~~~~~~
+
+``make latency-trace`` on both final databases: the trunk routed 1,974 um
+over a span of 1,865 um at 115 MHz (bound 1,981 um) and 1,968 um over
+1,861 um at 125 MHz, the west and east H-tree nets 3% to 7% over their
+spans. The switched registers' mean at slow, nominal delays, is 2.317 ns at
+115 MHz (2.559 ns in release 1.5) and 2.290 ns at 125 MHz (2.264 ns in
+release 1.6's grade). The route bound took the 115 MHz part's sign-off
+latency from 2.579 to 2.468 ns. The 125 MHz grade reads 50 ps above release
+1.6's grade, which was not traced further.
+
+Netlist runs
+~~~~~~~~~~~~
+
+On both final netlists ``make verify`` passed its eight runs (reset with its
+two broken copies failing, the power cycle with its two, MBIST with the stuck
+cell) and the capture simulation, with each broken copy failing, and ``make
+scan-sim`` flushed all 24 chains with the cut and crossed copies failing.
+The capture simulation first stopped on the 115 MHz netlist, because its
+fault ``select_tied`` named flop 100 of chain 5, which in this layout is a
+masked bank read register. A chain fault now names its flop
+(``u_echo_pipe.data_out[0]``, ``u_mbist.gen_collar[0].u_collar.expected``),
+and a name on no chain, or a name given with a chain and place, stops the run.
+The capture simulation compared 5,147 bits with 608 masked and found no
+mismatch, in 64 loads at 115 MHz and 69 at 125 MHz, with every inferred gate
+captured at enable 0 and 1, and a load that shows a tied select on 4,721 of
+5,126 chain flops at 115 MHz and 4,832 at 125 MHz (the rest have none). The
+reset and power-cycle runs read ``ID`` through the locked bench's drivers and
+expect 0x5A5F0002. Sign-off's ``gatesim`` ran the bench's twelve runs on the
+synthesized and the final netlist of each level (24 of 24), the registers run
+with ``+drop_clear``, which checks the clear.
+
+Sign-off's mutation run drew one mutant in the changed logic
+(``u_cfg_regs.drop_clear`` inverted, ``rtl/cfg_regs.sv:205``), which the
+``framing`` test caught. Its survivors are the two known ones
+(``rtl/frame_ctrl.sv:157``, ``rtl/fft_sequencer.sv:107``,
+``runs/mutants-02.rst``), so no new survivor lies in ``cfg_regs``, and the
+bench stays as locked.
+
+Not run
+-------
+
+Only one layout of each level was built, because the first met every target.
+The latency of the 125 MHz grade, 50 ps above release 1.6's, was not traced.
+The capture loads were chosen again for each netlist, so their counts differ
+from release 1.6's (76 and 85). The clock report and the read-register table
+use the stage's own extraction, not sign-off's.
