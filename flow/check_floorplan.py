@@ -567,7 +567,7 @@ def side_of(port, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(report, design):
+def check_pins(report, design, settings):
     die = design["die"]
     units = design["units"]
     wrong = []
@@ -589,6 +589,24 @@ def check_pins(report, design):
                 wrong.append(f"{name} on {port['layer']}")
     report.check("signal pins on their edges", not wrong, ", ".join(wrong[:8]))
     report.check("signal pins beside their always-on region", not outside_mouth, ", ".join(outside_mouth[:8]))
+
+    # Frozen places (flow/pins.tcl), to the database unit
+    frozen = {}
+    for entry in settings.get("frozen_pins", []):
+        name, layer, *box = entry.split()
+        frozen[name] = (layer, [round(float(value) * units) for value in box])
+    moved = []
+    signal = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    for name, pin in sorted(signal.items()):
+        places = [(port["layer"], port["box"]) for port in pin["ports"]]
+        if name not in frozen:
+            moved.append(f"{name} has no frozen place")
+        elif places != [frozen[name]]:
+            moved.append(f"{name} at {places} for {frozen[name]}")
+    unused = sorted(set(frozen) - set(signal))
+    report.check("signal pins at their frozen places", bool(frozen) and not moved and not unused,
+                 f"{len(signal) - len(moved)} of {len(signal)} in place, {len(frozen)} frozen"
+                 + (": " + ", ".join(moved[:4]) if moved else "") + (f"; no port for {', '.join(unused[:4])}" if unused else ""))
 
     for net, count in TAPS.items():
         pin = design["pins"].get(net)
@@ -1194,7 +1212,7 @@ def main():
     check_outline(report, design, masters, sites, core)
     check_cells(report, design, settings, masters, boxes, core)
     check_domains(report, design, settings, masters, label)
-    check_pins(report, design)
+    check_pins(report, design, settings)
     check_layers(report, design, args.stage)
     check_scan(report, design, settings)
     check_clock_gates(report, design, masters)

@@ -249,26 +249,29 @@ foreach row [$block getRows] {
 assign_domains
 
 # Pins
-# West pins stand across the channel's mouth, image pins beside the east clamps.
-proc ports_matching {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]] && ![[$bterm getNet] isSpecial]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
+# Every signal pin takes the place frozen in flow/pins.tcl, so that a change of the netlist cannot move it
+# and the block keeps its place in the chip.
+set frozen [dict create]
+foreach pin $frozen_pins {
+    lassign $pin name layer x0 y0 x1 y1
+    dict set frozen $name [list $layer $x0 $y0 $x1 $y1]
 }
-set west_box [dict get $aon_boxes aon_west]
-set east_box [dict get $aon_boxes aon_east]
-set_io_pin_constraint -pin_names [ports_matching $west_pins] \
-    -region left:[microns [lindex $west_box 1]]-[microns [lindex $west_box 3]]
-set_io_pin_constraint -pin_names [ports_matching $east_pins] \
-    -region right:[microns [lindex $east_box 1]]-[microns [lindex $east_box 3]]
-place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance $pin_spacing_tracks -min_distance_in_tracks
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} {
+        continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $frozen $name]} {
+        error "port $name has no frozen place in flow/pins.tcl"
+    }
+    lassign [dict get $frozen $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict unset frozen $name
+}
+if {[dict size $frozen] > 0} {
+    error "frozen pins without a port: [dict keys $frozen]"
+}
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "flow/check_floorplan.py"
 KEYS = {"stage", "def", "instance", "group", "cell", "fence", "on", "pin", "net", "tie", "insert", "master", "region",
-        "move", "supply", "rename", "die", "expect"}
+        "move", "supply", "rename", "die", "port", "expect"}
 STAGES = ("place", "tree")
 
 
@@ -46,6 +46,8 @@ def read_fault(path):
             raise ValueError(f"{path}: a group takes no instance, and needs a move, region or supply")
         if fields.keys() & {"cell", "fence", "on", "pin", "net", "tie", "insert", "master", "rename"}:
             raise ValueError(f"{path}: a group takes only a move, region and supply")
+    if "port" in fields and ("move" not in fields or fields.keys() & {"instance", "group"}):
+        raise ValueError(f"{path}: a port takes a move, and no instance or group")
     if "supply" in fields and ("group" not in fields or len(fields["supply"].split()) != 2):
         raise ValueError(f"{path}: supply needs a group, and the special net to leave and the one to join")
     return fields
@@ -245,6 +247,18 @@ def apply(fault, text):
     if "group" in fault:
         text, change = apply_group(fault, text)
         changes.append(change)
+    if "port" in fault:
+        start, end = section(text, "PINS")
+        found = re.compile(rf"^\s*- {re.escape(fault['port'])} \+ NET .*?;", re.M | re.S).search(text, start, end)
+        if not found:
+            raise ValueError(f"no pin {fault['port']}")
+        x, y = fault["move"].split()
+        statement, count = re.subn(r"\+ (PLACED|FIXED) \( -?\d+ -?\d+ \)",
+                                   lambda place: f"+ {place.group(1)} ( {x} {y} )", found.group(0), 1)
+        if count != 1:
+            raise ValueError(f"pin {fault['port']} is not placed")
+        text = text[:found.start()] + statement + text[found.end():]
+        changes.append(f"pin {fault['port']} moved to ({x} {y})")
     if "instance" not in fault:
         return text, "; ".join(changes) or "no change"
 

@@ -67,10 +67,12 @@ set aon_corridor_rows 2
 set domain_gap [expr {4 * $site_width}]
 
 # Pins
+# West pins stand across the channel's mouth, image pins beside the east clamps. Their places were frozen
+# with the RTL and are kept in flow/pins.tcl.
 set west_pins {clk rst_n echo_* cfg_* tap_* test_mode scan_en scan_in* scan_out*}
 set east_pins {image_*}
 set pin_layer Metal3
-set pin_spacing_tracks 3
+source [file join [file dirname [file normalize [info script]]] pins.tcl]
 
 # Scan
 # The TAP's registers set the test modes, so u_tap stays off the chains. Its clk-side synchronizers and
