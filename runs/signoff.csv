@@ -3,36 +3,36 @@ sas_former,bench_frame_close_cycles,57517
 sas_former,bench_ping_cycles,2220
 sas_former,bench_scatter_end_ns,101887
 sas_former,bench_scatter_start_ns,92983
-sas_former,cell_area_um2,693995
+sas_former,cell_area_um2,698127
 sas_former,core_area_um2,2.64014e+06
 sas_former,die_area_um2,4.11495e+06
 sas_former,excepted_endpoints,33098
 sas_former,exceptions,19
-sas_former,hold_slack_ns,0.012173
+sas_former,hold_slack_ns,0.019303
 sas_former,max_delays_ns,8.695
 sas_former,period_ns,8.695
-sas_former,power_mw,68.1075
-sas_former,setup_slack_ns,0.590354
+sas_former,power_mw,68.3726
+sas_former,setup_slack_ns,0.905376
 sas_former,synth_cells,28793
 sas_former,timed_endpoints,69319
-sas_former,wire_length_um,3.56659e+06
+sas_former,wire_length_um,3.68909e+06
 sas_former_125mhz,bench_frame_close_cycles,57517
 sas_former_125mhz,bench_ping_cycles,2220
 sas_former_125mhz,bench_scatter_end_ns,93732
 sas_former_125mhz,bench_scatter_start_ns,85540
-sas_former_125mhz,cell_area_um2,692584
+sas_former_125mhz,cell_area_um2,691274
 sas_former_125mhz,core_area_um2,2.64014e+06
 sas_former_125mhz,die_area_um2,4.11495e+06
 sas_former_125mhz,excepted_endpoints,33098
 sas_former_125mhz,exceptions,19
-sas_former_125mhz,hold_slack_ns,0.01579
+sas_former_125mhz,hold_slack_ns,0.014775
 sas_former_125mhz,max_delays_ns,8
 sas_former_125mhz,period_ns,8
-sas_former_125mhz,power_mw,73.7639
-sas_former_125mhz,setup_slack_ns,0.409357
+sas_former_125mhz,power_mw,74.1663
+sas_former_125mhz,setup_slack_ns,0.439772
 sas_former_125mhz,synth_cells,29121
 sas_former_125mhz,timed_endpoints,69319
-sas_former_125mhz,wire_length_um,3.56161e+06
+sas_former_125mhz,wire_length_um,3.62749e+06
 sas_former_eco1,bench_frame_close_cycles,57517
 sas_former_eco1,bench_ping_cycles,2220
 sas_former_eco1,bench_scatter_end_ns,101887
