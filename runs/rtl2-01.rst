@@ -6,11 +6,11 @@ Release 2.0 lays out RTL 2, the RTL of release 1.6 with ECO 1's change to
 (``sas_former``) and the 125 MHz grade (``sas_former_125mhz``). Both are built
 in the frozen outline, pins, macro placement, regions, power grid, taps,
 trunk, H-tree, spare rules and test modes. Their layout inputs are those of
-commit 7a07fdd, and later commits change none of them. The first full layout
-of each level met every target, so each level's release layout is its first
-trial (``make final``, THREADS=8): 115 MHz final DEF md5 34ed6796, GDS md5
-e272d1be; 125 MHz final DEF md5 20f920ef, GDS md5 d100f704
-(``views/layout_digests.txt``).
+commit 372fcc9, and later commits change none of them. Each level's release
+layout is its second trial (``make final``, THREADS=8): 115 MHz final DEF md5
+7e1e3d6d, GDS md5 31592f26; 125 MHz final DEF md5 624b1941, GDS md5 cc70a061
+(``views/layout_digests.txt``). The first trial met every figure but had its
+pins placed again from the netlist.
 
 .. image:: rtl2_routed.png
    :alt: Routed 115 MHz part of RTL 2
@@ -38,7 +38,7 @@ the locked bench fails on RTL 1's ``ID``.
 * ``make unit-cfg-regs`` runs the ``cfg_regs`` unit bench, and CI and ``make
   signoff`` run it.
 * CI's base digests were written again from RTL 2's inputs (654b10d), and
-  again for the settings below (7a07fdd).
+  again for the settings below (7a07fdd) and for the frozen pins (372fcc9).
 
 The bench's registers run fails on release 1.6's ``cfg_regs.sv``. In a
 scratch copy with that file, ``signoff run signoff/sas_former.toml --only
@@ -84,18 +84,35 @@ from ``constraints/grade_*.sdc``.
 Trials
 ------
 
-115 MHz, trial 1 (working tree of 7a07fdd, THREADS=8, 7 minutes to the GDS).
-The ECO stage met +0.508 ns in one round with hold +0.018 ns at fast, and put
-one delay stage ahead of bank 3's read gate (its SRAM's clock was +0.035 ns
-at slow and +0.025 ns at fast after its earliest read register). Sign-off
-passed (``signoff run signoff/sas_former.toml --out build/signoff/base2_t1``).
-This is the release layout.
+Trial 1 (working tree of 7a07fdd, THREADS=8, 7 minutes to the GDS at each
+level). At 115 MHz the ECO stage met +0.508 ns in one round with hold
++0.018 ns at fast and put a delay stage ahead of bank 3's read gate.
+Sign-off passed (``--out build/signoff/base2_t1``) with setup +0.590 ns, hold
++0.012 ns, skew 0.315 ns and a drop of 1.333% on VDD. At 125 MHz it met
++0.314 ns in two rounds, with stages for banks 0, 3 and 7, and sign-off
+passed (``build/signoff/grade2_t1``) with setup +0.409 ns, hold +0.016 ns and
+skew 0.250 ns. Its figures met every target, and its views and sign-off
+records were committed (f9cddb6).
 
-125 MHz, trial 1 (same tree, THREADS=8, 7 minutes). The ECO stage met
-+0.314 ns in two rounds with hold +0.016 ns at fast, and put a stage ahead of
-the read gates of banks 0, 3 and 7 (their SRAMs were +0.052, +0.061 and
-+0.010 ns after the earliest read register at slow). Sign-off passed
-(``--out build/signoff/grade2_t1``). This is the release layout.
+Reading the committed abstracts then showed that 203 of the 237 signal pins
+of the 115 MHz layout, and 208 of the 125 MHz one, stood elsewhere than in
+release 1.5's abstract. The floorplan placed the pins inside each edge's
+region from the netlist on every build, so RTL 2's few new cells moved them.
+The same held for release 1.6's 125 MHz grade (205 of 237), whose integration
+notes said that it had the 115 MHz part's pins. Pins were the same from
+release 1.3 to 1.5, whose netlists were equal. ``flow/pins.tcl`` now gives
+every signal pin its layer and rectangle from release 1.5's abstract
+(``flow/freeze_pins.py``), the floorplan places each there, and the floorplan
+check has "signal pins at their frozen places", which passes on release 1.5's
+layout and fails on trial 1's and on release 1.6's grade. The base digests
+were written again (372fcc9).
+
+Trial 2 (372fcc9, THREADS=8). At 115 MHz the ECO stage met +0.813 ns in one
+round with hold +0.020 ns at fast; only bank 7 needed a read stage (+0.045 ns
+at slow, +0.031 ns at fast after its earliest read register). At 125 MHz it
+met +0.355 ns in two rounds with hold +0.016 ns at fast, again with a stage on
+bank 7 only (+0.057 and +0.034 ns). Both passed sign-off with ``--record``,
+and these are the release layouts.
 
 Release layouts
 ---------------
@@ -121,23 +138,23 @@ the floorplan check of the final DEF.
      - each level's locked limits
    * - setup, func and mbist, slow
      - +0.537 / +0.352 ns
-     - +0.590 ns
-     - +0.409 ns
+     - +0.905 ns
+     - +0.440 ns
      - at least +0.50 / +0.25 ns
    * - hold, slow and fast
      - +0.134, +0.005 / +0.136, +0.011 ns
-     - +0.109, +0.012 ns
-     - +0.146, +0.016 ns
+     - +0.048, +0.019 ns
+     - +0.116, +0.015 ns
      - met, one margin per corner, no per-pin margins
    * - sign-off skew
      - 0.329 / 0.349 ns
-     - 0.315 ns
-     - 0.250 ns
+     - 0.251 ns
+     - 0.303 ns
      - at most 0.45 ns
    * - spread within a tile, tile means (slow)
      - 0.266, 0.095 / 0.240, 0.140 ns
-     - 0.268, 0.107 ns
-     - 0.239, 0.085 ns
+     - 0.235, 0.078 ns (0.093, 0.031 at fast)
+     - 0.254, 0.111 ns (0.096, 0.043 at fast)
      - at most 0.35, 0.15 ns
    * - read registers at their SRAMs
      - 125 MHz only
@@ -147,28 +164,33 @@ the floorplan check of the final DEF.
      - every bank
    * - late read class
      - none / bank 4
-     - bank 3
-     - banks 0, 3 and 7
+     - bank 7
+     - bank 7
      -
+   * - signal pins at their frozen places
+     - 237 / 32 of 237
+     - 237 of 237
+     - 237 of 237
+     - release 1.5's
    * - hold repair delay cells
      - 357 / 371
-     - 385
-     - 401
+     - 370
+     - 383
      - at most 453
    * - utilization, spares
      - 51.29% / 51.21%, 1.51%
-     - 51.23%, 1.51%
-     - 51.19%, 1.51%
+     - 51.33%, 1.51%
+     - 51.16%, 1.51%
      - at most 52%, release 1.5's rules
    * - west region density, final DEF
      - 52.9% / 53.1%
      - 53.3%
-     - 53.4%
+     - 53.1%
      - reported
    * - static drop, VDD / VDD_SW / VSS
      - 1.245 / 0.38 / 0.23% (115), 1.348 / 0.326 / 0.246% (125)
-     - 1.333 / 0.274 / 0.222% (16.0 / 3.29 / 2.66 mV)
-     - 1.395 / 0.334 / 0.244% (16.7 / 4.01 / 2.93 mV)
+     - 1.268 / 0.283 / 0.226% (15.2 / 3.40 / 2.71 mV)
+     - 1.365 / 0.316 / 0.253% (16.4 / 3.79 / 3.04 mV)
      - within 1.6%
    * - throughput
      - 2,220 cycles a ping
@@ -177,28 +199,33 @@ the floorplan check of the final DEF.
      - at most 3,072 cycles
    * - mean ``clk`` latency (sign-off)
      - 2.579 / 2.347 ns
-     - 2.468 ns
-     - 2.397 ns
+     - 2.434 ns
+     - 2.283 ns
      - 1.8 ns, pending
    * - clock power, total power
      - 9.56, 68.4 / 10.29, 73.89 mW
-     - 9.49, 68.11 mW
-     - 10.36, 73.76 mW
+     - 9.51, 68.37 mW
+     - 10.52, 74.17 mW
      - clock 8.06 mW, pending
 
-Hold is +0.012 ns at fast at 115 MHz and +0.016 ns at 125 MHz, inside the
-ECO stage's 15 ps fast margin against its own extraction (+0.018 and
-+0.016 ns there).
+Hold is +0.019 ns at fast at 115 MHz and +0.015 ns at 125 MHz, near the ECO
+stage's 15 ps fast margin against its own extraction (+0.020 and +0.016 ns
+there). At 115 MHz setup rose to +0.905 ns, far above the repairs' target of
++0.50 ns. Trial 1 stopped at +0.508 ns on the stage's extraction, with the
+butterfly's ``product_im_high`` as its worst path, and trial 2's worst group
+on the same extraction is the weight lookup at +0.813 ns. Nothing in the
+settings aims above +0.50 ns, so the difference lies in the placement that
+the frozen pins gave, which was not traced further.
 
 Read registers
 ~~~~~~~~~~~~~~
 
 ``GRADE_SLACK=2.5 make grade-paths`` on each final database (the stage's slow
 extraction) gives every bank's 64 read registers in the macro's tile and on
-its tap, with the read gate in the same tile. At 115 MHz the ``A_DOUT`` nets
-run 55 to 146 um on average and 236 um at most, and the read group's worst
-slack is +1.083 ns there (+0.442 ns at 125 MHz). The clock report measures
-each SRAM's clock pin against its read registers:
+its tap, with the read gate in the same tile. The ``A_DOUT`` nets run 55 to
+147 um on average at both levels, and the read group's worst slack is
++1.118 ns at 115 MHz and +0.455 ns at 125 MHz. The clock report measures each
+SRAM's clock pin against its read registers:
 
 .. list-table:: SRAM clock before its first read register (ns, clock report)
    :header-rows: 1
@@ -208,19 +235,16 @@ each SRAM's clock pin against its read registers:
      - fast, least
      - late read class
    * - 115 MHz
-     - +0.036 (bank 1)
-     - +0.016 (bank 3)
-     - bank 3, one stage
+     - +0.076 (banks 1 and 6)
+     - +0.020 (bank 7)
+     - bank 7, one stage
    * - 125 MHz
-     - +0.029 (bank 5)
-     - +0.007 (bank 3)
-     - banks 0, 3 and 7, one stage each
+     - +0.067 (bank 5)
+     - +0.016 (bank 7)
+     - bank 7, one stage
 
-Which banks need a stage follows the build, as in release 1.6, where bank 4
-needed one. The late class's registers at 125 MHz come +0.007 to +0.030 ns
-after their SRAMs at fast. At 115 MHz the worst setup path is now in the
-butterfly (``product_im_high``, +0.508 ns on the stage's extraction), and the
-read group keeps +1.083 ns.
+Which banks need a stage follows the build: bank 4 in release 1.6's grade,
+bank 3 and banks 0, 3 and 7 in trial 1, bank 7 in trial 2.
 
 .. image:: rtl2_read.png
    :alt: Read registers of banks 4 and 5 at their SRAMs' A_DOUT pins, 115 MHz part
@@ -230,11 +254,9 @@ West region
 ~~~~~~~~~~~
 
 ECO 1's logic is now synthesized in ``cfg_regs``. The floorplan check's
-density of the west region rose from 48.9% to 49.5% at placement and from
-52.9% to 53.3% on the final DEF at 115 MHz (53.1% to 53.4% at 125 MHz), and
-its eight clusters stay unused and fixed where the spare rules put them. The
-build of RTL 2 with release 1.6's settings gave 49.3% at placement, so the
-change itself takes about 0.4 points.
+density of the west region is 49.6% at placement and 53.3% on the final DEF
+at 115 MHz (48.9% and 52.9% in release 1.5), and 49.4% and 53.1% at 125 MHz.
+Its eight clusters stay unused and fixed where the spare rules put them.
 
 Clock power by part
 ~~~~~~~~~~~~~~~~~~~
@@ -248,29 +270,29 @@ Clock power by part
      - 115 MHz
      - 125 MHz
    * - trunk and H-tree
-     - 0.478
-     - 0.518
+     - 0.477
+     - 0.516
    * - taps
-     - 0.240
-     - 0.281
+     - 0.254
+     - 0.274
    * - tap trees (``sg13g2_buf_4``, ``_8``, ``_16``)
-     - 6.510 (465 cells)
-     - 7.081 (464 cells)
+     - 6.522 (465 cells)
+     - 7.268 (464 cells)
    * - gate buffers and gate trees
-     - 0.714
-     - 0.777
+     - 0.704
+     - 0.787
    * - inferred gates, bank read gates, root gates
      - 1.027
-     - 1.129
+     - 1.117
    * - always-on trunk, lines and their trees
-     - 0.482
+     - 0.480
      - 0.517
-   * - balance stages, late read stages and the rest
+   * - balance stages, the late read stage and the rest
      - 0.043
-     - 0.054
+     - 0.046
    * - total
-     - 9.495 (1,207 cells)
-     - 10.357 (1,205 cells)
+     - 9.507 (1,212 cells)
+     - 10.522 (1,196 cells)
 
 The tap trees draw most of it, as in release 1.6. The 1.8 ns latency and
 8.06 mW clock power rows of ``signoff/pending`` stay open with these figures.
@@ -278,14 +300,13 @@ The tap trees draw most of it, as in release 1.6. The 1.8 ns latency and
 Latency
 ~~~~~~~
 
-``make latency-trace`` on both final databases: the trunk routed 1,974 um
-over a span of 1,865 um at 115 MHz (bound 1,981 um) and 1,968 um over
-1,861 um at 125 MHz, the west and east H-tree nets 3% to 7% over their
-spans. The switched registers' mean at slow, nominal delays, is 2.317 ns at
-115 MHz (2.559 ns in release 1.5) and 2.290 ns at 125 MHz (2.264 ns in
-release 1.6's grade). The route bound took the 115 MHz part's sign-off
-latency from 2.579 to 2.468 ns. The 125 MHz grade reads 50 ps above release
-1.6's grade, which was not traced further.
+``make latency-trace`` on both final databases: the trunk routed 2,020 um
+over a span of 1,875 um at 115 MHz, 2% over its bound of 1.06 times its pins'
+half perimeter, which the router takes as a request, and 1,901 um over
+1,862 um at 125 MHz. The H-tree's first nets came 2% to 4% over their spans.
+The switched registers' mean at slow, nominal delays, is 2.287 ns at 115 MHz
+(2.559 ns in release 1.5) and 2.221 ns at 125 MHz (2.264 ns in release 1.6's
+grade). Sign-off reads 2.434 and 2.283 ns.
 
 Netlist runs
 ~~~~~~~~~~~~
@@ -294,15 +315,16 @@ On both final netlists ``make verify`` passed its eight runs (reset with its
 two broken copies failing, the power cycle with its two, MBIST with the stuck
 cell) and the capture simulation, with each broken copy failing, and ``make
 scan-sim`` flushed all 24 chains with the cut and crossed copies failing.
-The capture simulation first stopped on the 115 MHz netlist, because its
-fault ``select_tied`` named flop 100 of chain 5, which in this layout is a
-masked bank read register. A chain fault now names its flop
+The capture simulation first stopped on trial 1's 115 MHz netlist, because
+its fault ``select_tied`` named flop 100 of chain 5, which in that layout was
+a masked bank read register. A chain fault now names its flop
 (``u_echo_pipe.data_out[0]``, ``u_mbist.gen_collar[0].u_collar.expected``),
 and a name on no chain, or a name given with a chain and place, stops the run.
 The capture simulation compared 5,147 bits with 608 masked and found no
-mismatch, in 64 loads at 115 MHz and 69 at 125 MHz, with every inferred gate
-captured at enable 0 and 1, and a load that shows a tied select on 4,721 of
-5,126 chain flops at 115 MHz and 4,832 at 125 MHz (the rest have none). The
+mismatch, in 73 loads at 115 MHz and 56 at 125 MHz, with every inferred gate
+captured at enable 0 and 1, and a load that shows a tied select on 4,905 of
+5,128 chain flops at 115 MHz and 4,748 of 5,124 at 125 MHz (the rest have
+none). The
 reset and power-cycle runs read ``ID`` through the locked bench's drivers and
 expect 0x5A5F0002. Sign-off's ``gatesim`` ran the bench's twelve runs on the
 synthesized and the final netlist of each level (24 of 24), the registers run
@@ -318,8 +340,7 @@ bench stays as locked.
 Not run
 -------
 
-Only one layout of each level was built, because the first met every target.
-The latency of the 125 MHz grade, 50 ps above release 1.6's, was not traced.
-The capture loads were chosen again for each netlist, so their counts differ
+Why trial 2's placement gave the 115 MHz part 0.3 ns more setup slack than
+trial 1's was not traced. The capture loads were chosen again for each netlist, so their counts differ
 from release 1.6's (76 and 85). The clock report and the read-register table
 use the stage's own extraction, not sign-off's.

@@ -428,9 +428,10 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 693,148
      - ``grade125-01.rst``
-   * - rtl2-01, 115 MHz, trial 1 (release)
+   * - rtl2-01, 115 MHz, trial 1
      - 7a07fdd
-     - whole sign-off with --record: SIGNOFF PASS
+     - whole sign-off with --record: SIGNOFF PASS; pins placed from the
+       netlist, 203 of 237 off release 1.5's places
      - +0.590
      - 0.0
      - +0.012
@@ -438,13 +439,34 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 693,995
      - ``rtl2-01.rst``
-   * - rtl2-01, 125 MHz, trial 1 (release)
+   * - rtl2-01, 125 MHz, trial 1
      - 7a07fdd
-     - whole sign-off with --record: SIGNOFF PASS
+     - whole sign-off with --record: SIGNOFF PASS; pins placed from the
+       netlist, 208 of 237 off release 1.5's places
      - +0.409
      - 0.0
      - +0.016
      - 0
      - 0
      - 692,584
+     - ``rtl2-01.rst``
+   * - rtl2-01, 115 MHz, trial 2 (release)
+     - 372fcc9
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.905
+     - 0.0
+     - +0.019
+     - 0
+     - 0
+     - 698,127
+     - ``rtl2-01.rst``
+   * - rtl2-01, 125 MHz, trial 2 (release)
+     - 372fcc9
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.440
+     - 0.0
+     - +0.015
+     - 0
+     - 0
+     - 691,274
      - ``rtl2-01.rst``
