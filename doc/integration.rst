@@ -1,24 +1,24 @@
-.. Sign-off figures of the release 1.5 base layout (RTL 1), from the whole sign-off run in runs/spare-01.rst,
-.. each set here once and used below
+.. Sign-off figures of the 115 MHz layout of release 2.0 (RTL 2, layout commit 372fcc9), from its sign-off
+.. run in runs/rtl2-01.rst, with its clock report and the read-back of its views, each set here once and used below
 
 .. |POWER_MW| replace:: 68.4 mW
-.. |IR_VDD_MV| replace:: 14.9 mV (1.25%)
-.. |IR_VDD_SW_MV| replace:: 4.60 mV (0.38%)
-.. |IR_VSS_MV| replace:: 2.81 mV (0.23%)
-.. |IR_CHIP_VDD_MV| replace:: 5.3 mV
-.. |IR_CHIP_VDD_SW_MV| replace:: 18.3 mV
-.. |IR_CHIP_VSS_MV| replace:: 20.5 mV
-.. |SETUP_FUNC_NS| replace:: +0.537 ns
-.. |SETUP_MBIST_NS| replace:: +0.537 ns
-.. |SETUP_SHIFT_NS| replace:: +2.453 ns
-.. |SETUP_CAPTURE_NS| replace:: +2.453 ns
-.. |SCAN_EN_SETUP_NS| replace:: +18.761 ns
-.. |SCAN_EN_HOLD_NS| replace:: +0.227 ns
-.. |HOLD_NS| replace:: +0.005 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.61 ns at the slow corner and 1.09 ns at the fast one
-.. |PORT_SKEW_NS| replace:: 0.20 ns
-.. |READBACK_SCAN_EN_HOLD| replace:: 1.67 ns at the slow corner and 0.79 ns at the fast one
-.. |CAPTURE_RUN| replace:: ``runs/test-01.rst``
+.. |IR_VDD_MV| replace:: 15.2 mV (1.27%)
+.. |IR_VDD_SW_MV| replace:: 3.40 mV (0.28%)
+.. |IR_VSS_MV| replace:: 2.71 mV (0.23%)
+.. |IR_CHIP_VDD_MV| replace:: 5.0 mV
+.. |IR_CHIP_VDD_SW_MV| replace:: 19.8 mV
+.. |IR_CHIP_VSS_MV| replace:: 20.6 mV
+.. |SETUP_FUNC_NS| replace:: +0.905 ns
+.. |SETUP_MBIST_NS| replace:: +0.905 ns
+.. |SETUP_SHIFT_NS| replace:: +2.200 ns
+.. |SETUP_CAPTURE_NS| replace:: +2.200 ns
+.. |SCAN_EN_SETUP_NS| replace:: +18.722 ns
+.. |SCAN_EN_HOLD_NS| replace:: +0.126 ns
+.. |HOLD_NS| replace:: +0.019 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.40 ns at the slow corner and 1.00 ns at the fast one
+.. |PORT_SKEW_NS| replace:: 0.13 ns
+.. |READBACK_SCAN_EN_HOLD| replace:: 1.54 ns at the slow corner and 0.73 ns at the fast one
+.. |CAPTURE_RUN| replace:: ``runs/rtl2-01.rst``
 
 SAS image former: integration notes
 ===================================
@@ -37,10 +37,9 @@ specification, and how it is built in the specification. The layout figures
 below (outline, regions, macros, taps, pins and scan chains) are written from
 the routed layout by ``doc/integration_tables.py`` (``make
 integration-tables``), and the figures of the sign-off run are marked as
-such. The sign-off figures are those of release 1.5's layout, the last
-115 MHz layout to be signed off, and the section on the 125 MHz grade gives
-those of release 1.6's layout of the grade. Both are layouts of RTL 1 (section
-Parts), and the layouts of RTL 2 are signed off at release 2.0.
+such. The layout tables and the sign-off figures are those of the 115 MHz
+part of release 2.0, a layout of RTL 2 (section Parts), and the section on
+the 125 MHz grade gives those of the grade's layout of the same release.
 
 The hand-off views are written by ``make views`` into
 ``build/sas_former/views``. The LEF and the three Liberty models are also
@@ -97,9 +96,13 @@ port's clamps, and a corridor of two rows along the channel joins them.
 Signal pins stand on the west and east edges only. The west edge carries the
 clock, reset, echo, AXI4-Lite, TAP and test pins across the mouth of the west
 region, and the east edge carries the image port beside the east region. The
-floorplan placed the pins of each edge in the order that shortens the wires
-inside, so the bits of a bus are not in order along the edge. The first table
-gives each port's edge, layer and span, and the second the order of the pins.
+pins of each edge were placed in the order that shortens the wires inside, so
+the bits of a bus are not in order along the edge. Their places are frozen at
+those of releases 1.3 to 1.5 (``flow/pins.tcl``), and release 2.0 keeps
+them at both grades. Release 1.6's 125 MHz grade had its pins placed
+again from its netlist, and 205 of its 237 signal pins stand elsewhere. The
+first table gives each port's edge, layer and span, and the second the order
+of the pins.
 
 .. include:: integration_tables.rst
    :start-after: .. begin ports
@@ -207,12 +210,12 @@ part from the taps to the cells, at the typical corner and at the power of
 one steady-state scatter interval of the workload, which is full-rate
 gridding (|POWER_MW|). Static drop is linear in current, so at 1.25 times that
 power the block takes 1.25 times its measured drop and the chip's grid, from
-its supply to the taps, is left with the rest. For example, a block drop of
-3.5 mV leaves 24 - 1.25 x 3.5 = 19.6 mV to the chip. VDD's drop sits at the
-always-on clock trunk's buffer on the corridor at the strip's centre, 1.9 mm
-from the VDD taps over the west region, and leaves the chip's VDD grid only
-5.3 mV, so the chip should bring VDD to those taps with little drop of its
-own.
+its supply to the taps, is left with the rest. For example, the block's
+VDD_SW drop of 3.40 mV leaves 24 - 1.25 x 3.40 = 19.8 mV to the chip. VDD's
+drop sits at the always-on clock trunk's buffer on the corridor at the
+strip's centre, 1.9 mm from the VDD taps over the west region, and leaves the
+chip's VDD grid only 5.0 mV, so the chip should bring VDD to those taps with
+little drop of its own.
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +483,9 @@ pin. The block's own distribution is designed (a trunk and an H-tree to eight
 taps, with the always-on registers balanced to the switched ones, as the
 specification describes), and the Liberty views carry its latency in their
 arcs. The balance is needed: with ``clk`` driven straight from the top's clock
-port, the image outputs miss setup by 0.503 ns at the slow corner in the
-read-back of the views (``make views-check``), and the echo inputs changing
-at 0 ns miss hold by 1.50 ns. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
+port, the inputs changing at 0 ns miss hold by 1.15 ns at the slow corner in
+the read-back of the views (``make views-check``), and the outputs keep only
+0.010 ns of setup there. The AXI4-Lite budget counts from ``cfg_aclk`` at its pin instead, so the
 chip times its master against the forwarded clock as it leaves the block.
 
 The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with
@@ -707,8 +710,8 @@ Capture simulation
 ~~~~~~~~~~~~~~~~~~
 
 The capture simulation (``make verify-capture``, also part of ``make
-verify``) runs the protocol above on the final netlist. It shifts in 76
-register states on the 115 MHz part (85 on the 125 MHz grade), each with its
+verify``) runs the protocol above on the final netlist. It shifts in 73
+register states on the 115 MHz part (56 on the 125 MHz grade), each with its
 own stated values on the primary inputs,
 captures with ``scan_en`` low and unloads. The expected state after each
 capture comes from the synthesized netlist, into whose flops the same state
@@ -716,8 +719,8 @@ is deposited before one ``clk`` pulse. Every unmasked bit and every output
 before the capture edge are compared. The loads are chosen so that each of
 the 293 inferred gates captures once with its functional enable at 0 and once
 at 1, and so that a select pin tied high would show on every chain flop where
-some load shows it (4,932 of 5,123 chain flops on the 115 MHz part, 4,938 of
-5,128 on the grade). Copies with one gate's ``SCE`` on ``test_mode``, one flop's select pin
+some load shows it (4,905 of 5,128 chain flops on the 115 MHz part, 4,748 of
+5,124 on the grade). Copies with one gate's ``SCE`` on ``test_mode``, one flop's select pin
 tied high, and two flops of a chain exchanged must each fail. The last one
 passes the scan flush, because the chain keeps its length.
 
@@ -834,13 +837,13 @@ bit.
      - 0x15AF0001
      - as ECO 1
      - 115 MHz
-     - RELEASE20_COMMIT
+     - release 2.0, layout ``372fcc9``
    * - RTL 2, release 2.0
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 125 MHz
-     - RELEASE20_COMMIT
+     - release 2.0, layout ``372fcc9``
 
 The interface specification gives ``DROP_COUNT`` in full. Every part reads
 ``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells
@@ -879,12 +882,11 @@ The block also comes as a 125 MHz grade, ``sas_former_125mhz``: the same RTL
 protocol, laid out for ``clk`` at 8.0 ns. Its views are written by ``make views
 LEVEL=sas_former_125mhz`` into ``build/sas_former_125mhz/views``, and its LEF
 and Liberty models are committed in ``views/125mhz``. The LEF has the same
-pins and outline as the 115 MHz part's, so either grade fits the same place in
-the chip. Of the constraints and layout settings, only the periods, their
+pins and outline as the 115 MHz part's, and the same pins as releases 1.3 to
+1.5, so either grade fits the same place in the chip. Of the constraints and layout settings, only the periods, their
 uncertainties and bounds, and the repairs' setup target differ by grade. The
-layout figures below are those of the last signed-off layout of each grade,
-release 1.5's at 115 MHz (``runs/spare-01.rst``) and release 1.6's at 125 MHz
-(``runs/grade125-01.rst``), both of RTL 1.
+layout figures below are those of release 2.0's layouts of both grades, from
+their sign-off runs and clock reports (``runs/rtl2-01.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -908,27 +910,25 @@ release 1.5's at 115 MHz (``runs/spare-01.rst``) and release 1.6's at 125 MHz
    * - port budgets outside the block
      - echo 3.5 ns, image 4.0 ns, AXI4-Lite 8.7 ns
      - the same nanoseconds, so 4.26, 3.76 and 6.82 ns are left inside
-   * - mean ``clk`` latency at the registers, slow and fast (clock report),
-       release 1.5 and 1.6
-     - 2.61 and 1.09 ns
-     - 2.36 and 0.97 ns
-   * - port skew, release 1.5 and 1.6
-     - 0.20 ns
-     - 0.18 ns
-   * - total power in the workload's scatter window, clock network power,
-       release 1.5 and 1.6
-     - 68.4 mW, 9.56 mW
-     - 73.9 mW, 10.29 mW
-   * - static drop, VDD, VDD_SW and VSS, release 1.5 and 1.6
-     - 1.245%, 0.38%
-     - 1.348%, 0.326% and 0.246%
+   * - mean ``clk`` latency at the registers, slow and fast (clock report)
+     - 2.402 and 0.999 ns
+     - 2.332 and 0.955 ns
+   * - port skew
+     - 0.13 ns
+     - 0.16 ns
+   * - total power in the workload's scatter window, clock network power
+     - 68.4 mW, 9.51 mW
+     - 74.2 mW, 10.52 mW
+   * - static drop, VDD, VDD_SW and VSS
+     - 1.268%, 0.283% and 0.226%
+     - 1.365%, 0.316% and 0.253%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800
      - about 56,300
 
-In release 1.6 the grade's VDD drop, 16.2 mV at the always-on trunk's turn
-buffer, left the chip's VDD grid 3.8 mV of the 24 mV budget at 1.25 times,
-against 5.3 mV for the 115 MHz part of release 1.5.
+The grade's VDD drop, 16.4 mV at the same always-on trunk buffer, leaves the
+chip's VDD grid 3.5 mV of the 24 mV budget at 1.25 times, against 5.0 mV for
+the 115 MHz part.
 
 Not checked at block level
 --------------------------

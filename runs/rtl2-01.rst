@@ -179,8 +179,8 @@ the floorplan check of the final DEF.
      - at most 453
    * - utilization, spares
      - 51.29% / 51.21%, 1.51%
-     - 51.33%, 1.51%
-     - 51.16%, 1.51%
+     - 51.33%, 1.50%
+     - 51.16%, 1.52%
      - at most 52%, release 1.5's rules
    * - west region density, final DEF
      - 52.9% / 53.1%
@@ -235,12 +235,12 @@ SRAM's clock pin against its read registers:
      - fast, least
      - late read class
    * - 115 MHz
-     - +0.076 (banks 1 and 6)
-     - +0.020 (bank 7)
+     - +0.064 (bank 6)
+     - +0.014 (bank 7)
      - bank 7, one stage
    * - 125 MHz
-     - +0.067 (bank 5)
-     - +0.016 (bank 7)
+     - +0.055 (bank 5)
+     - +0.012 (bank 7)
      - bank 7, one stage
 
 Which banks need a stage follows the build: bank 4 in release 1.6's grade,
