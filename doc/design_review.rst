@@ -613,8 +613,9 @@ worked through each of its changes.
        GDS differs from them or where the file holds no digests of the level.
        The Makefile and the specification say that CI's base digests guard
        synthesis and placement only.
-     - ``make signoff`` from a fresh clone, and a broken copy of the digest
-       file that it fails, both shown in ``runs/release-2.0.rst``
+     - ``make signoff`` from a fresh clone, and ``layout-digests-check``,
+       the step of ``make signoff`` that compares the layouts, failing on a
+       broken copy of the digest file, both in ``runs/release-2.0.rst``
    * - R40
      - Removing ``eco/`` would break ``make picture-read``, which ran
        ``eco/picture.tcl``, and would drop the ``cfg_regs`` unit bench, the

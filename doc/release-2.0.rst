@@ -147,4 +147,4 @@ Known weaknesses
   no capture load that shows a tied scan select (191 and 190 in release 1.6).
   The loads are chosen again for each netlist.
 * ``ID`` and ``IDCODE`` cannot tell an ECO 1 part from an RTL 2 part at
-  115 MHz. Only the chip's own records of its masks tell them apart.
+  115 MHz. The chip's own identification must tell them apart.
