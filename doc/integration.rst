@@ -831,25 +831,27 @@ bit.
      - 0x15AF0001
      - as RTL 1 at 115 MHz
      - 125 MHz
-     - release 1.6: ``8986057``, layout ``7db669d``
+     - release 1.6: ``8986057``, layout ``7db669d``; its signal pins were
+       placed from its netlist, and 205 of 237 stand elsewhere than in the
+       other parts
    * - RTL 2, release 2.0
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 115 MHz
-     - release 2.0, layout ``372fcc9``
+     - release 2.0: ``9856806`` (the release record), layout ``372fcc9``
    * - RTL 2, release 2.0
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 125 MHz
-     - release 2.0, layout ``372fcc9``
+     - release 2.0: ``9856806`` (the release record), layout ``372fcc9``
 
 The interface specification gives ``DROP_COUNT`` in full. Every part reads
 ``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells
 RTL 1 from the rest. An ECO 1 part and an RTL 2 part at 115 MHz read the same
-``ID`` and ``IDCODE`` and behave alike at their ports and registers, so only
-the chip's own records of which masks it carries tell them apart. They are
+``ID`` and ``IDCODE`` and behave alike at their ports and registers, so the
+chip's own identification must tell them apart. They are
 different layouts, with their own timing views. The ECO 1 part's views are in
 ``views/eco1`` of releases 1.5 and 1.6.
 
