@@ -832,8 +832,8 @@ bit.
      - as RTL 1 at 115 MHz
      - 125 MHz
      - release 1.6: ``8986057``, layout ``7db669d``; its signal pins were
-       placed from its netlist, and 205 of 237 stand elsewhere than in the
-       other parts
+       placed from its netlist, and 205 of 237 stand elsewhere than in
+       releases 1.3 to 1.5 and 2.0
    * - RTL 2, release 2.0
      - 0x5A5F0002
      - 0x15AF0001
