@@ -99,7 +99,8 @@ CI
 ``.ci/run`` in fresh clones without the locked files, as ``env -i
 HOME=<empty folder> PATH=...``: on commit f5a5ac6 (the first layouts), 12
 passed, 0 failed, exit 0, in 7 min 0 s; on commit a17c41b, 12 passed, 0
-failed, exit 0, in 8 min 30 s, beside the fresh-clone build. The runs are
+failed, exit 0, in 8 min 30 s, beside the fresh-clone build; on commit
+9856806, the release record, 12 passed, 0 failed, exit 0, in 8 min 12 s. The runs are
 the lock (not applicable without the locked files), design, bench, mutants
 and coverage of the 115 MHz level, the ``cfg_regs`` unit bench, the lock,
 design and bench of the grade, the 115 MHz placement with its netlist and
