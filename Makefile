@@ -1,8 +1,8 @@
 # Build of sas_former from RTL to the placed design, and its checks
 
 DESIGN := sas_former
-# Level: the 115 MHz part (sas_former) or its 125 MHz grade (sas_former_125mhz), built from the same RTL,
-# each in a folder of its own
+# Level: the 115 MHz part (sas_former), its 125 MHz grade (sas_former_125mhz) or the 115 MHz part in a 3:1
+# outline (sas_former_3to1), built from the same RTL, each in a folder of its own
 LEVEL ?= sas_former
 BUILD := build/$(LEVEL)
 THREADS ?= 4
@@ -35,15 +35,17 @@ export FLOW_HOME PDK_ROOT PLATFORM_DIR SRAM_DIR
 # (flow/settings.tcl).
 GRADE_sas_former := 115mhz
 GRADE_sas_former_125mhz := 125mhz
+GRADE_sas_former_3to1 := 115mhz
 GRADE := $(GRADE_$(LEVEL))
 ifeq ($(GRADE),)
-$(error LEVEL=$(LEVEL) is neither sas_former nor sas_former_125mhz)
+$(error LEVEL=$(LEVEL) is neither sas_former, sas_former_125mhz nor sas_former_3to1)
 endif
 export SAS_GRADE := $(GRADE)
 export SAS_LEVEL := $(LEVEL)
 CONFIG := signoff/$(LEVEL).toml
 VIEWS_COMMIT_DIR_sas_former := views
 VIEWS_COMMIT_DIR_sas_former_125mhz := views/125mhz
+VIEWS_COMMIT_DIR_sas_former_3to1 := views/3to1
 VIEWS_COMMIT_DIR := $(VIEWS_COMMIT_DIR_$(LEVEL))
 
 # Sources

@@ -106,32 +106,62 @@ proc place_on_grid {key x y orient} {
     $::macro($key) setPlacementStatus FIRM
 }
 
-# Both rows are flush with the core edges and face the channel. When the core is too narrow for five
-# macros in a row, the ping buffers move into the channel at the hub and face each other.
+# Both rows are flush with the core edges and face the channel, evenly spaced. A level whose core is too narrow
+# for the ping buffers in the rows names them in no row and sets ping_arrangement, which places them in the
+# channel.
 set row_width 0.0
 foreach key $bank_row_north {
     set row_width [expr {$row_width + [macro_width $key]}]
 }
 set gap [expr {($core_width - $row_width) / ([llength $bank_row_north] - 1)}]
+if {$gap < $macro_gap_min} {
+    error [format "%.1f um between the macros of a row, under the %.1f um of macro_gap_min" $gap $macro_gap_min]
+}
 set north_row $bank_row_north
 set south_row $bank_row_south
-if {$gap < $macro_gap_min} {
-    set north_row [lsearch -all -inline -not $bank_row_north ping*]
-    set south_row [lsearch -all -inline -not $bank_row_south ping*]
-    set row_width [expr {$row_width - [macro_width ping0]}]
-    set gap [expr {($core_width - $row_width) / ([llength $north_row] - 1)}]
-    set below_north [expr {$core_uy - [macro_height 0] - $macro_halo}]
-    set above_south [expr {$core_ly + [macro_height 4] + $macro_halo}]
-    set x [expr {$core_lx + ($core_width - [macro_width ping0]) / 2}]
-    place_on_grid ping0 $x [expr {$below_north - [macro_height ping0]}] R0
-    place_on_grid ping1 $x $above_south MX
-    puts "Core too narrow for five macros a row: ping buffers placed in the channel"
-}
 set x $core_lx
 foreach north $north_row south $south_row {
     place_on_grid $north $x [expr {$core_uy - [macro_height $north]}] R0
     place_on_grid $south $x $core_ly MX
     set x [expr {$x + [macro_width $north] + $gap}]
+}
+
+# Ping buffers in the channel (doc/specification.rst, "The 3:1 outline")
+proc on_grid_y {y} {
+    return [expr {round($y / 0.005) * 0.005}]
+}
+if {[info exists ping_arrangement]} {
+    if {"ping0" in [concat $north_row $south_row] || "ping1" in [concat $north_row $south_row]} {
+        error "ping_arrangement is set while a macro row names a ping buffer"
+    }
+    set north_pins [expr {$core_uy - [macro_height 0]}]
+    set south_pins [expr {$core_ly + [macro_height 4]}]
+    set x [expr {$core_lx + $ping_centre * $core_width - [macro_width ping0] / 2}]
+    switch -- $ping_arrangement {
+        facing {
+            place_on_grid ping0 $x [on_grid_y [expr {$north_pins - $ping_clearance - [macro_height ping0]}]] R0
+            place_on_grid ping1 $x [on_grid_y [expr {$south_pins + $ping_clearance}]] MX
+        }
+        back_to_back {
+            set middle [on_grid_y [expr {($north_pins + $south_pins) / 2}]]
+            place_on_grid ping0 $x $middle MX
+            place_on_grid ping1 $x [expr {$middle - [macro_height ping1]}] R0
+        }
+        default {
+            error "ping_arrangement $ping_arrangement is neither facing nor back_to_back"
+        }
+    }
+    foreach key {ping0 ping1} {
+        set box [$macro($key) getBBox]
+        set clear [expr {min($north_pins - [microns [$box yMax]], [microns [$box yMin]] - $south_pins)}]
+        if {$clear < $ping_clearance - 1e-6} {
+            error [format "%s stands %.2f um from a bank row's pin edge, under ping_clearance" $key $clear]
+        }
+        puts [format "Ping buffer %s %s at (%.2f, %.2f), %.2f um from the nearer bank pin edge" $key \
+            [$macro($key) getOrient] [microns [$box xMin]] [microns [$box yMin]] $clear]
+    }
+} elseif {"ping0" ni $north_row || "ping1" ni $south_row} {
+    error "the ping buffers stand in no macro row and no ping_arrangement is set"
 }
 puts [format "Macro rows: %.1f um between macros" $gap]
 
@@ -177,6 +207,24 @@ proc row_y {index} {
 set bottom_row [row_index $channel_bottom up]
 set top_row [row_index $channel_top down]
 set middle_row [row_index [expr {($channel_bottom + $channel_top) / 2}] down]
+# A corridor on the centre line that would cross a ping buffer's halo moves onto the first rows north of the
+# ping buffers' halos, and the east region with it.
+set ping_halos {}
+foreach key {ping0 ping1} {
+    set box [$macro($key) getBBox]
+    lappend ping_halos [list [expr {[$box yMin] - [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]]
+}
+set crossed 0
+foreach span $ping_halos {
+    lassign $span y0 y1
+    if {[row_y $middle_row] < $y1 && [row_y [expr {$middle_row + $aon_corridor_rows}]] > $y0} {
+        set crossed 1
+    }
+}
+if {$crossed} {
+    set middle_row [row_index [tcl::mathfunc::max {*}[lmap span $ping_halos {lindex $span 1}]] up]
+    puts "Corridor moved north of the ping buffers' halos, to row $middle_row"
+}
 set corridor_lo [row_y $middle_row]
 set corridor_hi [row_y [expr {$middle_row + $aon_corridor_rows}]]
 set east_lo [row_y [expr {$middle_row - $aon_east_rows / 2}]]
@@ -249,28 +297,53 @@ foreach row [$block getRows] {
 assign_domains
 
 # Pins
-# Every signal pin takes the place frozen in flow/pins.tcl, so that a change of the netlist cannot move it
-# and the block keeps its place in the chip.
-set frozen [dict create]
-foreach pin $frozen_pins {
-    lassign $pin name layer x0 y0 x1 y1
-    dict set frozen $name [list $layer $x0 $y0 $x1 $y1]
-}
-foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] isSpecial]} {
-        continue
+# Every signal pin takes the place frozen in the level's pins file (pins_file, flow/pins.tcl for the 4:1
+# levels), so that a change of the netlist cannot move it and the block keeps its place in the chip. A level
+# without a pins file yet has them placed from its netlist: west pins across the west region's mouth, image
+# pins beside the east region.
+if {[info exists frozen_pins]} {
+    set frozen [dict create]
+    foreach pin $frozen_pins {
+        lassign $pin name layer x0 y0 x1 y1
+        dict set frozen $name [list $layer $x0 $y0 $x1 $y1]
     }
-    set name [$bterm getName]
-    if {![dict exists $frozen $name]} {
-        error "port $name has no frozen place in flow/pins.tcl"
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] isSpecial]} {
+            continue
+        }
+        set name [$bterm getName]
+        if {![dict exists $frozen $name]} {
+            error "port $name has no frozen place in flow/$pins_file"
+        }
+        lassign [dict get $frozen $name] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        dict unset frozen $name
     }
-    lassign [dict get $frozen $name] layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    dict unset frozen $name
-}
-if {[dict size $frozen] > 0} {
-    error "frozen pins without a port: [dict keys $frozen]"
+    if {[dict size $frozen] > 0} {
+        error "frozen pins without a port: [dict keys $frozen]"
+    }
+} else {
+    proc ports_matching {patterns} {
+        set names {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]] && ![[$bterm getNet] isSpecial]} {
+                    lappend names [$bterm getName]
+                    break
+                }
+            }
+        }
+        return $names
+    }
+    set west_box [dict get $aon_boxes aon_west]
+    set east_box [dict get $aon_boxes aon_east]
+    set_io_pin_constraint -pin_names [ports_matching $west_pins] \
+        -region left:[microns [lindex $west_box 1]]-[microns [lindex $west_box 3]]
+    set_io_pin_constraint -pin_names [ports_matching $east_pins] \
+        -region right:[microns [lindex $east_box 1]]-[microns [lindex $east_box 3]]
+    place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance $pin_spacing_tracks -min_distance_in_tracks
+    puts "Pins placed from the netlist: the level has no pins file yet"
 }
 
 write_db $out/floorplan.odb

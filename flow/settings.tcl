@@ -68,11 +68,14 @@ set domain_gap [expr {4 * $site_width}]
 
 # Pins
 # West pins stand across the channel's mouth, image pins beside the east clamps. Their places were frozen
-# with the RTL and are kept in flow/pins.tcl.
+# with the RTL and are kept in flow/pins.tcl, which the level may replace with a file of its own (pins_file,
+# read at the end). A level without one yet ("") has its pins placed from its netlist, at least
+# pin_spacing_tracks tracks apart.
 set west_pins {clk rst_n echo_* cfg_* tap_* test_mode scan_en scan_in* scan_out*}
 set east_pins {image_*}
 set pin_layer Metal3
-source [file join [file dirname [file normalize [info script]]] pins.tcl]
+set pin_spacing_tracks 3
+set pins_file pins.tcl
 
 # Scan
 # The TAP's registers set the test modes, so u_tap stays off the chains. Its clk-side synchronizers and
@@ -278,13 +281,13 @@ set clock_bounded_nets {clk_trunk_* clk_htree_* clk_aon_trunk_*}
 set design_cap_margin 10
 
 # Levels
-# The 115 MHz part (sas_former) and its 125 MHz grade (sas_former_125mhz) share every setting above. Their
-# periods and the settings derived from them come from the constraints (constraints/grade_*.sdc); here the
-# level sets only the setup slack that the repairs after the tree aim for, which is also the floor that hold
-# repair keeps setup at: the specification's setup target of the level. The Makefile names the level in
-# SAS_LEVEL.
+# The 115 MHz part (sas_former), its 125 MHz grade (sas_former_125mhz) and the 115 MHz part in a 3:1 outline
+# (sas_former_3to1) share every setting above. Their periods and the settings derived from them come from the
+# constraints (constraints/grade_*.sdc); here each level sets the setup slack that the repairs after the tree
+# aim for, which is also the floor that hold repair keeps setup at: the specification's setup target of the
+# level. The 3:1 level also sets what its outline changes. The Makefile names the level in SAS_LEVEL.
 if {![info exists ::env(SAS_LEVEL)]} {
-    error "SAS_LEVEL is not set; it names the level, sas_former or sas_former_125mhz"
+    error "SAS_LEVEL is not set; it names the level, sas_former, sas_former_125mhz or sas_former_3to1"
 }
 set level $::env(SAS_LEVEL)
 switch -- $level {
@@ -294,7 +297,29 @@ switch -- $level {
     sas_former_125mhz {
         set setup_target 0.25
     }
-    default {
-        error "level $level is neither sas_former nor sas_former_125mhz"
+    sas_former_3to1 {
+        set setup_target 0.50
+        # Outline (doc/specification.rst, "The 3:1 outline"): the chip's slot of at most 3,515 x 1,172 um. The
+        # base's routed layout had 2,091,526 um2 of cells and macros; 7,280 sites by 307 rows hold them at
+        # 51.6%, the middle of the 51% to 52% that the routed layout must end in.
+        set aspect_ratio 3.0
+        set core_size {3494.40 1160.46}
+        # Four macros a row: 4 x 784.48 + 702.83 um no longer fits the core's width, so the ping buffers stand
+        # in the channel, ping_clearance from the bank rows' pin edges, centred on the west node of the
+        # H-tree (ping_centre of the core's width), where no branch, tap or trunk crosses them. "facing" puts
+        # ping0 R0 and ping1 MX with their pins towards each other across the ping store; "back_to_back" puts
+        # them on the channel's centre line with their pins towards the banks.
+        set bank_row_north {0 1 2 3}
+        set bank_row_south {4 5 6 7}
+        set ping_arrangement facing
+        set ping_clearance 175.0
+        set ping_centre 0.25
+        set pins_file ""
     }
+    default {
+        error "level $level is neither sas_former, sas_former_125mhz nor sas_former_3to1"
+    }
+}
+if {$pins_file ne ""} {
+    source [file join [file dirname [file normalize [info script]]] $pins_file]
 }

@@ -6,14 +6,15 @@
 # and the domain together: a switched tile holds only cells outside the always-on regions. Needs
 # flow/domains.tcl.
 
-# Channel between the macro rows, {yMin yMax} in DBU: the widest span of the core's height that no macro
-# with its halo covers.
+# Channel between the macro rows, {yMin yMax} in DBU: the widest span of the core's height that no bank macro
+# with its halo covers. The ping buffers are left out, because a level may stand them inside the channel; where
+# they stand in the bank rows, the banks' halos already cover them.
 proc channel_span {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set spans [list [list [$core yMin] [$core yMax]]]
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::bank_master} {
             continue
         }
         set box [$inst getBBox]
