@@ -314,7 +314,8 @@ switch -- $level {
         set ping_arrangement facing
         set ping_clearance 175.0
         set ping_centre 0.25
-        set pins_file ""
+        # Pins placed from this level's netlist by its first floorplan and frozen there (flow/freeze_pins.py)
+        set pins_file pins_3to1.tcl
     }
     default {
         error "level $level is neither sas_former, sas_former_125mhz nor sas_former_3to1"
