@@ -268,6 +268,19 @@ grade-paths:
 	    || { tail -20 $(ANALYSIS_OUT)/grade_paths/run.log; exit 1; }
 	@ls $(ANALYSIS_OUT)/grade_paths
 
+# Slack by group, bank bus lengths and (GROUPS_ROUTE=1) global-route overflow of the placed design, by which a
+# floorplan trial is judged
+.PHONY: place-groups
+GROUPS_ROUTE ?= 0
+place-groups: $(BUILD)/place/place.odb
+	@mkdir -p $(ANALYSIS_OUT)
+	GROUPS_DB=$< GROUPS_REPORT=$(ANALYSIS_OUT)/place_groups.txt GROUPS_ROUTE=$(GROUPS_ROUTE) SDC=$(SDC) THREADS=$(THREADS) \
+	    $(PNR_ANALYSIS_CMD) flow/analysis/place_groups.tcl > $(ANALYSIS_OUT)/place_groups.log 2>&1 \
+	    || { tail -20 $(ANALYSIS_OUT)/place_groups.log; exit 1; }
+	@grep -q '^# end' $(ANALYSIS_OUT)/place_groups.txt || { echo "place_groups.txt is incomplete"; exit 1; }
+	@cat $(ANALYSIS_OUT)/place_groups.txt
+	@grep -i 'overflow' $(ANALYSIS_OUT)/place_groups.log | tail -4 || true
+
 latency-trace:
 	@mkdir -p $(ANALYSIS_OUT)
 	TRACE_DB=$(ANALYSIS_DB) TRACE_SPEF=$(ANALYSIS_SPEF) TRACE_REPORT=$(ANALYSIS_OUT)/latency.txt SDC=$(SDC) THREADS=$(THREADS) \

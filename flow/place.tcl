@@ -22,10 +22,19 @@ if {$read_path_at_macro} {
     place_read_registers
 }
 
+# Hub registers at the centre of their banks, where the level asks for it
+if {$hub_at_centre} {
+    source $flow_dir/hub_registers.tcl
+    place_hub_registers
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density
 if {$read_path_at_macro} {
     free_read_path
+}
+if {$hub_at_centre} {
+    free_hub_registers
 }
 
 # Spare cells, fixed before the chains and the legalizer see the placement

@@ -142,6 +142,9 @@ set ir_activity 0.2
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set place_density 0.60
+# Registers that drive every bank stand at the centre of the pins they reach through global placement
+# (flow/hub_registers.tcl), where the level asks for it.
+set hub_at_centre 0
 # Cut resistance in ohms, as the technology LEF gives it (flow/rc.tcl)
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp
@@ -314,6 +317,9 @@ switch -- $level {
         set ping_arrangement facing
         set ping_clearance 175.0
         set ping_centre 0.25
+        # A register that drives all eight banks is within about 1.8 mm of every bank pin only at the centre of
+        # their pins, and global placement left them up to 2.37 mm away.
+        set hub_at_centre 1
         # Pins placed from this level's netlist by its first floorplan and frozen there (flow/freeze_pins.py)
         set pins_file pins_3to1.tcl
     }
