@@ -10,10 +10,24 @@ import subprocess
 import sys
 from pathlib import Path
 
+# Targets by level: core and die in um, the macro rows west to east, and where the ping buffers stand in no row,
+# their arrangement in the channel and clearance in um from the bank pin edges. The 3:1 die must also fit the
+# chip's slot (width, height, area).
+FOUR_TO_ONE = {"core": (4037.28, 1009.26), "die": (4046.88, 1016.82),
+               "north": ["bank0", "bank1", "ping0", "bank2", "bank3"],
+               "south": ["bank4", "bank5", "ping1", "bank6", "bank7"],
+               "pings": None, "ping_clearance": None, "slot": None}
+LEVELS = {
+    "sas_former": FOUR_TO_ONE,
+    "sas_former_125mhz": FOUR_TO_ONE,
+    "sas_former_3to1": {"core": (3494.40, 1160.46), "die": (3504.00, 1168.02),
+                        "north": ["bank0", "bank1", "bank2", "bank3"],
+                        "south": ["bank4", "bank5", "bank6", "bank7"],
+                        "pings": "facing", "ping_clearance": 175.0, "slot": (3515.0, 1172.0, 4114950.0)},
+}
+
 # Targets of the specification
 UTILIZATION_PCT = 52.0
-CORE_SIZE_UM = (4037.28, 1009.26)
-DIE_SIZE_UM = (4046.88, 1016.82)
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
@@ -21,8 +35,6 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 WEST_PINS = ["clk", "rst_n", "echo_*", "cfg_*", "tap_*", "test_mode", "scan_en", "scan_in*", "scan_out*"]
 EAST_PINS = ["image_*"]
 TAPS = {"VDD": 4, "VDD_SW": 4, "VSS": 6}
-NORTH_ROW = ["bank0", "bank1", "ping0", "bank2", "bank3"]
-SOUTH_ROW = ["bank4", "bank5", "ping1", "bank6", "bank7"]
 AON_UNITS = ["u_clock_reset", "u_cfg_regs", "u_tap", "u_echo_rx",
              "u_iso_west_in", "u_iso_west_out", "u_iso_east_in", "u_iso_east_out"]
 SCAN_EXCLUDED = ["u_tap"]
@@ -60,6 +72,13 @@ SCAN_ENABLE_PORT = "scan_en"
 TEST_MODE_PORT = "test_mode"
 SWITCHED_SCAN_ENABLE = "u_iso_west_in.scan_iso_en"
 INPUT_CLAMP_UNIT = "u_iso_west_in"
+
+# Designed cells of the clock and scan_en distribution, by name; the clock's exist from the tree stage on
+CLOCK_CELLS = ["clk_trunk_*", "clk_htree_*", "clk_tap_*", "clk_aon_trunk_*"]
+SCAN_ENABLE_CELLS = ["scan_en_trunk_*", "scan_en_tap_*"]
+CLOCK_BRANCH_DRIVERS = ["clk_trunk_*", "clk_htree_*"]
+SCAN_ENABLE_BRANCH_DRIVERS = ["scan_en_trunk_*"]
+TAP_NAME = re.compile(r"(clk|scan_en)_tap_(\d+[ns])")
 
 # Layout stages that the check runs after, and how their DEFs are named in its output
 STAGES = ["place", "tree", "cts", "route", "eco", "final"]
@@ -319,15 +338,22 @@ def inside(inner, outer):
     return inner[0] >= outer[0] and inner[1] >= outer[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
-def check_settings(report, settings):
+def check_settings(report, settings, targets):
     report.check("settings utilization", abs(float(settings["utilization"][0]) * 100 - UTILIZATION_PCT) < 1e-6,
                  f"{settings['utilization'][0]}")
     core = [float(value) for value in settings["core_size"]]
     margins = [float(settings["core_margin_x"][0]), float(settings["core_margin_y"][0])]
     die = [size + 2 * margin for size, margin in zip(core, margins)]
     report.check("settings frozen outline",
-                 all(abs(a - b) < 1e-6 for a, b in zip(core + die, list(CORE_SIZE_UM) + list(DIE_SIZE_UM))),
+                 all(abs(a - b) < 1e-6 for a, b in zip(core + die, list(targets["core"]) + list(targets["die"]))),
                  f"core {core[0]} x {core[1]} um, die {die[0]:.2f} x {die[1]:.2f} um")
+    if targets["pings"]:
+        arrangement = settings.get("ping_arrangement", [])
+        clearance = settings.get("ping_clearance", [])
+        report.check("settings ping buffers", arrangement == [targets["pings"]] and len(clearance) == 1
+                     and abs(float(clearance[0]) - targets["ping_clearance"]) < 1e-6,
+                     f"{' '.join(arrangement) or 'no arrangement'}, {' '.join(clearance) or 'no'} um clearance "
+                     f"against {targets['pings']}, {targets['ping_clearance']} um")
     report.check("settings top signal layer", settings["signal_layer_max"] == [TOP_SIGNAL_LAYER],
                  " ".join(settings["signal_layer_max"]))
     report.check("settings lowest signal layer", settings["signal_layer_min"][0] in SIGNAL_LAYERS,
@@ -358,8 +384,16 @@ def find_macros(design, settings):
     return macros
 
 
-def check_macros(report, design, settings, masters, grid, core):
+def pins_south(component, master):
+    """True where the placed orientation turns the macro's pin edge, on one side of its abstract, to the south."""
+    pins_low = max(pin[3] for pin in master["pins"]) < master["height"] / 2
+    return pins_low == (component["orient"] in ("N", "FN"))
+
+
+def check_macros(report, design, settings, masters, grid, core, targets):
     units = design["units"]
+    north_row = targets["north"]
+    south_row = targets["south"]
     macros = find_macros(design, settings)
     report.check("macros found", len(macros) == 10, f"{len(macros)} of 10")
     boxes = {}
@@ -378,13 +412,11 @@ def check_macros(report, design, settings, masters, grid, core):
                      component["x"] % step == 0 and component["y"] % step == 0,
                      f"({component['x']}, {component['y']})")
 
-        # The pins sit on one edge of the abstract; the placed orientation decides which way they face.
-        pins_low = max(pin[3] for pin in master["pins"]) < master["height"] / 2
-        facing_south = pins_low == (component["orient"] in ("N", "FN"))
-        if key in NORTH_ROW:
+        facing_south = pins_south(component, master)
+        if key in north_row:
             report.check(f"macro {key} R0, pins facing the channel", component["orient"] == "N" and facing_south,
                          component["orient"])
-        else:
+        elif key in south_row:
             report.check(f"macro {key} MX, pins facing the channel", component["orient"] == "FS" and not facing_south,
                          component["orient"])
 
@@ -393,14 +425,23 @@ def check_macros(report, design, settings, masters, grid, core):
         report.check(f"macro {key} halo", min(halo) >= wanted, f"{[v / units for v in halo]} um")
 
     # Rows flush with the core edges; the ping buffers may stand in the channel instead
-    for key in NORTH_ROW:
+    for key in north_row:
         if key in boxes and key.startswith("bank"):
             report.check(f"macro {key} flush with the north edge", boxes[key][3] == core[3])
-    for key in SOUTH_ROW:
+    for key in south_row:
         if key in boxes and key.startswith("bank"):
             report.check(f"macro {key} flush with the south edge", boxes[key][1] == core[1])
-    if "ping0" in boxes and "ping1" in boxes:
+    if "ping0" in boxes and "ping1" in boxes and not targets["pings"]:
         report.check("ping buffers north and south", boxes["ping0"][1] > boxes["ping1"][3])
+
+    # Even spacing, to the site that each macro's place is rounded down to
+    site = round(float(settings["site_width"][0]) * units)
+    for side, row in (("north", north_row), ("south", south_row)):
+        missing = [key for key in row if key not in boxes]
+        gaps = [boxes[east][0] - boxes[west][2] for west, east in zip(row, row[1:]) if not {west, east} & set(missing)]
+        report.check(f"macro {side} row evenly spaced", not missing and max(gaps) - min(gaps) <= site,
+                     f"no {', '.join(missing)}" if missing
+                     else "gaps " + ", ".join(f"{gap / units:.2f}" for gap in gaps) + " um")
     for first in sorted(boxes):
         for second in sorted(boxes):
             if first < second and overlaps(boxes[first], boxes[second]):
@@ -408,15 +449,76 @@ def check_macros(report, design, settings, masters, grid, core):
     return boxes
 
 
-def check_outline(report, design, masters, sites, core):
+def grown(box, margin):
+    return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+
+
+def check_pings(report, design, settings, masters, boxes, core, targets):
+    """Ping buffers in the channel, in the arrangement of the level, clear of the bank pin edges, the hub's
+    place at the centre of the strip and the always-on corridor."""
+    units = design["units"]
+    components = design["components"]
+    macros = find_macros(design, settings)
+    missing = [key for key in ("ping0", "ping1") if key not in boxes]
+    banks = [key for key in targets["north"] + targets["south"] if key not in boxes]
+    if missing or banks:
+        report.check("ping buffers and bank rows placed", False, "no " + ", ".join(missing + banks))
+        return
+    halo = round(float(settings["macro_halo"][0]) * units)
+    halos = {key: grown(boxes[key], halo) for key in ("ping0", "ping1")}
+
+    # Facing: ping0 R0 with its pins to the south, above ping1 MX with its pins to the north
+    upper, lower = (components[macros[key]] for key in ("ping0", "ping1"))
+    upper_south = pins_south(upper, masters[upper["master"]])
+    lower_south = pins_south(lower, masters[lower["master"]])
+    report.check("ping buffers facing", upper["orient"] == "N" and upper_south and lower["orient"] == "FS"
+                 and not lower_south and boxes["ping0"][1] > boxes["ping1"][3],
+                 f"ping0 {upper['orient']} with pins {'south' if upper_south else 'north'} at "
+                 f"{boxes['ping0'][1] / units:.2f} um, ping1 {lower['orient']} with pins "
+                 f"{'south' if lower_south else 'north'} up to {boxes['ping1'][3] / units:.2f} um")
+
+    # Channel between the bank rows' halos, and the clearance from each bank's pin edge
+    bottom = max(boxes[key][3] for key in targets["south"]) + halo
+    top = min(boxes[key][1] for key in targets["north"]) - halo
+    outside = [key for key, box in halos.items() if box[1] < bottom or box[3] > top]
+    report.check("ping buffers in the channel", not outside,
+                 f"halos {', '.join(f'{halos[key][1] / units:.2f} to {halos[key][3] / units:.2f}' for key in halos)} "
+                 f"um against {bottom / units:.2f} to {top / units:.2f} um")
+    distances = sorted([(boxes[bank][1] - boxes[key][3], key, bank) for key in halos for bank in targets["north"]]
+                       + [(boxes[key][1] - boxes[bank][3], key, bank) for key in halos for bank in targets["south"]])
+    nearest, key, bank = distances[0]
+    wanted = round(targets["ping_clearance"] * units)
+    report.check("ping buffers clear of the bank pin edges", nearest >= wanted,
+                 f"nearest {nearest / units:.2f} um, {key} to {bank}, against at least {wanted / units:.2f} um")
+
+    # West of the centre line, where the hub's bank registers stand, and off the corridor
+    centre = (core[0] + core[2]) / 2
+    east = max(box[2] for box in halos.values())
+    report.check("ping buffers west of the centre", east <= centre,
+                 f"halos up to {east / units:.2f} um against the centre at {centre / units:.2f} um")
+    corridor = SPARE_REGIONS["c"]
+    fences = design["regions"].get(corridor, [])
+    crossed = [key for key, box in halos.items() if any(overlaps(box, fence) for fence in fences)]
+    report.check(f"ping buffers clear of {corridor}", bool(fences) and not crossed,
+                 f"{', '.join(crossed)} on it" if crossed else "" if fences else f"no {corridor} region")
+
+
+def check_outline(report, design, masters, sites, core, targets):
     units = design["units"]
     die = design["die"]
     die_size = (die[2] - die[0], die[3] - die[1])
+    die_um = targets["die"]
     report.figure("die_width_um", f"{die_size[0] / units:.2f}")
     report.figure("die_height_um", f"{die_size[1] / units:.2f}")
-    report.check("die frozen", all(abs(a - round(b * units)) <= 1 for a, b in zip(die_size, DIE_SIZE_UM)),
+    report.check("die frozen", all(abs(a - round(b * units)) <= 1 for a, b in zip(die_size, die_um)),
                  f"{die_size[0] / units:.3f} x {die_size[1] / units:.3f} um against "
-                 f"{DIE_SIZE_UM[0]:.3f} x {DIE_SIZE_UM[1]:.3f} um")
+                 f"{die_um[0]:.3f} x {die_um[1]:.3f} um")
+    if targets["slot"]:
+        width, height, area = targets["slot"]
+        size = [value / units for value in die_size]
+        report.check("die within the slot", size[0] <= width and size[1] <= height and size[0] * size[1] <= area,
+                     f"{size[0]:.2f} x {size[1]:.2f} um, {size[0] * size[1]:.0f} um2 against at most "
+                     f"{width:g} x {height:g} um, {area:.0f} um2")
 
     # The DEF holds no core box, so it is taken as the extent of the rows and the macros, which stand flush
     # with the core edges.
@@ -436,12 +538,13 @@ def check_outline(report, design, masters, sites, core):
     size = (extent[2] - extent[0], extent[3] - extent[1])
     report.figure("core_width_um", f"{size[0] / units:.2f}")
     report.figure("core_height_um", f"{size[1] / units:.2f}")
+    core_um = targets["core"]
     report.check("core frozen",
-                 all(abs(a - round(b * units)) <= 1 for a, b in zip(size, CORE_SIZE_UM))
+                 all(abs(a - round(b * units)) <= 1 for a, b in zip(size, core_um))
                  and all(abs(a - b) <= 1 for a, b in zip(extent, core)),
                  f"{size[0] / units:.3f} x {size[1] / units:.3f} um at "
                  f"({extent[0] / units:.2f}, {extent[1] / units:.2f}) against "
-                 f"{CORE_SIZE_UM[0]:.3f} x {CORE_SIZE_UM[1]:.3f} um at ({core[0] / units:.2f}, {core[1] / units:.2f})")
+                 f"{core_um[0]:.3f} x {core_um[1]:.3f} um at ({core[0] / units:.2f}, {core[1] / units:.2f})")
 
 
 def check_cells(report, design, settings, masters, boxes, core):
@@ -590,7 +693,7 @@ def check_pins(report, design, settings):
     report.check("signal pins on their edges", not wrong, ", ".join(wrong[:8]))
     report.check("signal pins beside their always-on region", not outside_mouth, ", ".join(outside_mouth[:8]))
 
-    # Frozen places (flow/pins.tcl), to the database unit
+    # Frozen places (the level's pins file), to the database unit
     frozen = {}
     for entry in settings.get("frozen_pins", []):
         name, layer, *box = entry.split()
@@ -933,6 +1036,103 @@ def tile_boxes(core, settings):
     return boxes
 
 
+def check_distribution(report, design, settings, masters, core, stage, clock):
+    """Taps in their own tiles, the designed cells of the clock and scan_en distribution off the macros and
+    their halos, and its branches clear of the ping buffers. Without the clock tree only scan_en's exist."""
+    components = design["components"]
+    units = design["units"]
+    tiles = tile_boxes(core, settings)
+    halo = round(float(settings["macro_halo"][0]) * units)
+    macros = {key: placed_box(components[name], masters[components[name]["master"]], units)
+              for key, name in find_macros(design, settings).items() if components[name]["status"]}
+    keep_out = {key: grown(box, halo) for key, box in macros.items()}
+    patterns = SCAN_ENABLE_CELLS + (CLOCK_CELLS if clock else [])
+
+    def box_of(name):
+        component = components[name]
+        master = masters.get(component["master"])
+        return placed_box(component, master, units) if master and component["status"] else None
+
+    # Taps
+    kinds = ["scan_en"] + (["clk"] if clock else [])
+    wanted = {f"{kind}_tap_{tile}" for kind in kinds for tile in tiles}
+    found = {name: TAP_NAME.fullmatch(name) for name in components}
+    taps = sorted(name for name, match in found.items() if match and match.group(1) in kinds)
+    wrong = [f"no {name}" for name in sorted(wanted - set(taps))]
+    for name in taps:
+        tile = found[name].group(2)
+        box = box_of(name)
+        if tile not in tiles:
+            wrong.append(f"{name} of no tile")
+        elif box is None:
+            wrong.append(f"{name} unplaced")
+        elif not inside(box, tiles[tile]):
+            other = next((key for key, area in tiles.items() if inside(box, area)), "no single tile")
+            wrong.append(f"{name} at ({box[0] / units:.2f}, {box[1] / units:.2f}) in {other}")
+    report.check(f"taps inside their own tiles on the {stage} DEF", not wrong,
+                 f"{len(taps)} taps" + (f", {len(wrong)} wrong: " + ", ".join(wrong[:5]) if wrong else ""))
+
+    # Designed cells off the macros and their halos
+    cells = sorted(name for name in components if matches(name, patterns))
+    absent = [pattern for pattern in patterns if not any(fnmatch.fnmatchcase(name, pattern) for name in cells)]
+    on_macro = []
+    for name in cells:
+        box = box_of(name)
+        hit = [key for key, zone in keep_out.items() if box and overlaps(box, zone)]
+        if box is None or hit:
+            on_macro.append(f"{name} {'on ' + hit[0] if hit else 'unplaced'}")
+    detail = f"{len(cells)} cells" + (f", no {', '.join(absent)}" if absent else "")
+    report.check(f"clock and scan_en cells off the macro halos on the {stage} DEF", not absent and not on_macro,
+                 detail + (f", {len(on_macro)} wrong: " + ", ".join(on_macro[:5]) if on_macro else ""))
+
+    # Branches: each connection from a trunk, H-tree node or the switched root gate to a cell that it drives,
+    # as the box of the two cells' centres. We do not take the box of the whole net, because a scan_en trunk
+    # net also drops to both taps of its column, and that box spans the pings between two columns even though
+    # the route passes between them.
+    members, pins_of = connections(design)
+    drivers = SCAN_ENABLE_BRANCH_DRIVERS + (CLOCK_BRANCH_DRIVERS if clock else [])
+    nets = {}
+    for name in cells:
+        master = masters.get(components[name]["master"])
+        for pin in sorted(master["outputs"] if master else []):
+            if pins_of.get(name, {}).get(pin) and matches(name, drivers):
+                nets[pins_of[name][pin]] = name
+    root = settings["clock_switched_gate"][0]
+    root_net = pins_of.get(root, {}).get(settings["clock_gate_output_pin"][0])
+    if clock and root_net:
+        nets[root_net] = root
+    absent = [pattern for pattern in drivers if not any(fnmatch.fnmatchcase(name, pattern) for name in nets.values())]
+    if clock and not root_net:
+        absent.append(root)
+    pings = {key: zone for key, zone in keep_out.items() if key.startswith("ping")}
+    if len(pings) != 2:
+        absent.append("two ping buffers")
+
+    def centre(name):
+        box = box_of(name)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) if box else None
+
+    crossing = []
+    branches = 0
+    for net, driver in sorted(nets.items()):
+        start = centre(driver)
+        for comp, _ in members[net]:
+            if comp in ("PIN", driver):
+                continue
+            end = centre(comp)
+            if start is None or end is None:
+                crossing.append(f"{driver} to {comp} unplaced")
+                continue
+            branches += 1
+            span = [min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1])]
+            hit = [key for key, zone in pings.items() if overlaps(span, zone)]
+            if hit:
+                crossing.append(f"{driver} to {comp} on {hit[0]}")
+    detail = f"{branches} branches of {len(nets)} nets" + (f", no {', '.join(absent)}" if absent else "")
+    report.check(f"branches clear of the ping buffers on the {stage} DEF", not absent and not crossing,
+                 detail + (f", {len(crossing)} crossing: " + ", ".join(crossing[:5]) if crossing else ""))
+
+
 def area_label(name):
     found = SPARE_NAME.fullmatch(name)
     return found.group(1) if found else None
@@ -1182,7 +1382,6 @@ def check_compact_gates(report, design, settings, masters, stage):
 
 
 def main():
-    build = Path(__file__).resolve().parent.parent / "build/sas_former"
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", choices=STAGES, default="place", help="layout stage that wrote the DEF")
     parser.add_argument("--def", dest="def_path", help="DEF of the stage, by default the build's")
@@ -1192,11 +1391,22 @@ def main():
     parser.add_argument("--eco", action="store_true",
                         help="the DEF is an ECO's, which may take spares into use; in the base layout none is")
     args = parser.parse_args()
+    settings = read_settings(Path(args.settings).resolve())
+    level = settings.get("level", [""])[0]
+    build = Path(__file__).resolve().parent.parent / "build" / level
     def_path = Path(args.def_path or build / args.stage / f"{args.stage}.def")
     tree_path = Path(args.tree_def or (def_path if args.stage == "tree" else build / "tree/tree.def"))
     label = LABELS.get(args.stage, args.stage)
 
-    settings = read_settings(Path(args.settings).resolve())
+    # A level without targets here fails at once.
+    report = Report()
+    targets = LEVELS.get(level)
+    report.check("settings level", targets is not None,
+                 level if targets else f"{level or 'no level'} is none of {', '.join(LEVELS)}")
+    if targets is None:
+        print(f"FAILED: {report.failed} check(s) failed, {report.skipped} not applicable at the {args.stage} stage")
+        return 1
+
     masters, grid, sites = read_lef([settings["tech_lef"][0], settings["cell_lef"][0]] + settings["macro_lefs"])
     design = read_def(def_path, masters)
     units = design["units"]
@@ -1206,10 +1416,11 @@ def main():
             die[2] - round(float(settings["core_margin_x"][0]) * units),
             die[3] - round(float(settings["core_margin_y"][0]) * units)]
 
-    report = Report()
-    check_settings(report, settings)
-    boxes = check_macros(report, design, settings, masters, grid, core)
-    check_outline(report, design, masters, sites, core)
+    check_settings(report, settings, targets)
+    boxes = check_macros(report, design, settings, masters, grid, core, targets)
+    if targets["pings"]:
+        check_pings(report, design, settings, masters, boxes, core, targets)
+    check_outline(report, design, masters, sites, core, targets)
     check_cells(report, design, settings, masters, boxes, core)
     check_domains(report, design, settings, masters, label)
     check_pins(report, design, settings)
@@ -1229,6 +1440,7 @@ def main():
         report.skip("compact clock gates drive their flops directly", "no clock tree in the placed DEF")
     else:
         check_compact_gates(report, design, settings, masters, label)
+    check_distribution(report, design, settings, masters, core, label, clock=args.stage != "place")
 
     # Clock and scan enable distribution as the tree stage left it, where that is another DEF
     if tree_path.resolve() != def_path.resolve():
@@ -1238,6 +1450,7 @@ def main():
             check_spares(report, tree, settings, masters, core, "tree")
             check_switched_drivers(report, tree, settings, masters, "tree")
             check_compact_gates(report, tree, settings, masters, "tree")
+            check_distribution(report, tree, settings, masters, core, "tree", clock=True)
         elif args.stage == "place":
             report.skip("checks of the tree DEF", f"no {tree_path} yet")
         else:

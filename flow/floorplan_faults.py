@@ -12,8 +12,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "flow/check_floorplan.py"
 KEYS = {"stage", "def", "instance", "group", "cell", "fence", "on", "pin", "net", "tie", "insert", "master", "region",
-        "move", "supply", "rename", "die", "port", "expect"}
+        "move", "orient", "supply", "rename", "die", "port", "expect"}
 STAGES = ("place", "tree")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
 def read_fault(path):
@@ -41,6 +42,8 @@ def read_fault(path):
         raise ValueError(f"{path}: the die is not four integers")
     if "move" in fields and not re.fullmatch(r"-?\d+ -?\d+", fields["move"]):
         raise ValueError(f"{path}: the place to move to is not two integers")
+    if "orient" in fields and ("instance" not in fields or fields["orient"] not in ORIENTS):
+        raise ValueError(f"{path}: orient takes an instance and one of {', '.join(ORIENTS)}")
     if "group" in fields:
         if "instance" in fields or not ({"move", "region", "supply"} & fields.keys()):
             raise ValueError(f"{path}: a group takes no instance, and needs a move, region or supply")
@@ -280,6 +283,12 @@ def apply(fault, text):
         if count != 1:
             raise ValueError(f"{plain(name)} is not placed")
         changes.append(f"{plain(name)} moved to ({x} {y})")
+    if "orient" in fault:
+        statement, count = re.subn(r"(\+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \)) \w+",
+                                   lambda found: f"{found.group(1)} {fault['orient']}", statement, 1)
+        if count != 1:
+            raise ValueError(f"{plain(name)} is not placed")
+        changes.append(f"{plain(name)} turned {fault['orient']}")
     text = text[:start] + statement + text[end:]
 
     if "insert" in fault:
