@@ -147,12 +147,17 @@ eq: place
 
 # The floorplan check on copies of the placed and tree DEFs, each with one fault of tests/cases/def_faults/ that
 # it must report. The target sits here rather than in flow/flow.mk, whose changes start every layout stage again.
+# The 3:1 level adds the faults of its own outline, ping buffers and taps.
 .PHONY: check-floorplan-faults
 FAULTS_DEF ?= $(BUILD)/place/place.def
 FAULTS_TREE_DEF ?= $(BUILD)/tree/tree.def
+FAULTS_OUT ?= $(BUILD)/floorplan_faults
+FAULTS_sas_former := $(sort $(wildcard tests/cases/def_faults/*.txt))
+FAULTS_sas_former_125mhz := $(FAULTS_sas_former)
+FAULTS_sas_former_3to1 := $(sort $(wildcard tests/cases/def_faults_3to1/*.txt)) $(FAULTS_sas_former)
 check-floorplan-faults: $(BUILD)/place/place.odb $(BUILD)/tree/tree.odb
 	python3 flow/floorplan_faults.py --def $(FAULTS_DEF) --tree-def $(FAULTS_TREE_DEF) \
-	    --out $(BUILD)/floorplan_faults $(sort $(wildcard tests/cases/def_faults/*.txt))
+	    --out $(FAULTS_OUT) $(FAULTS_$(LEVEL))
 
 # Checks of every landing. Each check runs even after another failed, and the last line counts them.
 # The checks of the placed design count as failed when placement fails, and those that read the tree DEF
@@ -180,6 +185,18 @@ ci:
 	    run $(MAKE) --no-print-directory LEVEL=sas_former_125mhz early; \
 	else \
 	    failed=$$((failed + 1)); \
+	fi; \
+	run signoff run signoff/sas_former_3to1.toml --only lock,design --out build/signoff/outline3_ci; \
+	if run $(MAKE) --no-print-directory LEVEL=sas_former_3to1 place; then \
+	    run $(MAKE) --no-print-directory LEVEL=sas_former_3to1 early; \
+	    if run $(MAKE) --no-print-directory LEVEL=sas_former_3to1 tree; then \
+	        run env SAS_LEVEL=sas_former_3to1 python3 flow/check_floorplan.py; \
+	        run $(MAKE) --no-print-directory LEVEL=sas_former_3to1 check-floorplan-faults; \
+	    else \
+	        failed=$$((failed + 2)); \
+	    fi; \
+	else \
+	    failed=$$((failed + 4)); \
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -240,11 +257,12 @@ layout-digests-check: $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
 	    || { echo "FAIL layout digests: the layout of $(LEVEL) differs from $(LAYOUT_DIGESTS)"; exit 1; }
 	@echo "PASS layout digests: $(LAYOUT_FILES) match $(LAYOUT_DIGESTS)"
 
-# Both levels and the unit bench of cfg_regs, whatever each of the others gives
+# Every level and the unit bench of cfg_regs, whatever each of the others gives
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=sas_former signoff-level || status=1; \
 	$(MAKE) --no-print-directory LEVEL=sas_former_125mhz signoff-level || status=1; \
+	$(MAKE) --no-print-directory LEVEL=sas_former_3to1 signoff-level || status=1; \
 	$(MAKE) --no-print-directory unit-cfg-regs || status=1; \
 	exit $$status
 
