@@ -290,7 +290,8 @@ grade-paths:
 # floorplan trial is judged
 .PHONY: place-groups
 GROUPS_ROUTE ?= 0
-place-groups: $(BUILD)/place/place.odb
+GROUPS_STAGE ?= place
+place-groups: $(BUILD)/$(GROUPS_STAGE)/$(GROUPS_STAGE).odb
 	@mkdir -p $(ANALYSIS_OUT)
 	GROUPS_DB=$< GROUPS_REPORT=$(ANALYSIS_OUT)/place_groups.txt GROUPS_ROUTE=$(GROUPS_ROUTE) SDC=$(SDC) THREADS=$(THREADS) \
 	    $(PNR_ANALYSIS_CMD) flow/analysis/place_groups.tcl > $(ANALYSIS_OUT)/place_groups.log 2>&1 \
