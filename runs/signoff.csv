@@ -33,6 +33,23 @@ sas_former_125mhz,setup_slack_ns,0.439772
 sas_former_125mhz,synth_cells,29121
 sas_former_125mhz,timed_endpoints,69319
 sas_former_125mhz,wire_length_um,3.62749e+06
+sas_former_3to1,bench_frame_close_cycles,57517
+sas_former_3to1,bench_ping_cycles,2220
+sas_former_3to1,bench_scatter_end_ns,101887
+sas_former_3to1,bench_scatter_start_ns,92983
+sas_former_3to1,cell_area_um2,685881
+sas_former_3to1,core_area_um2,2.41722e+06
+sas_former_3to1,die_area_um2,4.09274e+06
+sas_former_3to1,excepted_endpoints,33098
+sas_former_3to1,exceptions,19
+sas_former_3to1,hold_slack_ns,0.013441
+sas_former_3to1,max_delays_ns,8.695
+sas_former_3to1,period_ns,8.695
+sas_former_3to1,power_mw,67.9055
+sas_former_3to1,setup_slack_ns,0.732218
+sas_former_3to1,synth_cells,28793
+sas_former_3to1,timed_endpoints,69319
+sas_former_3to1,wire_length_um,3.42198e+06
 sas_former_eco1,bench_frame_close_cycles,57517
 sas_former_eco1,bench_ping_cycles,2220
 sas_former_eco1,bench_scatter_end_ns,101887
