@@ -470,3 +470,53 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 691,274
      - ``rtl2-01.rst``
+   * - outline3-01, facing pings, round 1
+     - c1187dc, in a scratch copy at THREADS=4
+     - placement, quick global route with congestion allowed
+     - -0.341 (bank bus)
+     - -0.6
+     -
+     - 283 tracks
+     -
+     -
+     - ``outline3-01.rst``
+   * - outline3-01, back-to-back pings, round 1
+     - c1187dc with ``ping_arrangement back_to_back``, scratch, THREADS=4
+     - placement, quick global route with congestion allowed
+     - -0.097
+     - -0.1
+     -
+     - 607 tracks
+     -
+     -
+     - ``outline3-01.rst``
+   * - outline3-01, facing pings, round 2 (hub registers at the centre)
+     - 22da428, scratch, THREADS=4
+     - placement, quick global route with congestion allowed
+     - +0.117
+     - 0.0
+     -
+     - 649 tracks
+     -
+     -
+     - ``outline3-01.rst``
+   * - outline3-01, back-to-back pings, round 2
+     - 22da428 with ``ping_arrangement back_to_back``, scratch, THREADS=4
+     - placement, quick global route with congestion allowed
+     - -0.143
+     - -0.1
+     -
+     - 774 tracks
+     -
+     -
+     - ``outline3-01.rst``
+   * - outline3-01, 3:1 outline, trial 1 (release)
+     - 22da428
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.732
+     - 0.0
+     - +0.013
+     - 0
+     - 0
+     - 685,881
+     - ``outline3-01.rst``
