@@ -656,3 +656,105 @@ worked through each of its changes.
        its row for RTL 1 at 115 MHz gives the release and layout commit of
        every release from 1.0 to 1.5.
      - the part table, its commits checked against the history
+
+Release 2.1
+-----------
+
+The plan for release 2.1 was read by a reviewer who had no part in it, against
+the requirements, the locked limits and the implementation of release 2.0.
+The cases were worked through the plan's first outline (3,477.12 x 1,156.68 um
+of core) and two ping arrangements, back to back on the centre line and
+facing each other 200 um from each bank's pin edge, so some figures differ
+from those of the outline that was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R43
+     - The tile script built the tiles, taps, trunks, ``scan_en`` taps and
+       spare keep-outs in the widest span of the core's height that no macro
+       covers. With the pings in the channel that is a band of about 170 um
+       (231.34 to 401.37 um back to back, 231.34 to 351.34 um facing), so the
+       four north taps would move from y = 867.51 um down to about 396 or
+       346 um, 470 to 520 um inside the south tiles. The north leaves would
+       then start 360 to 580 um from their tap, about 0.15 ns of latency and
+       the whole tile-mean budget, and the placement trial would already
+       carry the wrong taps.
+     - high
+     - ``channel_span`` in ``flow/tiles.tcl`` looks at the bank macros and
+       their halos only, so the channel is the span between the bank rows.
+       In the 4:1 outline that is the same span, and the released layouts do
+       not move. In the facing arrangement kept, no node, branch or tap
+       crosses a ping, so none had to move with its mirror.
+     - the floorplan check's items "taps inside their own tiles" and "clock
+       and ``scan_en`` cells off the macro halos", seen to fail on
+       ``tests/cases/def_faults_3to1/tap_in_other_tile.txt`` and
+       ``scan_en_tap_on_halo.txt``; the clock report's tile means (0.115 ns
+       at slow); the 4:1 layout digests in ``make signoff``
+   * - R44
+     - Facing each other 200 um from each bank's pin edge, the pings' pin
+       edges are 100.06 um apart and their halos leave 20.06 um, five rows.
+       That holds about 8,000 um2 of cells at the placement density, against
+       about 29,100 um2 for the ping store alone.
+     - medium
+     - The clearance is 175 um (``ping_clearance``). Facing pings then leave
+       73.84 um, 19 rows, between their halos, and 95 um of rows stay in
+       front of each bank, where its ``grid_bank`` and collar take about
+       28 um.
+     - the two arrangements at placement, with the region densities
+       (``runs/outline3-01.rst``); the floorplan check's item "ping buffers
+       clear of the bank pin edges", seen to fail on
+       ``ping_on_bank_pin_edge.txt``
+   * - R45
+     - A hub register that drives all eight banks is at best (2,692.64 +
+       774.0) / 2 = 1,733 um from its farthest bank pin, and only at the
+       strip's centre. A ping pair centred there pushes it 177 um (back to
+       back) or 227 um (facing) away, to 1.91 or 1.96 mm. That is no better
+       than the 4:1 outline's 1.94 mm, and the target of about 1.8 mm fails.
+     - medium
+     - Both arrangements stand west of the centre, centred on the H-tree's
+       west node, with their halos clear of the centre.
+       ``flow/hub_registers.tcl`` places the 65 registers that reach all
+       eight banks at the centre of their pins through global placement.
+       In the outline built the bound there is 1,744 um.
+     - the longest bank bus from a hub register on the routed layout,
+       1,763 um; setup slack at sign-off, +0.732 ns at worst with the bank
+       buses included
+   * - R46
+     - The released floorplan check holds ``ping0`` above ``ping1``, in R0
+       and MX, and the 4:1 die and core sizes. A back-to-back pair breaks
+       the orientation or the order, the failed check deletes the placed
+       database, and the trial stops at the place stage.
+     - low
+     - The check takes its outline, macro-row and ping items from a table of
+       levels. For the 3:1 level it holds the slot, the rows of four banks
+       and the facing pings that were kept.
+     - CI's floorplan check of each level with its broken inputs, 28 faults
+       on the 3:1 level (11 of its own and the 17 shared), each seen to fail
+   * - R47
+     - Sized at exactly 52%, the planned core (4,021,915 um2) holds the
+       base's routed cells and macros (2,091,526 um2) at 52.003%, above the
+       plan's own range of 51% to 52%, before the new placement adds a cell.
+     - low
+     - The core is 7,280 sites by 307 rows, 3,494.40 x 1,160.46 um, at 51.6%.
+       The die of 3,504.00 x 1,168.02 um lies inside the slot and the area
+       goal.
+     - the floorplan check's utilization on the final DEF, 51.27%; sign-off
+       ``goals`` on ``die_width_um``, ``die_height_um`` and ``die_area_um2``
+   * - R48
+     - The plan's 0.56 mm shorter trunk and H-tree is the difference in
+       width. The trunk shortens by about 245 um and the root-to-tap path by
+       about 418 um, and by 241 um where the root leaves a centred pair.
+     - low
+     - The specification derives the figures for the arrangement kept, a
+       trunk 238 um and a root-to-tap path 404 um shorter than the 4:1
+       outline's (section The 3:1 outline).
+     - the latency trace on the routed layout: trunk 1,673 um routed against
+       1,614 um designed, H-tree 1,600.5 um from the centre to every tap,
+       3,214.5 um from the root to a tap

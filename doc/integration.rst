@@ -40,6 +40,8 @@ integration-tables``), and the figures of the sign-off run are marked as
 such. The layout tables and the sign-off figures are those of the 115 MHz
 part of release 2.0, a layout of RTL 2 (section Parts), and the section on
 the 125 MHz grade gives those of the grade's layout of the same release.
+Release 2.1 keeps both layouts and adds the 115 MHz part in a 3:1 outline,
+whose figures are in section The 3:1 outline.
 
 The hand-off views are written by ``make views`` into
 ``build/sas_former/views``. The LEF and the three Liberty models are also
@@ -67,7 +69,7 @@ built:
    * - ``sas_former_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
      - the constraints of each mode, as the final layout was timed
 
-At release the MD5 sums of both grades' final DEF and GDS go into
+At release the MD5 sums of every level's final DEF and GDS go into
 ``views/layout_digests.txt``, and ``make signoff`` fails where a rebuilt layout
 differs from them, so a rebuild of the release that signs off has the
 released layout bit for bit.
@@ -787,13 +789,17 @@ Parts
 -----
 
 Releases 1.0 to 1.6 are built from the first RTL (RTL 1), ECO 1 apart.
-Release 2.0 is built from RTL 2, which adds ECO 1's change to ``ID`` and
-``DROP_COUNT`` and nothing else. Every part that has been built is in the
-table below. A release commit is the last commit of its release, and a
+Releases 2.0 and 2.1 are built from RTL 2, which adds ECO 1's change to
+``ID`` and ``DROP_COUNT`` and nothing else. Release 2.1 adds the 3:1 outline
+and keeps both layouts of release 2.0. Every part that has been built is in
+the table below. A release commit is the last commit of its release, and a
 checkout of it builds the release's layouts. A layout commit is the one whose
 layout inputs made the released layout, and no later commit of the release
-changed them. Each release's record (``runs/release-1.0.rst`` to
-``runs/release-1.6.rst``) shows a fresh clone rebuilding its layouts bit for
+changed them. Release 2.1 changed layout scripts either by level or where
+the 4:1 layouts come out the same, and its build of the two 4:1 levels is
+held to release 2.0's digests. Each release's record (``runs/release-1.0.rst``
+to ``runs/release-1.6.rst``, ``runs/release-2.0.rst`` and
+``runs/release-2.1.rst``) shows a fresh clone rebuilding its layouts bit for
 bit.
 
 .. list-table::
@@ -839,13 +845,22 @@ bit.
      - 0x15AF0001
      - as ECO 1
      - 115 MHz
-     - release 2.0: ``9856806`` (the release record), layout ``372fcc9``
+     - release 2.0: ``7b8e256``, layout ``372fcc9``, which release 2.1 also
+       rebuilds
    * - RTL 2, release 2.0
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 125 MHz
-     - release 2.0: ``9856806`` (the release record), layout ``372fcc9``
+     - release 2.0: ``7b8e256``, layout ``372fcc9``, which release 2.1 also
+       rebuilds
+   * - RTL 2 in the 3:1 outline, release 2.1
+     - 0x5A5F0002
+     - 0x15AF0001
+     - as ECO 1
+     - 115 MHz
+     - release 2.1: (release 2.1's last commit, given in
+       ``runs/release-2.1.rst``), layout ``22da428``
 
 The interface specification gives ``DROP_COUNT`` in full. Every part reads
 ``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells
@@ -853,7 +868,9 @@ RTL 1 from the rest. An ECO 1 part and an RTL 2 part at 115 MHz read the same
 ``ID`` and ``IDCODE`` and behave alike at their ports and registers, so the
 chip's own identification must tell them apart. They are
 different layouts, with their own timing views. The ECO 1 part's views are in
-``views/eco1`` of releases 1.5 and 1.6.
+``views/eco1`` of releases 1.5 and 1.6. The 3:1 part is the same RTL as the
+4:1 part at 115 MHz, so ``ID`` and ``IDCODE`` cannot tell these two apart
+either.
 
 Spare cells
 -----------
@@ -931,6 +948,191 @@ their sign-off runs and clock reports (``runs/rtl2-01.rst``).
 The grade's VDD drop, 16.4 mV at the same always-on trunk buffer, leaves the
 chip's VDD grid 3.5 mV of the 24 mV budget at 1.25 times, against 5.0 mV for
 the 115 MHz part.
+
+The 3:1 outline
+---------------
+
+Release 2.1 adds the 115 MHz part in a strip three times as long as it is
+tall, ``sas_former_3to1``, for a chip whose slot takes at most 3,515 x
+1,172 um. It is the same RTL (RTL 2) with the same ports, clocks, supplies,
+port budgets, spare rules and test protocol as the 115 MHz part. The outline,
+the macro places, the regions, the pins and the tap positions are its own.
+Its views are written by ``make views LEVEL=sas_former_3to1`` into
+``build/sas_former_3to1/views``, and its LEF and Liberty models are committed
+in ``views/3to1``. Note that this LEF and these models name the cell
+``sas_former``, as the 4:1 part's do, so the chip must take every view of the
+3:1 part from ``views/3to1`` and mix none with the 4:1 views. The figures
+below come from the layout of commit 22da428, its sign-off run and its clock
+report (``runs/outline3-01.rst``), and the tables from its final DEF through
+``doc/integration_tables.py``.
+
+.. image:: ../runs/outline3_routed.png
+   :alt: Routed 3:1 outline, four banks along each long edge and the two ping buffers facing each other in the channel
+   :width: 100%
+
+.. list-table:: Outline of the 3:1 part
+   :header-rows: 1
+
+   * - lower left (um)
+     - upper right (um)
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - 0.00, 0.00
+     - 3,504.00, 1,168.02
+     - 3,504.00
+     - 1,168.02
+     - 4,092,742
+
+The core is 3,494.40 x 1,160.46 um at (4.80, 3.78) um, 7,280 sites by 307
+rows. Each long edge carries four banks with their pins towards the channel,
+and the two ping buffers stand in the channel west of the centre, facing each
+other across the ping store.
+
+.. list-table:: SRAM macros of the 3:1 part, north row first
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+   * - ``gen_bank[0..3].u_bank.u_sram.u_macro``
+     - x = 4.80, 907.68, 1,811.04 and 2,714.40; y = 972.90
+     - R0
+   * - ``u_ping_store.gen_ping[0].u_ping.u_macro``
+     - 526.56, 660.93
+     - R0
+   * - ``u_ping_store.gen_ping[1].u_ping.u_macro``
+     - 526.56, 370.12
+     - MX
+   * - ``gen_bank[4..7].u_bank.u_sram.u_macro``
+     - x = 4.80, 907.68, 1,811.04 and 2,714.40; y = 3.78
+     - MX
+
+.. list-table:: Always-on regions of the 3:1 part
+   :header-rows: 1
+
+   * - region
+     - lower left (um)
+     - upper right (um)
+     - width (um)
+     - height (um)
+   * - ``aon_west``
+     - 4.80, 238.14
+     - 127.68, 926.10
+     - 122.88
+     - 687.96
+   * - ``aon_corridor``
+     - 127.68, 578.34
+     - 3,459.36, 585.90
+     - 3,331.68
+     - 7.56
+   * - ``aon_east``
+     - 3,459.36, 532.98
+     - 3,499.20, 631.26
+     - 39.84
+     - 98.28
+
+Pins
+~~~~
+
+The signal pins stand on the west and east edges, as on the 4:1 part, but at
+places of their own. The level's first floorplan placed them from its
+netlist and they are frozen in ``flow/pins_3to1.tcl``, so the 3:1 part does
+not fit the 4:1 part's place in a chip, nor the 4:1 part the 3:1 part's. The
+201 west pins stand across the west region's mouth, with their centres from
+y = 238.56 to 925.26 um, and the 36 image pins beside the east region, from
+y = 533.40 to 577.50 um. Every pin is a Metal3 rectangle 0.20 um along its
+edge and 0.72 um deep. The LEF in ``views/3to1`` gives each pin's place.
+
+Supply taps and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The taps keep the pattern and sizes of the 4:1 part, with the VSS and VDD_SW
+taps at sixths of the core width. The VDD straps from the two west taps cross
+``u_bank[0]`` and ``u_bank[4]`` without vias, and nothing is drawn on
+TopMetal2.
+
+.. list-table:: Supply taps of the 3:1 part, west to east, on the north and south edges
+   :header-rows: 1
+
+   * - rail
+     - layer
+     - centre x (um)
+     - width (um)
+     - depth from the edge (um)
+   * - ``VDD``
+     - TopMetal1
+     - 35.52, 96.96
+     - 10.00
+     - 10.00
+   * - ``VSS``
+     - TopMetal1
+     - 587.20, 1,752.00, 2,916.80
+     - 30.00
+     - 10.00
+   * - ``VDD_SW``
+     - TopMetal1
+     - 1,169.60, 2,334.40
+     - 30.00
+     - 10.00
+
+Sign-off measured the drop in the same window as for the 4:1 part, at
+67.9 mW. The worst VDD point is again the always-on trunk's buffer on the
+corridor, which now stands about 1.65 mm from the VDD taps, and VDD leaves
+the chip's grid 8.0 mV of the 24 mV budget at 1.25 times, against 5.0 mV for
+the 4:1 part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block drop at full-rate gridding (sign-off)
+     - left to the chip's grid at 1.25 times
+   * - VDD
+     - 12.8 mV (1.065%)
+     - 8.0 mV
+   * - VDD_SW
+     - 3.28 mV (0.273%)
+     - 19.9 mV
+   * - VSS
+     - 3.67 mV (0.306%)
+     - 19.4 mV
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The 3:1 part has the 115 MHz part's constraints, periods, uncertainties and
+port budgets. Its clock reaches the registers about 0.1 ns earlier than the
+4:1 part's at slow, so a chip that balances its clock to the block's latency
+must take the figures of this part's Liberty models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3:1 part
+     - 4:1 part at 115 MHz
+   * - setup slack in func and mbist, slow
+     - +0.732 ns
+     - +0.905 ns
+   * - hold slack, fast and slow
+     - +0.013 ns and +0.027 ns
+     - +0.019 ns and +0.048 ns
+   * - mean ``clk`` latency at the registers, slow and fast (clock report)
+     - 2.302 and 0.960 ns
+     - 2.402 and 0.999 ns
+   * - total power in the workload's scatter window, clock network power
+     - 67.9 mW, 9.33 mW
+     - 68.4 mW, 9.51 mW
+   * - scan chains
+     - 24, longest 259, 5,755 flops
+     - 24, longest 259, 5,755 flops
+   * - spares
+     - 42 clusters, 936 cells, 1.53% of the cell area
+     - 42 clusters, 936 cells, 1.50%
+   * - pings a second, at 2,220 cycles a ping
+     - about 51,800
+     - about 51,800
 
 Not checked at block level
 --------------------------
