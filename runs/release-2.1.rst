@@ -98,7 +98,10 @@ CI
 
 ``.ci/run`` in fresh clones without the locked files, as ``env -i
 HOME=<empty folder> PATH=...``: on commit ef57994, 18 passed, 0 failed, exit
-0, in 12 min 57 s, beside the fresh-clone build. The runs are the
+0, in 12 min 57 s, beside the fresh-clone build; on commit 551fc23, the
+release record, 18 passed, 0 failed, exit 0, in 12 min 1 s. Release 2.1's release
+commit is the one that adds this line (``git log -1 --
+runs/release-2.1.rst``). The runs are the
 lock (not applicable without the locked files), design, bench, mutants and
 coverage of the 115 MHz level, the ``cfg_regs`` unit bench, the lock, design
 and bench of the grade, the 115 MHz placement with its netlist and placed DEF
