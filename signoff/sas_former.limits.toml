@@ -111,3 +111,14 @@ max = 3072
 [[goal]]
 figure = "die_area_um2"
 max = 4114950
+
+# Power in the scatter window of the workload, at the typical corner: at
+# least 8% below the 68.37 mW of the RTL 2 layout, and clock network power
+# 20% below the 10.07 mW of the first designed-tree release.
+[[goal]]
+figure = "power_mw"
+max = 62.9
+
+[[goal]]
+figure = "clock_power_mw"
+max = 8.06

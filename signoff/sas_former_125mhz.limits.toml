@@ -111,3 +111,15 @@ max = 3072
 [[goal]]
 figure = "die_area_um2"
 max = 4114950
+
+# Power in the scatter window of the workload, at the typical corner: at
+# least 8% below the 74.17 mW of the RTL 2 layout, and clock network power
+# at the 115 MHz part's 8.06 mW scaled to 125 MHz. 8.06 mW is 20% below the
+# 10.07 mW of the first designed-tree release.
+[[goal]]
+figure = "power_mw"
+max = 68.2
+
+[[goal]]
+figure = "clock_power_mw"
+max = 8.76

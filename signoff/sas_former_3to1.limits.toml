@@ -119,3 +119,14 @@ max = 3515
 [[goal]]
 figure = "die_height_um"
 max = 1172
+
+# Power in the scatter window of the workload, at the typical corner: at
+# least 8% below the 67.91 mW of the RTL 2 layout, and clock network power
+# 20% below the 10.07 mW of the first designed-tree release.
+[[goal]]
+figure = "power_mw"
+max = 62.4
+
+[[goal]]
+figure = "clock_power_mw"
+max = 8.06
