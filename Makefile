@@ -129,6 +129,7 @@ include verify/scan.mk
 include verify/verify.mk
 include verify/capture.mk
 include doc/doc.mk
+include flow/power.mk
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan,scan_swap,$(BUILD)/floorplan/floorplan.odb))
