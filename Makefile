@@ -130,6 +130,7 @@ include verify/verify.mk
 include verify/capture.mk
 include doc/doc.mk
 include flow/power.mk
+include flow/trial_power.mk
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan,scan_swap,$(BUILD)/floorplan/floorplan.odb))
