@@ -41,3 +41,7 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
 # Unit benches
 VERILATOR = verilator
+
+# The power trials' simulations take the thread count of the layout runs, since the simulator takes every
+# core by default.
+POWER_SIM_ARGS ?= --threads $(THREADS) --build-threads $(THREADS)
