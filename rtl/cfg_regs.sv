@@ -74,6 +74,8 @@ module cfg_regs (
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  localparam logic [15:0] GRID_SCALE_RESET = 16'h1000;
+
   logic        write_address_full;
   logic [9:0]  write_word;
   logic        write_data_full;
@@ -93,7 +95,6 @@ module cfg_regs (
   logic        bvalid_next;
   logic        rvalid_next;
 
-  logic [31:0] byte_mask;
   logic [31:0] read_value;
   logic        read_mapped;
   logic        write_mapped;
@@ -108,6 +109,36 @@ module cfg_regs (
   logic [15:0] drop_count;
   logic [1:0]  irq_clear;
   logic        drop_clear;
+
+  logic        in_reset;
+
+  logic        write_word_clk;
+  logic        write_data_clk;
+  logic        read_word_clk;
+  logic        read_response_clk;
+  logic        write_response_clk;
+
+  logic        ctrl_enable_load;
+  logic        irq_enable_load;
+  logic        pwr_ctrl_load;
+  logic [1:0]  grid_scale_load;
+  logic [3:0]  origin_x_load;
+  logic [3:0]  origin_y_load;
+  logic        bin_first_load;
+  logic        bin_last_load;
+  logic        frame_len_load;
+  logic        out_shift_load;
+
+  logic        ctrl_enable_clk;
+  logic        irq_enable_clk;
+  logic        pwr_ctrl_clk;
+  logic [1:0]  grid_scale_clk;
+  logic [3:0]  origin_x_clk;
+  logic [3:0]  origin_y_clk;
+  logic        bin_first_clk;
+  logic        bin_last_clk;
+  logic        frame_len_clk;
+  logic        out_shift_clk;
 
   // Handshakes
   assign aw_taken = cfg_awvalid && cfg_awready;
@@ -146,26 +177,59 @@ module cfg_regs (
     end
   end
 
+  // Gates in reset
+  // Every gate below also opens while rst_n is asserted, so that its registers
+  // are clocked in reset like the rest of the block. In simulation from a
+  // random start, a register whose reset net starts low sees no edge and keeps
+  // its start value until its clock runs in reset.
+  assign in_reset = !rst_n;
+
   // Captured addresses and data
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each group loads behind a gate that its handshake opens.
+  clock_gate u_gate_write_word (
+    .clk_in      (clk),
+    .enable      (aw_taken || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (write_word_clk)
+  );
+
+  clock_gate u_gate_write_data (
+    .clk_in      (clk),
+    .enable      (w_taken || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (write_data_clk)
+  );
+
+  clock_gate u_gate_read_word (
+    .clk_in      (clk),
+    .enable      (ar_taken || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (read_word_clk)
+  );
+
+  always_ff @(posedge write_word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_word   <= '0;
+      write_word <= '0;
+    end else begin
+      write_word <= cfg_awaddr[11:2];
+    end
+  end
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_data   <= '0;
       write_strobe <= '0;
-      read_word    <= '0;
     end else begin
-      if (aw_taken) begin
-        write_word <= cfg_awaddr[11:2];
-      end
+      write_data   <= cfg_wdata;
+      write_strobe <= cfg_wstrb;
+    end
+  end
 
-      if (w_taken) begin
-        write_data   <= cfg_wdata;
-        write_strobe <= cfg_wstrb;
-      end
-
-      if (ar_taken) begin
-        read_word <= cfg_araddr[11:2];
-      end
+  always_ff @(posedge read_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= cfg_araddr[11:2];
     end
   end
 
@@ -185,10 +249,6 @@ module cfg_regs (
   end
 
   // Write decode
-  for (genvar i = 0; i < 4; i++) begin : gen_byte_mask
-    assign byte_mask[8*i +: 8] = {8{write_strobe[i]}};
-  end
-
   always_comb begin
     case (write_word)
       WORD_ID, WORD_CTRL, WORD_STATUS, WORD_IRQ_STATUS, WORD_IRQ_ENABLE,
@@ -199,75 +259,186 @@ module cfg_regs (
     endcase
   end
 
-  assign irq_clear = (write_now && write_word == WORD_IRQ_STATUS) ? (write_data[1:0] & byte_mask[1:0]) : 2'b00;
+  assign irq_clear = (write_now && write_word == WORD_IRQ_STATUS) ? (write_data[1:0] & {2{write_strobe[0]}}) : 2'b00;
 
   // Any write to DROP_COUNT clears it, whatever its strobes.
   assign drop_clear = write_now && write_word == WORD_DROP_COUNT;
 
   // Read/write registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each byte lane that a write strobe selects loads behind a gate of its own,
+  // so a lane whose strobe is low keeps its value with its clock stopped.
+  assign ctrl_enable_load = write_now && write_word == WORD_CTRL && write_strobe[0];
+  assign irq_enable_load  = write_now && write_word == WORD_IRQ_ENABLE && write_strobe[0];
+  assign pwr_ctrl_load    = write_now && write_word == WORD_PWR_CTRL && write_strobe[0];
+  assign bin_first_load   = write_now && write_word == WORD_BIN_RANGE && write_strobe[0];
+  assign bin_last_load    = write_now && write_word == WORD_BIN_RANGE && write_strobe[1];
+  assign frame_len_load   = write_now && write_word == WORD_FRAME_LEN && write_strobe[0];
+  assign out_shift_load   = write_now && write_word == WORD_OUT_SHIFT && write_strobe[0];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_origin_load
+    assign origin_x_load[lane] = write_now && write_word == WORD_ORIGIN_X && write_strobe[lane];
+    assign origin_y_load[lane] = write_now && write_word == WORD_ORIGIN_Y && write_strobe[lane];
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_grid_scale_load
+    assign grid_scale_load[lane] = write_now && write_word == WORD_GRID_SCALE && write_strobe[lane];
+  end
+
+  clock_gate u_gate_ctrl_enable (
+    .clk_in      (clk),
+    .enable      (ctrl_enable_load || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (ctrl_enable_clk)
+  );
+
+  clock_gate u_gate_irq_enable (
+    .clk_in      (clk),
+    .enable      (irq_enable_load || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (irq_enable_clk)
+  );
+
+  clock_gate u_gate_pwr_ctrl (
+    .clk_in      (clk),
+    .enable      (pwr_ctrl_load || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (pwr_ctrl_clk)
+  );
+
+  clock_gate u_gate_bin_first (
+    .clk_in      (clk),
+    .enable      (bin_first_load || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (bin_first_clk)
+  );
+
+  clock_gate u_gate_bin_last (
+    .clk_in      (clk),
+    .enable      (bin_last_load || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (bin_last_clk)
+  );
+
+  clock_gate u_gate_frame_len (
+    .clk_in      (clk),
+    .enable      (frame_len_load || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (frame_len_clk)
+  );
+
+  clock_gate u_gate_out_shift (
+    .clk_in      (clk),
+    .enable      (out_shift_load || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (out_shift_clk)
+  );
+
+  always_ff @(posedge ctrl_enable_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
-      irq_enable  <= '0;
-      pwr_iso     <= 1'b1;
-      pwr_sw_rst  <= 1'b1;
-      pwr_hold    <= 1'b1;
-      grid_scale  <= 16'h1000;
-      origin_x    <= '0;
-      origin_y    <= '0;
-      bin_first   <= 8'h00;
-      bin_last    <= 8'hFF;
-      frame_len   <= 8'd3;
-      out_shift   <= '0;
-    end else if (write_now) begin
-      case (write_word)
-        WORD_CTRL: begin
-          if (write_strobe[0]) begin
-            ctrl_enable <= write_data[0];
-          end
-        end
-        WORD_IRQ_ENABLE: begin
-          if (write_strobe[0]) begin
-            irq_enable <= write_data[1:0];
-          end
-        end
-        WORD_PWR_CTRL: begin
-          if (write_strobe[0]) begin
-            pwr_iso    <= write_data[0];
-            pwr_sw_rst <= write_data[1];
-            pwr_hold   <= write_data[2];
-          end
-        end
-        WORD_GRID_SCALE: begin
-          grid_scale <= (grid_scale & ~byte_mask[15:0]) | (write_data[15:0] & byte_mask[15:0]);
-        end
-        WORD_ORIGIN_X: begin
-          origin_x <= (origin_x & ~byte_mask) | (write_data & byte_mask);
-        end
-        WORD_ORIGIN_Y: begin
-          origin_y <= (origin_y & ~byte_mask) | (write_data & byte_mask);
-        end
-        WORD_BIN_RANGE: begin
-          if (write_strobe[0]) begin
-            bin_first <= write_data[7:0];
-          end
-          if (write_strobe[1]) begin
-            bin_last  <= write_data[15:8];
-          end
-        end
-        WORD_FRAME_LEN: begin
-          if (write_strobe[0]) begin
-            frame_len <= write_data[7:0];
-          end
-        end
-        WORD_OUT_SHIFT: begin
-          if (write_strobe[0]) begin
-            out_shift <= write_data[3:0];
-          end
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      ctrl_enable <= write_data[0];
+    end
+  end
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else begin
+      irq_enable <= write_data[1:0];
+    end
+  end
+
+  always_ff @(posedge pwr_ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pwr_iso    <= 1'b1;
+      pwr_sw_rst <= 1'b1;
+      pwr_hold   <= 1'b1;
+    end else begin
+      pwr_iso    <= write_data[0];
+      pwr_sw_rst <= write_data[1];
+      pwr_hold   <= write_data[2];
+    end
+  end
+
+  always_ff @(posedge bin_first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_first <= 8'h00;
+    end else begin
+      bin_first <= write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge bin_last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_last <= 8'hFF;
+    end else begin
+      bin_last <= write_data[15:8];
+    end
+  end
+
+  always_ff @(posedge frame_len_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_len <= 8'd3;
+    end else begin
+      frame_len <= write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge out_shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_shift <= '0;
+    end else begin
+      out_shift <= write_data[3:0];
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_origin
+    clock_gate u_gate_origin_x (
+      .clk_in      (clk),
+      .enable      (origin_x_load[lane] || in_reset),
+      .test_enable (1'b0),  // scan stitching connects scan_en here
+      .clk_out     (origin_x_clk[lane])
+    );
+
+    clock_gate u_gate_origin_y (
+      .clk_in      (clk),
+      .enable      (origin_y_load[lane] || in_reset),
+      .test_enable (1'b0),  // scan stitching connects scan_en here
+      .clk_out     (origin_y_clk[lane])
+    );
+
+    always_ff @(posedge origin_x_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        origin_x[8*lane +: 8] <= '0;
+      end else begin
+        origin_x[8*lane +: 8] <= write_data[8*lane +: 8];
+      end
+    end
+
+    always_ff @(posedge origin_y_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        origin_y[8*lane +: 8] <= '0;
+      end else begin
+        origin_y[8*lane +: 8] <= write_data[8*lane +: 8];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_grid_scale
+    clock_gate u_gate_grid_scale (
+      .clk_in      (clk),
+      .enable      (grid_scale_load[lane] || in_reset),
+      .test_enable (1'b0),  // scan stitching connects scan_en here
+      .clk_out     (grid_scale_clk[lane])
+    );
+
+    always_ff @(posedge grid_scale_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        grid_scale[8*lane +: 8] <= GRID_SCALE_RESET[8*lane +: 8];
+      end else begin
+        grid_scale[8*lane +: 8] <= write_data[8*lane +: 8];
+      end
     end
   end
 
@@ -323,20 +494,35 @@ module cfg_regs (
   end
 
   // Responses
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_read_response (
+    .clk_in      (clk),
+    .enable      (read_now || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (read_response_clk)
+  );
+
+  clock_gate u_gate_write_response (
+    .clk_in      (clk),
+    .enable      (write_now || in_reset),
+    .test_enable (1'b0),  // scan stitching connects scan_en here
+    .clk_out     (write_response_clk)
+  );
+
+  always_ff @(posedge read_response_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
       cfg_rresp <= RESP_OKAY;
+    end else begin
+      cfg_rdata <= read_value;
+      cfg_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+    end
+  end
+
+  always_ff @(posedge write_response_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_bresp <= RESP_OKAY;
     end else begin
-      if (read_now) begin
-        cfg_rdata <= read_value;
-        cfg_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-      end
-
-      if (write_now) begin
-        cfg_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
-      end
+      cfg_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

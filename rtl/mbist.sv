@@ -42,6 +42,7 @@ module mbist (
   logic       second_operation;
   logic [3:0] drain_count;
   logic       draining;
+  logic       collar_enable;
 
   logic       two_operations;
   logic       operation_read;
@@ -57,7 +58,13 @@ module mbist (
 
   logic [9:0] collar_fail;
 
+  logic       reload;
+  logic       sequencer_enable;
+  logic       sequencer_clk;
+
   // Release marker
+  // It stays on the free-running clock, so that it is clocked in reset and is
+  // sure to be low in the first cycle after reset, which the reload relies on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
@@ -66,14 +73,37 @@ module mbist (
     end
   end
 
+  // Reload after reset
+  // In the first cycle after reset, with bist_en still low, the gates open and
+  // every register behind them loads its reset value, or takes a start as
+  // before. From the reset state that is what it would load anyway. It matters
+  // in simulation from a random start, where a register whose reset net starts
+  // low sees no edge, and its closed gate keeps it from being clocked in reset.
+  assign reload = rst_n && !bist_en;
+
+  // Sequencer clock
+  // The gate opens for a start and stays open through the run and its drain.
+  // Every term is low in reset, so the gate stays closed in the functional mode.
+  assign sequencer_enable = start || running || draining || reload;
+
+  clock_gate u_gate (
+    .clk_in      (clk),
+    .enable      (sequencer_enable),
+    .test_enable (1'b0),  // scan stitching connects the switched scan_en here
+    .clk_out     (sequencer_clk)
+  );
+
   // Operation of the current cycle
   assign two_operations         = (element != 3'd0) && (element != LAST_ELEMENT);
   assign operation_read         = (element != 3'd0) && !second_operation;
   assign last_operation_of_step = !two_operations || second_operation;
 
   // Sequencer
-  // A start during a run is ignored.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A start during a run is ignored. The collars' gates open with the start
+  // and close with done, which comes DRAIN_CYCLES after the last read and so
+  // after its compare has reached the collar's fail register (six cycles for
+  // a bank collar) and the fail register here (seven).
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       running          <= 1'b0;
       element          <= '0;
@@ -82,6 +112,16 @@ module mbist (
       draining         <= 1'b0;
       drain_count      <= '0;
       done             <= 1'b0;
+      collar_enable    <= 1'b0;
+    end else if (reload) begin
+      running          <= start;
+      element          <= '0;
+      step             <= '0;
+      second_operation <= 1'b0;
+      draining         <= 1'b0;
+      drain_count      <= '0;
+      done             <= 1'b0;
+      collar_enable    <= start;
     end else begin
       if (start && !running && !draining) begin
         running          <= 1'b1;
@@ -89,6 +129,7 @@ module mbist (
         step             <= '0;
         second_operation <= 1'b0;
         done             <= 1'b0;
+        collar_enable    <= 1'b1;
       end else if (running) begin
         if (!last_operation_of_step) begin
           second_operation <= 1'b1;
@@ -112,8 +153,9 @@ module mbist (
         drain_count <= drain_count - 4'd1;
 
         if (drain_count == 4'd1) begin
-          draining <= 1'b0;
-          done     <= 1'b1;
+          draining      <= 1'b0;
+          done          <= 1'b1;
+          collar_enable <= 1'b0;
         end
       end
     end
@@ -121,9 +163,17 @@ module mbist (
 
   // Command to the collars
   // The read data value is the complement of what the element writes.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_clear  <= 1'b0;
+      seq_write  <= 1'b0;
+      seq_read   <= 1'b0;
+      seq_down   <= 1'b0;
+      seq_repeat <= 1'b0;
+      seq_data   <= 1'b0;
+      seq_step   <= '0;
+    end else if (reload) begin
+      seq_clear  <= start;
       seq_write  <= 1'b0;
       seq_read   <= 1'b0;
       seq_down   <= 1'b0;
@@ -151,6 +201,8 @@ module mbist (
     ) u_collar (
       .clk           (clk),
       .rst_n         (rst_n),
+      .bist_en       (bist_en),
+      .clock_enable  (collar_enable),
       .seq_clear     (seq_clear),
       .seq_write     (seq_write),
       .seq_read      (seq_read),
@@ -183,6 +235,8 @@ module mbist (
     ) u_collar (
       .clk           (clk),
       .rst_n         (rst_n),
+      .bist_en       (bist_en),
+      .clock_enable  (collar_enable),
       .seq_clear     (seq_clear),
       .seq_write     (seq_write),
       .seq_read      (seq_read),
@@ -207,8 +261,10 @@ module mbist (
   end
 
   // Fail register at the hub
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
+      fail <= '0;
+    end else if (reload) begin
       fail <= '0;
     end else begin
       fail <= collar_fail;

@@ -2,7 +2,8 @@
 // It registers the sequencer's command next to the macro, turns it into the
 // macro's BIST pins, and compares the read data in the cycle after each read,
 // or READ_DELAY cycles later where the data passes registers on its way.
-// A mismatch sets the sticky fail bit until the next start.
+// A mismatch sets the sticky fail bit until the next start. The registers sit
+// behind a gate of their own, which the sequencer opens from a start until done.
 
 module mbist_collar #(
   parameter int ADDR_WIDTH = 9,
@@ -12,6 +13,8 @@ module mbist_collar #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  bist_en,
+  input  logic                  clock_enable,
 
   input  logic                  seq_clear,
   input  logic                  seq_write,
@@ -66,9 +69,35 @@ module mbist_collar #(
   logic [GROUPS-1:0]     mismatch_a;
   logic [GROUPS-1:0]     mismatch_b;
 
+  logic                  reload;
+  logic                  gate_enable;
+  logic                  collar_clk;
+
+  // Collar clock
+  // The run's enable comes straight from a register of the sequencer. The gate
+  // also opens in the first cycle after reset, in which every register here
+  // takes its reset value again, as the sequencer's do.
+  assign reload      = rst_n && !bist_en;
+  assign gate_enable = clock_enable || reload;
+
+  clock_gate u_gate (
+    .clk_in      (clk),
+    .enable      (gate_enable),
+    .test_enable (1'b0),  // scan stitching connects the switched scan_en here
+    .clk_out     (collar_clk)
+  );
+
   // Command register at the macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
+      cmd_clear  <= 1'b0;
+      cmd_write  <= 1'b0;
+      cmd_read   <= 1'b0;
+      cmd_down   <= 1'b0;
+      cmd_repeat <= 1'b0;
+      cmd_data   <= 1'b0;
+      cmd_step   <= '0;
+    end else if (reload) begin
       cmd_clear  <= 1'b0;
       cmd_write  <= 1'b0;
       cmd_read   <= 1'b0;
@@ -93,8 +122,15 @@ module mbist_collar #(
   assign address  = cmd_down ? ~cmd_step[ADDR_WIDTH-1:0] : cmd_step[ADDR_WIDTH-1:0];
 
   // BIST pin registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pin_enable  <= 1'b0;
+      pin_write   <= 1'b0;
+      pin_read    <= 1'b0;
+      pin_b_read  <= 1'b0;
+      pin_address <= '0;
+      pin_data    <= 1'b0;
+    end else if (reload) begin
       pin_enable  <= 1'b0;
       pin_write   <= 1'b0;
       pin_read    <= 1'b0;
@@ -111,7 +147,7 @@ module mbist_collar #(
     end
   end
 
-  no_read_with_write: assert property (@(posedge clk) disable iff (!rst_n) !(pin_write && pin_read));
+  no_read_with_write: assert property (@(posedge clk) disable iff (!rst_n || !bist_en) !(pin_write && pin_read));
 
   assign bist_a_enable = pin_enable;
   assign bist_a_write  = pin_write;
@@ -131,8 +167,12 @@ module mbist_collar #(
   assign data_delayed[0] = pin_data;
 
   for (genvar stage = 1; stage <= READ_DELAY; stage++) begin : gen_delay
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge collar_clk or negedge rst_n) begin
       if (!rst_n) begin
+        read_delayed[stage] <= 1'b0;
+        b_read_delayed[stage] <= 1'b0;
+        data_delayed[stage] <= 1'b0;
+      end else if (reload) begin
         read_delayed[stage] <= 1'b0;
         b_read_delayed[stage] <= 1'b0;
         data_delayed[stage] <= 1'b0;
@@ -147,8 +187,15 @@ module mbist_collar #(
   // Compare
   // The macro output arrives late in its cycle, so only an XOR and a
   // four-bit OR sit before the first register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
+      check_a    <= 1'b0;
+      check_b    <= 1'b0;
+      expected   <= 1'b0;
+      mismatch_a <= '0;
+      mismatch_b <= '0;
+      fail       <= 1'b0;
+    end else if (reload) begin
       check_a    <= 1'b0;
       check_b    <= 1'b0;
       expected   <= 1'b0;
