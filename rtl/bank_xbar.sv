@@ -104,9 +104,22 @@ module bank_xbar (
   end
 
   // Write data of the engine and the clear
+  // Both stages load only with the write command that the data belongs to. The clear
+  // takes its zeros through the owner select here, so it never writes a word that the
+  // engine left behind.
   logic [63:0] write_data_first;
   logic [63:0] write_data_second;
   logic [3:0]  write_due;
+  logic        write_issued;
+  logic [3:0]  write_arriving;
+
+  assign write_issued = |(next_valid & next_write);
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      write_arriving[c] = (bank_cmd_valid[c] & bank_cmd_write[c]) | (bank_cmd_valid[c+4] & bank_cmd_write[c+4]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,11 +127,13 @@ module bank_xbar (
       write_data_second <= '0;
       write_due <= '0;
     end else begin
-      write_data_first <= (owner == OWNER_ENGINE) ? wr_data : '0;
-      write_data_second <= write_data_first;
-      for (int c = 0; c < 4; c++) begin
-        write_due[c] <= (bank_cmd_valid[c] & bank_cmd_write[c]) | (bank_cmd_valid[c+4] & bank_cmd_write[c+4]);
+      if (write_issued) begin
+        write_data_first <= (owner == OWNER_ENGINE) ? wr_data : '0;
       end
+      if (|write_arriving) begin
+        write_data_second <= write_data_first;
+      end
+      write_due <= write_arriving;
     end
   end
 
@@ -132,11 +147,26 @@ module bank_xbar (
   end
 
   // Hub read registers
+  // A word loads only in the cycle after its bank's read register took a read,
+  // three cycles after the read command left here, so every user finds its own
+  // read at R + 5. BIST reads are compared at the bank and never load it.
+  logic [7:0] read_pending [1:3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int k = 1; k <= 3; k++) begin
+        read_pending[k] <= '0;
+      end
       bank_rdata <= '0;
     end else begin
-      bank_rdata <= bank_rd_data;
+      read_pending[1] <= bank_cmd_valid & ~bank_cmd_write;
+      read_pending[2] <= read_pending[1];
+      read_pending[3] <= read_pending[2];
+      for (int b = 0; b < 8; b++) begin
+        if (read_pending[3][b]) begin
+          bank_rdata[64*b +: 64] <= bank_rd_data[64*b +: 64];
+        end
+      end
     end
   end
 

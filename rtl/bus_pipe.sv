@@ -1,7 +1,10 @@
 // Pipeline registers on a long bus
 module bus_pipe #(
   parameter int WIDTH = 1,
-  parameter int STAGES = 1
+  parameter int STAGES = 1,
+  // Bits that are read only while bit 0 (the valid) is set. They load only with their
+  // valid, so that synthesis can stop their clock while the bus is idle.
+  parameter logic [WIDTH-1:0] PAYLOAD = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,9 +20,17 @@ module bus_pipe #(
         stage[i] <= '0;
       end
     end else begin
-      stage[0] <= data_in;
+      for (int j = 0; j < WIDTH; j++) begin
+        if (!PAYLOAD[j] || data_in[0]) begin
+          stage[0][j] <= data_in[j];
+        end
+      end
       for (int i = 1; i < STAGES; i++) begin
-        stage[i] <= stage[i-1];
+        for (int j = 0; j < WIDTH; j++) begin
+          if (!PAYLOAD[j] || stage[i-1][0]) begin
+            stage[i][j] <= stage[i-1][j];
+          end
+        end
       end
     end
   end

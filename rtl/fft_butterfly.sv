@@ -81,6 +81,12 @@ module fft_butterfly (
   endfunction
 
   // Input register
+  // The swap and twiddle of a butterfly are read only from its first point, so
+  // they load only with that point's marker.
+  logic first_arrives;
+
+  assign first_arrives = in_valid && in_first;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_point <= '0;
@@ -89,9 +95,11 @@ module fft_butterfly (
       marker <= '0;
     end else begin
       in_point <= in_data;
-      in_point_swap <= in_swap;
-      in_point_twiddle <= in_twiddle;
-      marker <= {marker[6:1], in_valid && in_first};
+      if (first_arrives) begin
+        in_point_swap <= in_swap;
+        in_point_twiddle <= in_twiddle;
+      end
+      marker <= {marker[6:1], first_arrives};
     end
   end
 

@@ -89,6 +89,10 @@ module fft_engine (
   assign rd_addr = req_addr;
 
   // Request history
+  // The bank and the stages that only the image transform reaches (address past
+  // the ping delay, tags past the ping latency) shift only in grid_mode and hold
+  // through ping transforms. grid_mode lasts until the last grid write request
+  // has left, so every grid request keeps its own bank, address and tags.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k <= GRID_DELAY; k++) begin
@@ -105,22 +109,37 @@ module fft_engine (
     end else begin
       past_ping[1] <= req_ping;
       past_grid[1] <= req_grid;
-      past_bank[1] <= req_bank;
       past_addr[1] <= req_addr;
       for (int k = 2; k <= GRID_DELAY; k++) begin
         past_ping[k] <= past_ping[k - 1];
         past_grid[k] <= past_grid[k - 1];
-        past_bank[k] <= past_bank[k - 1];
+      end
+      for (int k = 2; k <= PING_DELAY; k++) begin
         past_addr[k] <= past_addr[k - 1];
       end
 
       past_first[1] <= req_first;
       past_swap[1] <= req_swap;
       past_twiddle[1] <= req_twiddle;
-      for (int k = 2; k <= GRID_LATENCY; k++) begin
+      for (int k = 2; k <= PING_LATENCY; k++) begin
         past_first[k] <= past_first[k - 1];
         past_swap[k] <= past_swap[k - 1];
         past_twiddle[k] <= past_twiddle[k - 1];
+      end
+
+      if (grid_mode) begin
+        past_bank[1] <= req_bank;
+        for (int k = 2; k <= GRID_DELAY; k++) begin
+          past_bank[k] <= past_bank[k - 1];
+        end
+        for (int k = PING_DELAY + 1; k <= GRID_DELAY; k++) begin
+          past_addr[k] <= past_addr[k - 1];
+        end
+        for (int k = PING_LATENCY + 1; k <= GRID_LATENCY; k++) begin
+          past_first[k] <= past_first[k - 1];
+          past_swap[k] <= past_swap[k - 1];
+          past_twiddle[k] <= past_twiddle[k - 1];
+        end
       end
     end
   end

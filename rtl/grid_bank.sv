@@ -25,6 +25,8 @@ module grid_bank (
 );
 
   // Command register
+  // The command bits load every cycle, so that no command is ever taken twice. The
+  // address loads only with cmd_valid, which lets synthesis gate its clock.
   logic       command_valid;
   logic       command_write;
   logic       command_rmw;
@@ -40,13 +42,20 @@ module grid_bank (
       command_valid <= cmd_valid;
       command_write <= cmd_write;
       command_rmw <= cmd_rmw;
-      command_addr <= cmd_addr;
+      if (cmd_valid) begin
+        command_addr <= cmd_addr;
+      end
     end
   end
 
   // Write slot of a read-modify-write
+  // Each address stage loads only under the pending bit that it travels with, so
+  // the write slot always takes the address of its own read.
   logic [2:0] rmw_pending;
   logic [8:0] rmw_addr [3];
+  logic       rmw_read;
+
+  assign rmw_read = command_valid & command_rmw;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,10 +64,16 @@ module grid_bank (
       rmw_addr[1] <= '0;
       rmw_addr[2] <= '0;
     end else begin
-      rmw_pending <= {rmw_pending[1:0], command_valid & command_rmw};
-      rmw_addr[0] <= command_addr;
-      rmw_addr[1] <= rmw_addr[0];
-      rmw_addr[2] <= rmw_addr[1];
+      rmw_pending <= {rmw_pending[1:0], rmw_read};
+      if (rmw_read) begin
+        rmw_addr[0] <= command_addr;
+      end
+      if (rmw_pending[0]) begin
+        rmw_addr[1] <= rmw_addr[0];
+      end
+      if (rmw_pending[1]) begin
+        rmw_addr[2] <= rmw_addr[1];
+      end
     end
   end
 

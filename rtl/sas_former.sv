@@ -270,12 +270,13 @@ module sas_former #(
     fill_bus_sw
   } = west_in_sw;
 
-  // Echo bus to the hub
+  // Echo bus to the hub, fill_data loading only with fill_valid
   logic [35:0] fill_bus_hub;
 
   bus_pipe #(
-    .WIDTH  (36),
-    .STAGES (2)
+    .WIDTH   (36),
+    .STAGES  (2),
+    .PAYLOAD ({2'b00, {32{1'b1}}, 2'b00})
   ) u_echo_pipe (
     .clk      (clk_sw),
     .rst_n    (sw_rst_n),
@@ -595,13 +596,14 @@ module sas_former #(
     .pass_busy        (pass_busy)
   );
 
-  // Pixel bus to the east and credits back
+  // Pixel bus to the east and credits back, the beat loading only with pix_valid
   logic [34:0] pix_bus_east;
   logic        pix_credit_east;
 
   bus_pipe #(
-    .WIDTH  (35),
-    .STAGES (2)
+    .WIDTH   (35),
+    .STAGES  (2),
+    .PAYLOAD ({{34{1'b1}}, 1'b0})
   ) u_pixel_pipe (
     .clk      (clk_sw),
     .rst_n    (sw_rst_n),
