@@ -46,8 +46,10 @@ GATED_SHARE_PCT = 45.0
 
 # Clock gates, flops and delay cells of the kit, and the nets that the gates' test enables come from
 GATE_MASTER = "sg13g2_slgcp_1"
-INSTANTIATED_GATE = "*.u_cell"
-INSTANTIATED_GATES = 10
+# The RTL's root, control and bank read gates keep test_mode as test enable. Every other gate, inferred or
+# placed by the RTL, takes its domain's scan enable.
+TEST_MODE_GATE = re.compile(r"u_clock_reset\.u_(ctl|sw)_gate\.u_cell|gen_bank\[\d+\]\.u_bank\.u_read_gate\.u_cell")
+TEST_MODE_GATES = 10
 BANK_READ_GATE = re.compile(r"gen_bank\[\d+\]\.u_bank\.u_read_gate\.u_cell")
 FLOP_MASTERS = ["sg13g2_dfrbp_*", "sg13g2_sdfrbp_*", "sg13g2_dfrbpq_*", "sg13g2_sdfrbpq_*"]
 # Spare cells are marked by their name, and their inputs are tied low by tie cells of their own. A name is
@@ -887,27 +889,27 @@ def check_clock_gates(report, design, masters):
         return flops, others
 
     gates = sorted(name for name, component in components.items() if component["master"] == GATE_MASTER)
-    instantiated = [name for name in gates if fnmatch.fnmatchcase(name, INSTANTIATED_GATE)]
+    instantiated = [name for name in gates if TEST_MODE_GATE.fullmatch(name)]
     inferred = [name for name in gates if name not in instantiated]
     flops = [name for name, component in components.items()
              if matches(component["master"], FLOP_MASTERS) and name not in design["spares_unused"]]
 
-    # Gates of the RTL. Those in the switched domain take test_mode through a west input clamp.
-    report.figure("clock_gates_instantiated", len(instantiated))
-    report.check("instantiated clock gates", len(instantiated) == INSTANTIATED_GATES,
-                 f"{len(instantiated)} of {INSTANTIATED_GATES}")
+    # Gates on test_mode. Those in the switched domain take it through a west input clamp.
+    report.figure("clock_gates_test_mode", len(instantiated))
+    report.check("test_mode clock gates", len(instantiated) == TEST_MODE_GATES,
+                 f"{len(instantiated)} of {TEST_MODE_GATES}")
     wrong = []
     for gate in instantiated:
         good, found = on(pins_of.get(gate, {}).get("SCE"), ("PIN", TEST_MODE_PORT), clamps=True)
         if not good:
             wrong.append(f"{gate} from {found}")
-    report.check(f"instantiated clock gates on {TEST_MODE_PORT}", not wrong, ", ".join(wrong[:5]))
+    report.check(f"test_mode clock gates on {TEST_MODE_PORT}", not wrong, ", ".join(wrong[:5]))
     bank_read = set()
     for gate in instantiated:
         if BANK_READ_GATE.fullmatch(gate):
             bank_read.update(clocked(pins_of.get(gate, {}).get("GCLK"))[0])
 
-    # Gates of synthesis
+    # Gates on a scan enable, inferred by synthesis or placed by the RTL
     switched = SWITCHED_SCAN_ENABLE in components
     good, found = on(pins_of.get(SWITCHED_SCAN_ENABLE, {}).get("A"), ("PIN", SCAN_ENABLE_PORT))
     report.check(f"switched scan enable from {SCAN_ENABLE_PORT}", switched and good,
@@ -932,21 +934,22 @@ def check_clock_gates(report, design, masters):
         elif regions and regions != {region}:
             misplaced.append(f"{gate} in {region or 'switched'} to {next(iter(regions)) or 'switched'}")
         gated.update(loads)
-    report.figure("clock_gates_inferred", len(inferred))
+    report.figure("clock_gates_scan_enable", len(inferred))
+    report.figure("clock_gates_placed_scan_enable", len([name for name in inferred if name.endswith(".u_cell")]))
     detail = f"{len(wrong_enable)} of {len(inferred)} elsewhere" + (": " if wrong_enable else "")
     if not inferred:
-        detail = "no inferred clock gates"
+        detail = "no clock gates on a scan enable"
         not_flops = [detail]
-    report.check("inferred clock gates on their scan enable", bool(inferred) and not wrong_enable,
+    report.check("clock gates on their scan enable", bool(inferred) and not wrong_enable,
                  detail + ", ".join(wrong_enable[:5]))
-    report.check("inferred clock gates drive only flops", not not_flops, ", ".join(not_flops[:5]))
-    report.check("inferred clock gates drive flops of one domain", not mixed, ", ".join(mixed[:5]))
-    report.check("inferred clock gates in the domain of their flops", not misplaced, ", ".join(misplaced[:5]))
+    report.check("clock gates on a scan enable drive only flops", not not_flops, ", ".join(not_flops[:5]))
+    report.check("clock gates on a scan enable drive flops of one domain", not mixed, ", ".join(mixed[:5]))
+    report.check("clock gates on a scan enable in the domain of their flops", not misplaced, ", ".join(misplaced[:5]))
 
     # Share of the flops behind a leaf gate, inferred or bank read
     share = 100.0 * len(gated | set(bank_read)) / len(flops) if flops else 0.0
     report.figure("flops", len(flops))
-    report.figure("flops_behind_inferred_gates", len(gated))
+    report.figure("flops_behind_scan_enable_gates", len(gated))
     report.figure("flops_behind_bank_read_gates", len(bank_read))
     report.figure("gated_share_pct", f"{share:.2f}")
     report.check("gated share", share >= GATED_SHARE_PCT, f"{share:.2f}% against at least {GATED_SHARE_PCT}%")

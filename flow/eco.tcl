@@ -299,32 +299,52 @@ if {$read_clock_order} {
 }
 
 # Repair rounds
+proc repair_rounds {rounds first} {
+    for {set round $first} {[unmet]} {incr round} {
+        if {$round >= $first + $::eco_rounds} {
+            close $rounds
+            set count [report_conflicts $::out/conflicts.rpt]
+            error "ECO: setup or hold unmet after $::eco_rounds rounds; $count endpoints in $::out/conflicts.rpt"
+        }
+
+        # Repair, sizing first
+        snapshot
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $::setup_target -skip_buffering -skip_gate_cloning -skip_pin_swap \
+            {*}[tool_options repair_timing]
+        repair_timing -setup -setup_margin $::setup_target {*}[tool_options repair_timing]
+        repair_hold -setup_margin $::setup_target {*}[tool_options repair_timing]
+        set counts [commit_changes "round $round"]
+        if {![llength $counts]} {
+            close $rounds
+            set count [report_conflicts $::out/conflicts.rpt]
+            error "ECO round $round: the repairs changed nothing with setup or hold unmet; $count endpoints in $::out/conflicts.rpt"
+        }
+        puts $rounds [round_line $round {*}$counts]
+        puts [round_line $round {*}$counts]
+        flush $rounds
+    }
+    return $round
+}
+
 set rounds [open $out/rounds.txt w]
 puts $rounds [round_line 0 0 0]
 puts [round_line 0 0 0]
-for {set round 1} {[unmet]} {incr round} {
-    if {$round > $eco_rounds} {
-        close $rounds
-        set count [report_conflicts $out/conflicts.rpt]
-        error "ECO: setup or hold unmet after $eco_rounds rounds; $count endpoints in $out/conflicts.rpt"
-    }
+set next [repair_rounds $rounds 1]
 
-    # Repair, sizing first
-    snapshot
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_gate_cloning -skip_pin_swap \
-        {*}[tool_options repair_timing]
-    repair_timing -setup -setup_margin $setup_target {*}[tool_options repair_timing]
-    repair_hold -setup_margin $setup_target {*}[tool_options repair_timing]
-    set counts [commit_changes "round $round"]
-    if {![llength $counts]} {
-        close $rounds
-        set count [report_conflicts $out/conflicts.rpt]
-        error "ECO round $round: the repairs changed nothing with setup or hold unmet; $count endpoints in $out/conflicts.rpt"
-    }
-    puts $rounds [round_line $round {*}$counts]
-    puts [round_line $round {*}$counts]
-    flush $rounds
+# Power recovery
+# With setup and hold met on the layout's own extraction, cells on paths with slack are made smaller down to
+# the setup target, and hold is repaired after it, because smaller cells load their drivers less and some
+# paths get faster. Repair rounds follow where that left anything unmet.
+snapshot
+global_route -start_incremental
+repair_timing -recover_power $power_recovery_percent -setup_margin $setup_target {*}[tool_options repair_timing]
+repair_hold -setup_margin $setup_target {*}[tool_options repair_timing]
+set counts [commit_changes "power recovery"]
+if {[llength $counts]} {
+    puts $rounds "power recovery: [round_line $next {*}$counts]"
+    puts "power recovery: [round_line $next {*}$counts]"
+    repair_rounds $rounds [expr {$next + 1}]
 }
 close $rounds
 

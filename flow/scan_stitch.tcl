@@ -331,31 +331,68 @@ foreach chain $chains {
     incr port
 }
 
-# Clock gates of synthesis
-# Every gate that synthesis inferred takes its domain's scan enable as test enable, so that shift clocks every
-# flop behind it while capture runs through the functional enables. The gates that the RTL places keep
-# test_mode. A switched gate takes the clamped copy of the switched chains.
+# Clock gates
+# Every gate that synthesis inferred, and every gate of the RTL other than the root, control and bank read
+# gates, takes its domain's scan enable as test enable, so that shift clocks every flop behind it while
+# capture runs through the functional enables. A switched gate takes the clamped copy of the switched chains.
+# The RTL ties the test enable of its own such gates low, and the root, control and read gates keep test_mode.
+proc tied_low {net} {
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $::tie_low_cell}]
+}
+
+proc keeps_test_mode {name} {
+    foreach pattern $::test_mode_gates {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set inferred_gates 0
+set placed_gates 0
+set test_mode_kept 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $inferred_gate_master || [string match $instantiated_gate_pattern [plain_name [$inst getName]]]} {
+    if {[[$inst getMaster] getName] ne $inferred_gate_master || [is_spare $inst]} {
         continue
     }
+    set name [plain_name [$inst getName]]
     set pin [$inst findITerm $gate_test_enable_pin]
     set net [$pin getNet]
+    set placed [string match $instantiated_gate_pattern $name]
+    if {[keeps_test_mode $name]} {
+        if {$net eq "NULL" || [tied_low $net]} {
+            error "the clock gate $name must keep test_mode as test enable"
+        }
+        incr test_mode_kept
+        continue
+    }
+    if {$placed && ($net eq "NULL" || ![tied_low $net])} {
+        error "the RTL's clock gate $name has a test enable other than a low tie"
+    }
     if {$net ne "NULL"} {
         dict set old_nets [$net getName] 1
     }
     if {[region_of $inst] eq ""} {
         if {$switched_enable eq ""} {
-            error "the switched clock gate [$inst getName] has no switched scan enable"
+            error "the switched clock gate $name has no switched scan enable"
         }
         connect_pin $pin $switched_enable
     } else {
         connect_pin $pin $scan_enable
     }
-    incr inferred_gates
+    if {$placed} {
+        incr placed_gates
+    } else {
+        incr inferred_gates
+    }
 }
-puts "Scan: $inferred_gates inferred clock gates take the scan enable of their domain"
+if {$test_mode_kept != 10} {
+    error "$test_mode_kept clock gates keep test_mode, where the RTL has ten"
+}
+puts "Scan: $inferred_gates inferred clock gates and $placed_gates of the RTL take the scan enable of their domain,\
+    $test_mode_kept keep test_mode"
 
 # The old scan enable tree, which also held the scan inputs
 set removed [remove_unloaded [dict keys $old_nets]]

@@ -110,6 +110,10 @@ set scan_test_mode_buffer sg13g2_buf_4
 set inferred_gate_master sg13g2_slgcp_1
 set instantiated_gate_pattern {*.u_cell}
 set gate_test_enable_pin SCE
+set tie_low_cell sg13g2_tielo
+# The RTL's root, control and bank read gates keep test_mode as test enable. Every other gate, inferred or
+# placed, takes its domain's scan enable, so that capture runs through its functional enable.
+set test_mode_gates {u_clock_reset.u_ctl_gate.u_cell u_clock_reset.u_sw_gate.u_cell gen_bank*.u_bank.u_read_gate.u_cell}
 
 # Power grid
 # The first placement drew 116 mW from VDD_SW at the typical corner with every data net toggling once in
@@ -256,8 +260,10 @@ set antenna_margin 20
 
 # ECO
 # Rounds of repair on the routed database, each routed and extracted again, until setup meets setup_target
-# and hold its corner's margin in every scene. Hold repair keeps setup at the target.
+# and hold its corner's margin in every scene. Hold repair keeps setup at the target. Power recovery then
+# spends the slack of every path down to setup_target, and more rounds mend what it left unmet.
 set eco_rounds 4
+set power_recovery_percent 100
 
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -24,8 +24,9 @@ FLOP_CELL = re.compile(r"sg13g2_s?dfrbpq_\d+")
 SPARE_PREFIX = "spare_"
 SCAN_FLOP_CELL = re.compile(r"sg13g2_sdfrbpq_\d+")
 GATE_CELL = "sg13g2_slgcp_1"
-# Gates of the RTL's clock_gate wrappers take test_mode and are open in capture
-INSTANTIATED_GATE = re.compile(r".*\.u_cell")
+# The RTL's root, control and bank read gates take test_mode and are open in capture. Every other gate takes
+# its domain's scan enable and runs on its functional enable in capture.
+TEST_MODE_GATE = re.compile(r"u_clock_reset\.u_(ctl|sw)_gate\.u_cell|gen_bank\[\d+\]\.u_bank\.u_read_gate\.u_cell")
 MACRO_CELLS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 
 # Inputs that the testbench drives itself, and inputs held at one value in every load
@@ -372,14 +373,18 @@ def read_fault(path):
         if not line or line.startswith("#"):
             continue
         key, _, value = line.partition(" ")
-        if key not in ("fault", "gate", "chain", "flop", "register"):
+        if key not in ("fault", "gate", "value", "chain", "flop", "register"):
             fail(f"{path}:{number}: unknown field {key}")
         fields[key] = value.split()
-    if fields.get("fault") not in (["gate_test_enable"], ["select_tied"], ["swap"]):
-        fail(f"{path}: fault must be gate_test_enable, select_tied or swap")
+    if fields.get("fault") not in (["gate_test_enable"], ["gate_enable_stuck"], ["select_tied"], ["swap"]):
+        fail(f"{path}: fault must be gate_test_enable, gate_enable_stuck, select_tied or swap")
     # A chain fault names its flop by chain and position, or by name, which holds from one layout to the next
     if fields["fault"] == ["gate_test_enable"]:
         needed = ("gate",)
+    elif fields["fault"] == ["gate_enable_stuck"]:
+        needed = ("gate", "value")
+        if fields.get("value") not in (["0"], ["1"]):
+            fail(f"{path}: a stuck enable has the value 0 or 1")
     elif "register" in fields:
         needed = ("register",)
         if "chain" in fields or "flop" in fields:
@@ -411,11 +416,19 @@ def broken_copy(design, chains, fault, out):
     kind = fault["fault"][0]
     if kind == "gate_test_enable":
         gate = fault["gate"][0]
-        if gate not in design.gates or INSTANTIATED_GATE.fullmatch(gate):
-            fail(f"{gate} is not an inferred clock gate of {design.path}")
+        if gate not in design.gates or TEST_MODE_GATE.fullmatch(gate):
+            fail(f"{gate} is not a clock gate on its domain's scan enable in {design.path}")
         replacements = [(pin_span(text, design.instances[gate], "SCE"), "test_mode")]
         targets = design.clocked_flops(gate)
         what = f"SCE of {gate} on test_mode"
+    elif kind == "gate_enable_stuck":
+        gate = fault["gate"][0]
+        value = fault["value"][0]
+        if gate not in design.gates or TEST_MODE_GATE.fullmatch(gate):
+            fail(f"{gate} is not a clock gate on its domain's scan enable in {design.path}")
+        replacements = [(pin_span(text, design.instances[gate], "GATE"), f"1'b{value}")]
+        targets = design.clocked_flops(gate)
+        what = f"GATE of {gate} stuck at {value}"
     else:
         if "register" in fault:
             register = fault["register"][0]
@@ -634,12 +647,12 @@ def main():
     print(f"flops: {chain_count:,} on {CHAINS} chains, {len(unscanned)} unscanned, all {len(flops):,} matched by "
           f"name in the synthesized netlist ({', '.join(f'{count:,} {cell}' for cell, count in sorted(cells.items()))})")
 
-    # Inferred clock gates and their registers
-    gates = sorted(gate for gate in final.gates if not INSTANTIATED_GATE.fullmatch(gate))
+    # Clock gates on a scan enable and their registers
+    gates = sorted(gate for gate in final.gates if not TEST_MODE_GATE.fullmatch(gate))
     if set(gates) - reference_design.gates:
         fail(f"gates missing in the synthesized netlist: {sorted(set(gates) - reference_design.gates)[:5]}")
     gate_flops = {gate: [index_of[flop] for flop in final.clocked_flops(gate)] for gate in gates}
-    print(f"inferred clock gates: {len(gates)} ({len(final.gates) - len(gates)} of the RTL's wrappers left out), "
+    print(f"clock gates on a scan enable: {len(gates)} ({len(final.gates) - len(gates)} on test_mode left out), "
           f"{sum(map(len, gate_flops.values())):,} flops behind them")
 
     # Masking: registers and outputs that a macro output decides within the cycle
@@ -984,7 +997,7 @@ def main():
                            f"nothing, so the simulator did not take the reference models")
             problems.append("model check")
 
-    # Enable coverage of the inferred gates, from the stitched netlist's own capture
+    # Enable coverage of the gates on a scan enable, from the stitched netlist's own capture
     misses = []
     if good is not None:
         with (out / "gate_coverage.txt").open("w") as stream:
@@ -1003,7 +1016,7 @@ def main():
                 if zeros == 0 or ones == 0:
                     misses.append(gate)
                     stream.write(f"# MISS {gate}: enable 0 in {zeros} loads, 1 in {ones}\n")
-        line = (f"{len(gates)} inferred gates, each with GATE 0 in at least {zeros_least} and GATE 1 in at least "
+        line = (f"{len(gates)} gates on a scan enable, each with GATE 0 in at least {zeros_least} and GATE 1 in at least "
                 f"{ones_least} of {len(chosen)} loads; {revealed} with an enable-0 load that an open gate would change")
         if misses:
             results.append(f"{name} capture.gate_coverage FAIL: {len(misses)} gates not seen both ways "
@@ -1030,7 +1043,7 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         targets, what = broken_copy(final, chains, fault, folder / "netlist.v")
         target_indices = {index_of[flop] for flop in targets}
-        if fault["fault"][0] == "gate_test_enable":
+        if fault["fault"][0] == "gate_test_enable" or fault["fault"] == ["gate_enable_stuck"] and fault["value"] == ["1"]:
             gate = fault["gate"][0]
             shown = [load for load, number in enumerate(chosen)
                      if good is not None and good["gates"][load][gates.index(gate)] == "0" and reveals(number, gate)]
@@ -1038,6 +1051,12 @@ def main():
                 problems.append(f"{path.stem} not exercised")
                 results.append(f"{name} capture.{path.stem} FAIL: no load has {gate} at enable 0 with a register "
                                f"that an open gate would change")
+                continue
+        elif fault["fault"] == ["gate_enable_stuck"]:
+            gate = fault["gate"][0]
+            if good is None or not any(good["gates"][load][gates.index(gate)] == "1" for load in range(len(chosen))):
+                problems.append(f"{path.stem} not exercised")
+                results.append(f"{name} capture.{path.stem} FAIL: no load has {gate} at enable 1")
                 continue
         elif not target_indices - set(masked):
             fail(f"{path}: the flops {targets} are masked")
