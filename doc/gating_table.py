@@ -8,28 +8,34 @@ from collections import defaultdict
 from pathlib import Path
 
 ROOT_GATES = {"u_clock_reset.u_sw_gate.u_cell", "u_clock_reset.u_ctl_gate.u_cell"}
-BANK_READ_GATE = re.compile(r"gen_bank\[\d+\]\.u_bank\.u_read_gate\.u_cell")
+# Gates that the RTL places in front of leaf registers: the bank read gates, and RTL 3's memory-test and
+# cfg_regs gates
+PLACED_GATE = re.compile(r"gen_bank\[\d+\]\.u_bank\.u_read_gate\.u_cell|u_mbist\..*u_gate\.u_cell"
+                         r"|u_cfg_regs\..*u_gate_\w+\.u_cell")
 INSTANTIATED_GATE = re.compile(r".+\.u_cell")
 SMALL_SETS = "Registers that share an enable in sets of fewer than four flops keep their multiplexers"
 
 # Why the rest of each unit's flops run on an ungated clock
 REASONS = {
-    "gen_bank": "The read data loads behind the bank read gates, and the command registers load every cycle.",
+    "gen_bank": "The read data loads behind the bank read gates, and the command and read-modify-write addresses "
+                "under their valids. The command bits load every cycle.",
     "u_bank_xbar": "Every register with a load enable is gated. The others load every cycle.",
     "u_cfg_regs": "Synthesis infers no gate behind a clock that the constraints define at a pin, and ``ctl_clk`` "
-                  "is defined at the control clock gate. The registers are written over AXI4-Lite and draw "
-                  "0.65 mW in the scatter window.",
+                  "is defined at the control clock gate, so the writable, capture and response registers load "
+                  "behind gates placed in the RTL. Counters, status and handshake flags load every cycle.",
     "u_clock_reset": f"{SMALL_SETS} (``iso_active``, ``rst_active``).",
     "u_credit_pipe": "No register loads under an enable.",
-    "u_echo_pipe": "No register loads under an enable.",
+    "u_echo_pipe": "The payload loads under its valid. The valid and frame bits load every cycle.",
     "u_echo_rx": "Every register with a load enable is gated. The others load every cycle.",
-    "u_fft_engine": f"{SMALL_SETS} (the sequencer's state and counters).",
+    "u_fft_engine": "The datapath registers load every cycle, because their valids are high 95% of the scatter "
+                    "window. " + f"{SMALL_SETS} (the sequencer's state and counters).",
     "u_frame_ctrl": f"{SMALL_SETS} (the busy flags and the phase counter).",
     "u_gridder": f"{SMALL_SETS} (``bin_held``).",
     "u_image_tx": f"{SMALL_SETS} (``image_tvalid`` and the write pointer).",
-    "u_mbist": f"{SMALL_SETS} (the sequencer flags and the collars' fail bits).",
+    "u_mbist": "Every register but ``bist_en`` is behind the sequencer's or a collar's gate placed in the RTL. "
+               "``bist_en`` is clocked in reset.",
     "u_ping_store": f"{SMALL_SETS} (the buffer states and pointers).",
-    "u_pixel_pipe": "No register loads under an enable.",
+    "u_pixel_pipe": "The payload loads under its valid. The valid bit loads every cycle.",
     "u_stolt_mapper": f"{SMALL_SETS} (the control flags).",
     "u_tap": "The TAP runs on ``tap_tck`` and is left out of clock gating, as it is of scan.",
 }
@@ -74,15 +80,17 @@ def read_registers(path):
 
 
 def tally(registers):
-    units = defaultdict(lambda: {"flops": 0, "enable": 0, "inferred": 0, "gates": set(), "bank_read": 0})
+    units = defaultdict(lambda: {"flops": 0, "enable": 0, "inferred": 0, "gates": set(), "placed": 0,
+                                 "placed_gates": set()})
     for unit, enable, gate in registers:
         row = units[unit]
         row["flops"] += 1
         row["enable"] += enable
         if gate is None or gate in ROOT_GATES:
             continue
-        if BANK_READ_GATE.fullmatch(gate):
-            row["bank_read"] += 1
+        if PLACED_GATE.fullmatch(gate):
+            row["placed"] += 1
+            row["placed_gates"].add(gate)
         elif INSTANTIATED_GATE.fullmatch(gate):
             fail(f"{gate} is a clock gate of the RTL that the table does not know")
         else:
@@ -100,24 +108,26 @@ def write_table(units, out):
     if missing:
         fail(f"no reason written for {', '.join(missing)}")
     header = ["unit", "flops", "enable flops", "behind an inferred gate", "inferred gates",
-              "behind a bank read gate", "gated (%)", "reason"]
+              "behind a gate of the RTL", "gates of the RTL", "gated (%)", "reason"]
     rows = []
     for unit in sorted(units):
         row = units[unit]
         rows.append([f"``{unit}``", f"{row['flops']:,}", f"{row['enable']:,}", f"{row['inferred']:,}",
-                     f"{len(row['gates']):,}", f"{row['bank_read']:,}", share(row["inferred"] + row["bank_read"], row["flops"]),
-                     REASONS[unit]])
-    total = {key: sum(row[key] for row in units.values()) for key in ("flops", "enable", "inferred", "bank_read")}
+                     f"{len(row['gates']):,}", f"{row['placed']:,}", f"{len(row['placed_gates']):,}",
+                     share(row["inferred"] + row["placed"], row["flops"]), REASONS[unit]])
+    total = {key: sum(row[key] for row in units.values()) for key in ("flops", "enable", "inferred", "placed")}
     gates = set().union(*(row["gates"] for row in units.values()))
+    placed_gates = set().union(*(row["placed_gates"] for row in units.values()))
     rows.append(["total", f"{total['flops']:,}", f"{total['enable']:,}", f"{total['inferred']:,}", f"{len(gates):,}",
-                 f"{total['bank_read']:,}", share(total["inferred"] + total["bank_read"], total["flops"]), ""])
+                 f"{total['placed']:,}", f"{len(placed_gates):,}", share(total["inferred"] + total["placed"], total["flops"]),
+                 ""])
 
     lines = [".. Generated by doc/gating_table.py (make gating-table) from the register record of synthesis. "
              "Do not edit.",
              "",
              ".. list-table:: Clock gating by unit",
              "   :header-rows: 1",
-             "   :widths: 14 8 8 10 8 10 8 34",
+             "   :widths: 14 7 7 9 7 9 7 7 33",
              ""]
     for cells in [header] + rows:
         lines.append(f"   * - {cells[0]}")

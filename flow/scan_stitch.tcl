@@ -336,9 +336,23 @@ foreach chain $chains {
 # gates, takes its domain's scan enable as test enable, so that shift clocks every flop behind it while
 # capture runs through the functional enables. A switched gate takes the clamped copy of the switched chains.
 # The RTL ties the test enable of its own such gates low, and the root, control and read gates keep test_mode.
+# Timing-driven placement buffers the large tie nets, so a tie is traced back through buffers.
 proc tied_low {net} {
-    set driver [driver_of $net]
-    return [expr {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $::tie_low_cell}]
+    while {[set driver [driver_of $net]] ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::tie_low_cell} {
+            return 1
+        }
+        if {![string match $::tie_buffer_pattern $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
 }
 
 proc keeps_test_mode {name} {
