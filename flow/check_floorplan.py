@@ -862,8 +862,9 @@ def check_clock_gates(report, design, masters):
         found, inverters = source(net, clamps)
         return found == wanted and inverters % 2 == 0, " ".join(found) if found else "nothing"
 
-    def clocked(net):
-        """Flops whose clock pin a net reaches through buffers and inverters, and every other load on the way."""
+    def clocked(net, through_gates=False):
+        """Flops whose clock pin a net reaches through buffers and inverters (and clock gates where asked), and
+        every other load on the way."""
         flops = []
         others = []
         work = [net]
@@ -884,6 +885,8 @@ def check_clock_gates(report, design, masters):
                     flops.append(comp)
                 elif master.startswith(("sg13g2_buf_",) + INVERTERS) and pin == "A":
                     work.append(pins_of[comp].get("X", pins_of[comp].get("Y")))
+                elif through_gates and master == GATE_MASTER and pin == "CLK":
+                    work.append(pins_of[comp].get("GCLK"))
                 else:
                     others.append(f"{comp} {pin}")
         return flops, others
@@ -925,7 +928,8 @@ def check_clock_gates(report, design, masters):
         good, found = on(pins_of.get(gate, {}).get("SCE"), wanted)
         if not good:
             wrong_enable.append(f"{gate} from {found}")
-        loads, others = clocked(pins_of.get(gate, {}).get("GCLK"))
+        # A gate of the RTL may drive inferred gates, such as the MBIST sequencer's in front of its counters.
+        loads, others = clocked(pins_of.get(gate, {}).get("GCLK"), through_gates=True)
         if others or not loads:
             not_flops.append(f"{gate} to {others[0] if others else 'no flop'}")
         regions = {components[flop]["region"] for flop in loads}

@@ -336,15 +336,20 @@ foreach chain $chains {
 # gates, takes its domain's scan enable as test enable, so that shift clocks every flop behind it while
 # capture runs through the functional enables. A switched gate takes the clamped copy of the switched chains.
 # The RTL ties the test enable of its own such gates low, and the root, control and read gates keep test_mode.
-# Timing-driven placement buffers the large tie nets, so a tie is traced back through buffers.
+# Timing-driven placement buffers the large tie nets, with buffers and pairs of inverters, so a tie is
+# traced back through both and the inversions counted.
 proc tied_low {net} {
+    set inverted 0
     while {[set driver [driver_of $net]] ne ""} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {$master eq $::tie_low_cell} {
-            return 1
-        }
-        if {![string match $::tie_buffer_pattern $master]} {
+            return [expr {!$inverted}]
+        } elseif {$master eq $::tie_high_cell} {
+            return $inverted
+        } elseif {[string match $::tie_inverter_pattern $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match $::tie_buffer_pattern $master]} {
             return 0
         }
         set net [[$inst findITerm A] getNet]

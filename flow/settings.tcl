@@ -111,7 +111,9 @@ set inferred_gate_master sg13g2_slgcp_1
 set instantiated_gate_pattern {*.u_cell}
 set gate_test_enable_pin SCE
 set tie_low_cell sg13g2_tielo
+set tie_high_cell sg13g2_tiehi
 set tie_buffer_pattern sg13g2_buf_*
+set tie_inverter_pattern sg13g2_inv_*
 # The RTL's root, control and bank read gates keep test_mode as test enable. Every other gate, inferred or
 # placed, takes its domain's scan enable, so that capture runs through its functional enable.
 set test_mode_gates {u_clock_reset.u_ctl_gate.u_cell u_clock_reset.u_sw_gate.u_cell gen_bank*.u_bank.u_read_gate.u_cell}
