@@ -519,8 +519,9 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
         set arrivals [level_arrivals $name]
         set target [lindex $arrivals 0]
         foreach gate $gates {
+            # A gate below another gate (the MBIST sequencer's counters) is timed with the gate above it.
             set pin [$gate findITerm CLK]
-            if {[dict get $gate_root $pin] ne $name} {
+            if {![dict exists $gate_root $pin] || [dict get $gate_root $pin] ne $name} {
                 continue
             }
             set delay [expr {[mean_of [lmap iterm [sinks_below [[$gate findITerm $clock_gate_output_pin] getNet]] {arrival_of $iterm}]] - [arrival_of $pin]}]
