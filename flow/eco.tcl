@@ -129,7 +129,9 @@ proc commit_changes {label} {
             continue
         }
         set name [$net getName]
-        set reroute [expr {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]}]
+        # A repair that is taken back still leaves the nets that it changed without their wires.
+        set reroute [expr {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]
+                           || ([$net getWire] eq "NULL" && [llength [net_pins $net]] > 1)}]
         foreach iterm [$net getITerms] {
             if {[dict exists $changed [[$iterm getInst] getName]]} {
                 set reroute 1
@@ -334,11 +336,12 @@ set next [repair_rounds $rounds 1]
 
 # Power recovery
 # With setup and hold met on the layout's own extraction, cells on paths with slack are made smaller down to
-# the setup target, and hold is repaired after it, because smaller cells load their drivers less and some
-# paths get faster. Repair rounds follow where that left anything unmet.
+# the setup target and a small margin, and hold is repaired after it, because smaller cells load their drivers
+# less and some paths get faster. The router takes the whole recovery back if its own estimate ends under the
+# margin. Repair rounds follow where that left anything unmet.
 snapshot
 global_route -start_incremental
-repair_timing -recover_power $power_recovery_percent -setup_margin $setup_target {*}[tool_options repair_timing]
+repair_timing -recover_power $power_recovery_percent -setup_margin [expr {$setup_target + $power_recovery_margin}]
 repair_hold -setup_margin $setup_target {*}[tool_options repair_timing]
 set counts [commit_changes "power recovery"]
 if {[llength $counts]} {

@@ -267,6 +267,7 @@ set antenna_margin 20
 # spends the slack of every path down to setup_target, and more rounds mend what it left unmet.
 set eco_rounds 4
 set power_recovery_percent 100
+set power_recovery_margin 0.03
 
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
