@@ -136,7 +136,8 @@ proc fit_levels {items depth asked input_room} {
         while {[lindex [level_counts $items $depth] $level] > $limit} {
             set lowest ""
             foreach index [lsearch -all -index 3 $items $level] {
-                set need [dict get $asked [lindex $items $index 0]]
+                set key [lindex $items $index 0]
+                set need [expr {[dict exists $asked $key] ? [dict get $asked $key] : 0}]
                 if {$lowest eq "" || $need < $lowest_need} {
                     set lowest $index
                     set lowest_need $need

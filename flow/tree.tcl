@@ -448,6 +448,19 @@ foreach gate $gates {
     dict set gate_delays $gate $delay
     dict set asked [$gate findITerm CLK] [expr {int(round($delay / $clock_level_delay))}]
 }
+# The SRAMs' BIST clock pins hang a level up. The collars' registers that drive the BIST inputs sit behind
+# their collar's gate, whose subtree reaches them about 0.3 ns before the SRAM's own leaf, and the BIST
+# inputs ask 0.27 to 0.32 ns of hold at fast. The functional clock pins stay with the registers.
+set bist_clock_pins 0
+dict for {name root} $roots {
+    foreach iterm [root_loads $name] {
+        if {[[$iterm getInst] isBlock] && [[$iterm getMTerm] getName] in $macro_bist_clock_pins} {
+            dict set asked $iterm $macro_bist_clock_level
+            incr bist_clock_pins
+        }
+    }
+}
+puts "SRAM BIST clock pins: $bist_clock_pins at level $macro_bist_clock_level"
 set gate_root [dict create]
 dict for {name root} $roots {
     foreach iterm [root_loads $name] {
