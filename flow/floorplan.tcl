@@ -230,7 +230,8 @@ set corridor_hi [row_y [expr {$middle_row + $aon_corridor_rows}]]
 set east_lo [row_y [expr {$middle_row - $aon_east_rows / 2}]]
 set east_hi [row_y [expr {$middle_row + $aon_east_rows / 2 + $aon_corridor_rows}]]
 
-# The west region is as wide as its cells need at aon_density, counting scan flops and growth.
+# The west region keeps its frozen width, which must hold its cells at aon_density, counting scan flops and
+# growth.
 set aon_area 0.0
 dict for {name region} [aon_members] {
     if {$region eq "aon_west"} {
@@ -238,8 +239,14 @@ dict for {name region} [aon_members] {
     }
 }
 set channel_height [microns [expr {[row_y $top_row] - [row_y $bottom_row]}]]
-set aon_west_width [expr {max($aon_west_min_width, $aon_area * (1.0 + $cell_growth) / ($aon_density * $channel_height))}]
-puts [format "Always-on west: %.0f um2 of cells, region %.1f um wide" $aon_area $aon_west_width]
+set aon_west_need [expr {max($aon_west_min_width, $aon_area * (1.0 + $cell_growth) / ($aon_density * $channel_height))}]
+if {$aon_west_need > $aon_west_frozen_width} {
+    error [format "the always-on west cells need a region %.1f um wide, over the frozen %.2f um" \
+        $aon_west_need $aon_west_frozen_width]
+}
+set aon_west_width $aon_west_frozen_width
+puts [format "Always-on west: %.0f um2 of cells, which need %.1f um, in the frozen region %.2f um wide" \
+    $aon_area $aon_west_need $aon_west_width]
 set west_ux [expr {[dbu $core_lx] + [dbu [expr {round($aon_west_width / $site_width) * $site_width}]]}]
 set east_lx [expr {[dbu $core_ux] - [dbu [expr {round($aon_east_width / $site_width) * $site_width}]]}]
 

@@ -60,6 +60,10 @@ set output_clamp_units {u_iso_west_out u_iso_east_out}
 set clamp_data_pin A
 set aon_density 0.5
 set aon_west_min_width 100.0
+# The west region keeps the width that RTL 2's always-on cells gave it (x = 4.80 to 162.24 um in the 4:1
+# outline), because the regions, the grid and the trunk's start are frozen with the outline. RTL 3's
+# always-on cells need less, and the floorplan stops if they ever need more.
+set aon_west_frozen_width 157.44
 set aon_east_width 40.0
 set aon_east_rows 24
 set aon_corridor_rows 2
@@ -335,6 +339,8 @@ switch -- $level {
         set hub_at_centre 1
         # Pins placed from this level's netlist by its first floorplan and frozen there (flow/freeze_pins.py)
         set pins_file pins_3to1.tcl
+        # West region of release 2.1's layout, x = 4.80 to 127.68 um
+        set aon_west_frozen_width 122.88
     }
     default {
         error "level $level is neither sas_former, sas_former_125mhz nor sas_former_3to1"
