@@ -448,9 +448,10 @@ foreach gate $gates {
     dict set gate_delays $gate $delay
     dict set asked [$gate findITerm CLK] [expr {int(round($delay / $clock_level_delay))}]
 }
-# The SRAMs' BIST clock pins hang a level up. The collars' registers that drive the BIST inputs sit behind
-# their collar's gate, whose subtree reaches them about 0.3 ns before the SRAM's own leaf, and the BIST
-# inputs ask 0.27 to 0.32 ns of hold at fast. The functional clock pins stay with the registers.
+# The SRAMs' BIST clock pins hang macro_bist_clock_level levels up. The collars' registers that drive the
+# BIST inputs sit behind their collar's gate, whose subtree reaches them about 0.3 ns before the SRAM's own
+# leaf, and the BIST inputs ask 0.27 to 0.32 ns of hold at fast. The functional clock pins stay with the
+# registers.
 set bist_clock_pins 0
 dict for {name root} $roots {
     foreach iterm [root_loads $name] {
