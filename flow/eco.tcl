@@ -339,9 +339,53 @@ set next [repair_rounds $rounds 1]
 # the setup target and a small margin, and hold is repaired after it, because smaller cells load their drivers
 # less and some paths get faster. The router takes the whole recovery back if its own estimate ends under the
 # margin. Repair rounds follow where that left anything unmet.
+# The nets of test_mode and scan_en are constant in every timed mode, so they have no slack to guard, and
+# the recovery would shrink their buffers and clamps beyond the slew limit. Those cells are kept from it.
+proc constant_cone {ports} {
+    set cells {}
+    set work [lmap port $ports {[[$::block findBTerm $port] getNet]}]
+    set seen [dict create]
+    while {[llength $work]} {
+        set net [lindex $work end]
+        set work [lrange $work 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![llength [lmap pattern $::constant_cone_cells {
+                    if {![string match $pattern $master]} continue
+                    set pattern
+                }]]} {
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend work [$output getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+set kept {}
+foreach inst [constant_cone [list $test_mode_port $scan_enable_port]] {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
+}
+puts "Power recovery: [llength $kept] cells of the test_mode and scan_en nets kept as they are"
 snapshot
 global_route -start_incremental
 repair_timing -recover_power $power_recovery_percent -setup_margin [expr {$setup_target + $power_recovery_margin}]
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
 repair_hold -setup_margin $setup_target {*}[tool_options repair_timing]
 set counts [commit_changes "power recovery"]
 if {[llength $counts]} {

@@ -276,6 +276,8 @@ set antenna_margin 20
 set eco_rounds 4
 set power_recovery_percent 100
 set power_recovery_margin 0.03
+# Buffers, inverters and clamps on the test_mode and scan_en nets, which power recovery leaves alone
+set constant_cone_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_and2_*}
 
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
