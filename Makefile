@@ -131,6 +131,7 @@ include verify/capture.mk
 include doc/doc.mk
 include flow/power.mk
 include flow/trial_power.mk
+include formal/formal.mk
 
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan,scan_swap,$(BUILD)/floorplan/floorplan.odb))
@@ -169,6 +170,7 @@ ci:
 	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
 	run signoff run signoff/sas_former.toml --only lock,design,bench,mutants,coverage; \
 	run $(MAKE) --no-print-directory unit-cfg-regs; \
+	run $(MAKE) --no-print-directory proofs; \
 	run signoff run signoff/sas_former_125mhz.toml --only lock,design,bench --out build/signoff/grade125_ci; \
 	if run $(MAKE) --no-print-directory LEVEL=sas_former place; then \
 	    run $(MAKE) --no-print-directory LEVEL=sas_former base-digests-check; \

@@ -82,3 +82,16 @@ to_ns = "scatter_end_ns"
 # over 10,000 cells leaves them out too, so every run does as a release does.
 [decks]
 extra_rules = false
+
+# Benches of RTL 3's gates: the memory test with a stuck cell in every bank or every ping buffer, and every
+# register lane written and read back
+[[extra_bench]]
+top = "mbist_cells_tb"
+files = ["tb/tb_pkg.sv", "tb/axi_lite_master.sv", "tb/tap_driver.sv", "tests/mbist_cells_tb.sv"]
+plusargs = ["+stuck_cell=u_bank.u_sram.u_macro:300:37:0 +expect_mbist=3ff", "+stuck_cell=u_bank.u_sram.u_macro:45:12:1 +expect_mbist=3ff",
+            "+stuck_cell=u_ping.u_macro:200:20:0 +expect_mbist=c03", "+stuck_cell=u_ping.u_macro:17:3:1 +expect_mbist=c03"]
+
+[[extra_bench]]
+top = "register_lanes_tb"
+files = ["tb/tb_pkg.sv", "tb/axi_lite_master.sv", "tb/tap_driver.sv", "tests/register_lanes_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
