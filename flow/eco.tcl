@@ -343,7 +343,7 @@ set next [repair_rounds $rounds 1]
 # the recovery would shrink their buffers and clamps beyond the slew limit. Those cells are kept from it.
 proc constant_cone {ports} {
     set cells {}
-    set work [lmap port $ports {[[$::block findBTerm $port] getNet]}]
+    set work [lmap port $ports {[$::block findBTerm $port] getNet}]
     set seen [dict create]
     while {[llength $work]} {
         set net [lindex $work end]
