@@ -61,7 +61,7 @@ set clamp_data_pin A
 set aon_density 0.5
 set aon_west_min_width 100.0
 # The west region keeps the width that RTL 2's always-on cells gave it (x = 4.80 to 162.24 um in the 4:1
-# outline), because the regions, the grid and the trunk's start are frozen with the outline. RTL 3's
+# outline at 115 MHz, set again by level below), because the regions, the grid and the trunk's start are frozen with the outline. RTL 3's
 # always-on cells need less, and the floorplan stops if they ever need more.
 set aon_west_frozen_width 157.44
 set aon_east_width 40.0
@@ -319,6 +319,8 @@ switch -- $level {
     }
     sas_former_125mhz {
         set setup_target 0.25
+        # West region of release 2.0's grade, x = 4.80 to 162.72 um
+        set aon_west_frozen_width 157.92
     }
     sas_former_3to1 {
         set setup_target 0.50
