@@ -61,8 +61,8 @@ set clamp_data_pin A
 set aon_density 0.5
 set aon_west_min_width 100.0
 # The west region keeps the width that RTL 2's always-on cells gave it (x = 4.80 to 162.24 um in the 4:1
-# outline at 115 MHz, set again by level below), because the regions, the grid and the trunk's start are frozen with the outline. RTL 3's
-# always-on cells need less, and the floorplan stops if they ever need more.
+# outline at 115 MHz, set again by level below), because the regions, the grid and the trunk's start are
+# frozen with the outline. RTL 3's always-on cells need less, and the floorplan stops if they ever need more.
 set aon_west_frozen_width 157.44
 set aon_east_width 40.0
 set aon_east_rows 24
