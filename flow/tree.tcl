@@ -448,9 +448,9 @@ foreach gate $gates {
     dict set gate_delays $gate $delay
     dict set asked [$gate findITerm CLK] [expr {int(round($delay / $clock_level_delay))}]
 }
-# A gate whose registers drive SRAM inputs aims them at the SRAM's clock instead of its level's mean. The
-# SRAMs' clock pins sit on the tiles' last leaves, about 0.3 ns after the registers below a gate, and their
-# inputs ask 0.27 to 0.32 ns of hold at fast.
+# A gate whose registers drive SRAM inputs may bring them later than its level's mean, up to the SRAM's
+# clock. The SRAMs' clock pins sit on the tiles' last leaves, about 0.3 ns after the registers below a gate,
+# and their inputs ask 0.27 to 0.32 ns of hold at fast.
 set gate_macro_clocks [dict create]
 foreach gate $gates {
     set macros {}
@@ -557,14 +557,23 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
             set delay [expr {[mean_of [lmap iterm [sinks_below [[$gate findITerm $clock_gate_output_pin] getNet]] {arrival_of $iterm}]] - [arrival_of $pin]}]
             dict set gate_delays $gate $delay
             set target [lindex $arrivals 0]
-            if {[dict exists $gate_macro_clocks $gate]} {
-                set target [mean_of [lmap iterm [dict get $gate_macro_clocks $gate] {arrival_of $iterm}]]
-            }
             set best 0
             for {set level 1} {$level < [llength $arrivals]} {incr level} {
                 if {abs([lindex $arrivals $level] + $delay - $target) < abs([lindex $arrivals $best] + $delay - $target)} {
                     set best $level
                 }
+            }
+            # Aimed at its SRAMs, a gate takes the latest level that brings its registers no later than the
+            # SRAMs' clock, so that the tile's spread stays within the SRAMs' own.
+            if {[dict exists $gate_macro_clocks $gate]} {
+                set macro_arrival [mean_of [lmap iterm [dict get $gate_macro_clocks $gate] {arrival_of $iterm}]]
+                for {set level 0} {$level < [llength $arrivals]} {incr level} {
+                    set arrival [expr {[lindex $arrivals $level] + $delay}]
+                    if {$arrival <= $macro_arrival && $arrival > [lindex $arrivals $best] + $delay} {
+                        set best $level
+                    }
+                }
+                set target [expr {[lindex $arrivals $best] + $delay}]
             }
             set late [expr {[lindex $arrivals [dict get $levels $pin]] + $delay - $target}]
             set spread [expr {max($spread, abs($late))}]
