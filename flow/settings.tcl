@@ -247,8 +247,10 @@ set leaf_wire_load 0.00024
 set clock_gate_delay 0.25
 set clock_level_delay 0.15
 set leaf_passes 4
-# Clock pins of the SRAMs, at which a gate whose registers drive an SRAM aims them (flow/tree.tcl)
-set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+# Level of the SRAMs' BIST clock pins in their tile's tree (flow/tree.tcl). At level 1 the 3:1 level still
+# took 462 delay cells, 148 of them at BIST inputs, and at level 2 372 in all.
+set macro_bist_clock_pins {A_BIST_CLK B_BIST_CLK}
+set macro_bist_clock_level 2
 # A gate moves to the level that its measured delay asks for only where that brings its registers this
 # much closer to the others (ns).
 set leaf_level_gain 0.03

@@ -448,36 +448,20 @@ foreach gate $gates {
     dict set gate_delays $gate $delay
     dict set asked [$gate findITerm CLK] [expr {int(round($delay / $clock_level_delay))}]
 }
-# A gate whose registers drive SRAM inputs may bring them later than its level's mean, up to the SRAM's
-# clock. The SRAMs' clock pins sit on the tiles' last leaves, about 0.3 ns after the registers below a gate,
-# and their inputs ask 0.27 to 0.32 ns of hold at fast.
-set gate_macro_clocks [dict create]
-foreach gate $gates {
-    set macros {}
-    foreach sink [sinks_below [[$gate findITerm $clock_gate_output_pin] getNet]] {
-        set output [output_pin [$sink getInst]]
-        if {$output eq "" || [$output getNet] eq "NULL"} {
-            continue
+# The SRAMs' BIST clock pins hang macro_bist_clock_level levels up. The collars' registers that drive the
+# BIST inputs sit behind their collar's gate, whose subtree reaches them about 0.3 ns before the SRAM's own
+# leaf, and the BIST inputs ask 0.27 to 0.32 ns of hold at fast. The functional clock pins stay with the
+# registers.
+set bist_clock_pins 0
+dict for {name root} $roots {
+    foreach iterm [root_loads $name] {
+        if {[[$iterm getInst] isBlock] && [[$iterm getMTerm] getName] in $macro_bist_clock_pins} {
+            dict set asked $iterm $macro_bist_clock_level
+            incr bist_clock_pins
         }
-        foreach iterm [input_loads [$output getNet]] {
-            if {[[$iterm getInst] isBlock]} {
-                lappend macros [$iterm getInst]
-            }
-        }
-    }
-    set clocks {}
-    foreach macro [lsort -unique $macros] {
-        foreach iterm [$macro getITerms] {
-            if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
-                lappend clocks $iterm
-            }
-        }
-    }
-    if {[llength $clocks]} {
-        dict set gate_macro_clocks $gate $clocks
     }
 }
-puts "Clock gates aimed at their SRAMs' clocks: [dict size $gate_macro_clocks]"
+puts "SRAM BIST clock pins: $bist_clock_pins at level $macro_bist_clock_level"
 set gate_root [dict create]
 dict for {name root} $roots {
     foreach iterm [root_loads $name] {
@@ -556,24 +540,11 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
             }
             set delay [expr {[mean_of [lmap iterm [sinks_below [[$gate findITerm $clock_gate_output_pin] getNet]] {arrival_of $iterm}]] - [arrival_of $pin]}]
             dict set gate_delays $gate $delay
-            set target [lindex $arrivals 0]
             set best 0
             for {set level 1} {$level < [llength $arrivals]} {incr level} {
                 if {abs([lindex $arrivals $level] + $delay - $target) < abs([lindex $arrivals $best] + $delay - $target)} {
                     set best $level
                 }
-            }
-            # Aimed at its SRAMs, a gate takes the latest level that brings its registers no later than the
-            # SRAMs' clock, so that the tile's spread stays within the SRAMs' own.
-            if {[dict exists $gate_macro_clocks $gate]} {
-                set macro_arrival [mean_of [lmap iterm [dict get $gate_macro_clocks $gate] {arrival_of $iterm}]]
-                for {set level 0} {$level < [llength $arrivals]} {incr level} {
-                    set arrival [expr {[lindex $arrivals $level] + $delay}]
-                    if {$arrival <= $macro_arrival && $arrival > [lindex $arrivals $best] + $delay} {
-                        set best $level
-                    }
-                }
-                set target [expr {[lindex $arrivals $best] + $delay}]
             }
             set late [expr {[lindex $arrivals [dict get $levels $pin]] + $delay - $target}]
             set spread [expr {max($spread, abs($late))}]
