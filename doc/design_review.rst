@@ -758,3 +758,96 @@ from those of the outline that was built.
      - the latency trace on the routed layout: trunk 1,673 um routed against
        1,614 um designed, H-tree 1,600.5 um from the centre to every tap,
        3,214.5 um from the root to a tap
+
+Release 2.2
+-----------
+
+The plan for release 2.2 was read against the requirements, the locked limits
+and the sign-off power of release 2.0's 115 MHz layout. The cases are worked
+through that layout's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R49
+     - Trials judged by the released layout's activity cannot see RTL 3's
+       savings. That activity is RTL 2's, pin by pin: the 665 MBIST flops keep
+       their full clock rate by name, the new gates' pins and renamed nets fall
+       to a default rate, and the 125 MHz level would be read at 8.695 ns.
+       Sign-off needs the judged netlist's own activity on 95% of its pins.
+     - medium
+     - Each trial takes the workload on the stage's own netlist at the level's
+       period, dumped over the scatter window (``make power-trial``,
+       ``flow/trial_power.mk``), and the power of the stage's database under it
+       (``flow/power_trial.tcl``). The trial is refused below 95% of pins
+       annotated, clock pins included, and where the activity's clock is more
+       than 1% off the level's period. The released activity serves only the
+       opening report. The synthesized netlist's activity annotates only 79%
+       of a placed design's pins (scan pins, repair buffers, spares), so
+       placement trials simulate the placed netlist.
+     - the trials' annotated share (100% in every trial of
+       ``runs/power-01.rst``); a trial refused at 79.4% with the synthesized
+       netlist's activity, at 0% with the wrong scope and on a period 8.7%
+       off; sign-off ``power`` at each level
+   * - R50
+     - The plan's own figures did not reach the clock-power goal. 9.51 - 8.06
+       = 1.45 mW is needed, the plan named about 1 mW, and each new gate adds
+       3.33 uW. The 665 MBIST flops alone are worth about 1.2 mW of tree
+       power, which the plan did not derive.
+     - medium
+     - The specification derives the clock network's part by tree part
+       before the first RTL change (section Power): 1.44 mW for the MBIST,
+       priced tree by tree at 1.85 to 3.6 uW a sink, 2.93 mW in all at
+       115 MHz against the 1.45, 1.76 and 1.27 mW needed.
+     - the derivation in the specification; sign-off ``clock_power_mw`` at
+       each level against its goal: 8.04, 8.58 and 7.90 mW against 8.06, 8.76
+       and 8.06 mW
+   * - R51
+     - With ``test_mode`` as test enable, a new placed gate is held open in
+       capture, so its functional enable leaves scan test. A stuck-at-0 on a
+       ``cfg_regs`` byte gate's enable passes scan test, and that byte never
+       takes a write.
+     - medium
+     - The RTL ties the new gates' test enables low, and scan stitching
+       connects every gate but the ten of RTL 2 to its domain's scan enable
+       (``test_mode_gates`` in ``flow/settings.tcl``). Stitching stops on a
+       placed gate whose test enable is neither a low tie nor ``test_mode``.
+       The capture run counts every gate on a scan enable at enable 0 and 1.
+     - the floorplan check's "clock gates on their scan enable" and
+       "test_mode clock gates"; the capture run's gate coverage (499 of 499
+       gates at enable 0 and 1) and its broken copy
+       ``new_gate_enable_stuck``, which failed on each final netlist
+   * - R52
+     - A proof that gated flops hold while their enable is low, run on RTL 3,
+       holds for any enable. On RTL 2 it is false by design for a register
+       that now loads only under a valid. With the crossbar's write data held
+       under the engine's ``wr_valid``, the clear after an image transform
+       writes the engine's last word into every cleared bank word and a
+       one-frame test still passes.
+     - medium
+     - Pure gating is proved on RTL 2 with RTL 3's enables as monitors, and
+       the valid-qualified registers at their users or against RTL 2 at the
+       unit's outputs (``formal/``). Each proof is seen to fail on a broken
+       enable. The crossbar's write data loads under any write command, so a
+       clear writes zeros through its own path.
+     - the proofs and their broken copies (``make proofs``, 38 of 38 as
+       required); the locked bench's ``two_frames`` run, which failed on a
+       copy with the R52 hold ("image beat 0 of frame 1: got 0x001dfff9,
+       expected 0x0000ffe1")
+   * - R53
+     - The plan priced 238 ``cfg_regs`` registers at 0.65 mW but would gate
+       only the 114 writable bits. The 238 are 114 writable, 32 counter, 56
+       AXI4-Lite capture and 36 response bits, and the writable bits alone
+       give about 0.28 mW after the gates' own power.
+     - low
+     - The capture and response registers load under their handshakes behind
+       five gates on ``ctl_clk``. The report priced them at 0.23 mW against
+       about 8 uW of gates. Counters, status and handshake flags stay.
+     - the power report by unit before and after: ``u_cfg_regs`` 0.644 to
+       0.155 mW at 115 MHz (``runs/power-01.rst``)

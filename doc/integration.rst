@@ -1,24 +1,25 @@
-.. Sign-off figures of the 115 MHz layout of release 2.0 (RTL 2, layout commit 372fcc9), from its sign-off
-.. run in runs/rtl2-01.rst, with its clock report and the read-back of its views, each set here once and used below
+.. Sign-off figures of the 115 MHz layout of release 2.2 (RTL 3, layout commit 0bb7c6f), from its sign-off
+.. run in runs/power-01.rst, each set here once and used below. The scan_en figures and the read-back of the
+.. views are those of release 2.0's layout (runs/rtl2-01.rst), which release 2.2 did not measure again.
 
-.. |POWER_MW| replace:: 68.4 mW
-.. |IR_VDD_MV| replace:: 15.2 mV (1.27%)
-.. |IR_VDD_SW_MV| replace:: 3.40 mV (0.28%)
-.. |IR_VSS_MV| replace:: 2.71 mV (0.23%)
-.. |IR_CHIP_VDD_MV| replace:: 5.0 mV
-.. |IR_CHIP_VDD_SW_MV| replace:: 19.8 mV
-.. |IR_CHIP_VSS_MV| replace:: 20.6 mV
-.. |SETUP_FUNC_NS| replace:: +0.905 ns
-.. |SETUP_MBIST_NS| replace:: +0.905 ns
-.. |SETUP_SHIFT_NS| replace:: +2.200 ns
-.. |SETUP_CAPTURE_NS| replace:: +2.200 ns
+.. |POWER_MW| replace:: 59.1 mW
+.. |IR_VDD_MV| replace:: 14.5 mV (1.20%)
+.. |IR_VDD_SW_MV| replace:: 2.99 mV (0.25%)
+.. |IR_VSS_MV| replace:: 2.50 mV (0.21%)
+.. |IR_CHIP_VDD_MV| replace:: 5.9 mV
+.. |IR_CHIP_VDD_SW_MV| replace:: 20.3 mV
+.. |IR_CHIP_VSS_MV| replace:: 20.9 mV
+.. |SETUP_FUNC_NS| replace:: +0.680 ns
+.. |SETUP_MBIST_NS| replace:: +0.680 ns
+.. |SETUP_SHIFT_NS| replace:: +1.800 ns
+.. |SETUP_CAPTURE_NS| replace:: +1.800 ns
 .. |SCAN_EN_SETUP_NS| replace:: +18.722 ns
 .. |SCAN_EN_HOLD_NS| replace:: +0.126 ns
-.. |HOLD_NS| replace:: +0.019 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.40 ns at the slow corner and 1.00 ns at the fast one
-.. |PORT_SKEW_NS| replace:: 0.13 ns
+.. |HOLD_NS| replace:: +0.018 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.35 ns at the slow corner and 0.96 ns at the fast one
+.. |PORT_SKEW_NS| replace:: 0.17 ns
 .. |READBACK_SCAN_EN_HOLD| replace:: 1.54 ns at the slow corner and 0.73 ns at the fast one
-.. |CAPTURE_RUN| replace:: ``runs/rtl2-01.rst``
+.. |CAPTURE_RUN| replace:: ``runs/power-01.rst``
 
 SAS image former: integration notes
 ===================================
@@ -213,10 +214,10 @@ one steady-state scatter interval of the workload, which is full-rate
 gridding (|POWER_MW|). Static drop is linear in current, so at 1.25 times that
 power the block takes 1.25 times its measured drop and the chip's grid, from
 its supply to the taps, is left with the rest. For example, the block's
-VDD_SW drop of 3.40 mV leaves 24 - 1.25 x 3.40 = 19.8 mV to the chip. VDD's
+VDD_SW drop of 2.99 mV leaves 24 - 1.25 x 2.99 = 20.3 mV to the chip. VDD's
 drop sits at the always-on clock trunk's buffer on the corridor at the
 strip's centre, 1.9 mm from the VDD taps over the west region, and leaves the
-chip's VDD grid only 5.0 mV, so the chip should bring VDD to those taps with
+chip's VDD grid only 5.9 mV, so the chip should bring VDD to those taps with
 little drop of its own.
 
 .. list-table::
@@ -791,7 +792,10 @@ Parts
 Releases 1.0 to 1.6 are built from the first RTL (RTL 1), ECO 1 apart.
 Releases 2.0 and 2.1 are built from RTL 2, which adds ECO 1's change to
 ``ID`` and ``DROP_COUNT`` and nothing else. Release 2.1 adds the 3:1 outline
-and keeps both layouts of release 2.0. Every part that has been built is in
+and keeps both layouts of release 2.0. Release 2.2 is built from RTL 3, which
+is RTL 2 with clock gating for power and nothing else, and lays out all
+three levels again in their outlines, with their pins, macros, regions, grid
+and clock distribution. Every part that has been built is in
 the table below. A release commit is the last commit of its release, and a
 checkout of it builds the release's layouts. A layout commit is the one whose
 layout inputs made the released layout, and no later commit of the release
@@ -859,8 +863,26 @@ bit.
      - 0x15AF0001
      - as ECO 1
      - 115 MHz
-     - release 2.1: (release 2.1's last commit, given in
-       ``runs/release-2.1.rst``), layout ``22da428``
+     - release 2.1: ``9835b7f``, layout ``22da428``
+   * - RTL 3, release 2.2
+     - 0x5A5F0002
+     - 0x15AF0001
+     - as ECO 1
+     - 115 MHz
+     - release 2.2: (release 2.2's last commit, given in
+       ``runs/release-2.2.rst``), layout ``ddeda13``
+   * - RTL 3, release 2.2
+     - 0x5A5F0002
+     - 0x15AF0001
+     - as ECO 1
+     - 125 MHz
+     - release 2.2, layout ``ddeda13``
+   * - RTL 3 in the 3:1 outline, release 2.2
+     - 0x5A5F0002
+     - 0x15AF0001
+     - as ECO 1
+     - 115 MHz
+     - release 2.2, layout ``ddeda13``
 
 The interface specification gives ``DROP_COUNT`` in full. Every part reads
 ``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells
@@ -870,7 +892,9 @@ chip's own identification must tell them apart. They are
 different layouts, with their own timing views. The ECO 1 part's views are in
 ``views/eco1`` of releases 1.5 and 1.6. The 3:1 part is the same RTL as the
 4:1 part at 115 MHz, so ``ID`` and ``IDCODE`` cannot tell these two apart
-either.
+either. RTL 3 behaves as RTL 2 at every port and register and reads the same
+``ID``, so only the release tells an RTL 3 part from an RTL 2 part. The two
+differ in power and in their timing views.
 
 Spare cells
 -----------
@@ -904,8 +928,8 @@ and Liberty models are committed in ``views/125mhz``. The LEF has the same
 pins and outline as the 115 MHz part's, and the same pins as releases 1.3 to
 1.5, so either grade fits the same place in the chip. Of the constraints and layout settings, only the periods, their
 uncertainties and bounds, and the repairs' setup target differ by grade. The
-layout figures below are those of release 2.0's layouts of both grades, from
-their sign-off runs and clock reports (``runs/rtl2-01.rst``).
+layout figures below are those of release 2.2's layouts of both grades, from
+their sign-off runs and clock reports (``runs/power-01.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -930,23 +954,23 @@ their sign-off runs and clock reports (``runs/rtl2-01.rst``).
      - echo 3.5 ns, image 4.0 ns, AXI4-Lite 8.7 ns
      - the same nanoseconds, so 4.26, 3.76 and 6.82 ns are left inside
    * - mean ``clk`` latency at the registers, slow and fast (clock report)
-     - 2.402 and 0.999 ns
-     - 2.332 and 0.955 ns
+     - 2.348 and 0.957 ns
+     - 2.369 and 0.974 ns
    * - port skew
-     - 0.13 ns
-     - 0.16 ns
+     - 0.17 ns
+     - 0.27 ns
    * - total power in the workload's scatter window, clock network power
-     - 68.4 mW, 9.51 mW
-     - 74.2 mW, 10.52 mW
+     - 59.1 mW, 8.04 mW
+     - 63.8 mW, 8.58 mW
    * - static drop, VDD, VDD_SW and VSS
-     - 1.268%, 0.283% and 0.226%
-     - 1.365%, 0.316% and 0.253%
+     - 1.204%, 0.249% and 0.208%
+     - 1.391%, 0.254% and 0.214%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800
      - about 56,300
 
-The grade's VDD drop, 16.4 mV at the same always-on trunk buffer, leaves the
-chip's VDD grid 3.5 mV of the 24 mV budget at 1.25 times, against 5.0 mV for
+The grade's VDD drop, 16.7 mV at the same always-on trunk buffer, leaves the
+chip's VDD grid 3.1 mV of the 24 mV budget at 1.25 times, against 5.9 mV for
 the 115 MHz part.
 
 The 3:1 outline
@@ -962,9 +986,11 @@ Its views are written by ``make views LEVEL=sas_former_3to1`` into
 in ``views/3to1``. Note that this LEF and these models name the cell
 ``sas_former``, as the 4:1 part's do, so the chip must take every view of the
 3:1 part from ``views/3to1`` and mix none with the 4:1 views. The figures
-below come from the layout of commit 22da428, its sign-off run and its clock
-report (``runs/outline3-01.rst``), and the tables from its final DEF through
-``doc/integration_tables.py``.
+below come from release 2.2's layout (commit 0bb7c6f), its sign-off run and
+its clock report (``runs/power-01.rst``). The outline, pin and tap tables
+come from release 2.1's final DEF (commit 22da428) through
+``doc/integration_tables.py``, and release 2.2 keeps that outline, those
+pins and those taps.
 
 .. image:: ../runs/outline3_routed.png
    :alt: Routed 3:1 outline, four banks along each long edge and the two ping buffers facing each other in the channel
@@ -1077,9 +1103,9 @@ TopMetal2.
      - 10.00
 
 Sign-off measured the drop in the same window as for the 4:1 part, at
-67.9 mW. The worst VDD point is again the always-on trunk's buffer on the
+58.8 mW. The worst VDD point is again the always-on trunk's buffer on the
 corridor, which now stands about 1.65 mm from the VDD taps, and VDD leaves
-the chip's grid 8.0 mV of the 24 mV budget at 1.25 times, against 5.0 mV for
+the chip's grid 8.0 mV of the 24 mV budget at 1.25 times, against 5.9 mV for
 the 4:1 part.
 
 .. list-table::
@@ -1092,17 +1118,17 @@ the 4:1 part.
      - 12.8 mV (1.065%)
      - 8.0 mV
    * - VDD_SW
-     - 3.28 mV (0.273%)
-     - 19.9 mV
+     - 2.75 mV (0.229%)
+     - 20.6 mV
    * - VSS
-     - 3.67 mV (0.306%)
-     - 19.4 mV
+     - 3.13 mV (0.261%)
+     - 20.1 mV
 
 Timing and power
 ~~~~~~~~~~~~~~~~
 
 The 3:1 part has the 115 MHz part's constraints, periods, uncertainties and
-port budgets. Its clock reaches the registers about 0.1 ns earlier than the
+port budgets. Its clock reaches the registers about 0.06 ns later than the
 4:1 part's at slow, so a chip that balances its clock to the block's latency
 must take the figures of this part's Liberty models.
 
@@ -1113,23 +1139,23 @@ must take the figures of this part's Liberty models.
      - 3:1 part
      - 4:1 part at 115 MHz
    * - setup slack in func and mbist, slow
-     - +0.732 ns
-     - +0.905 ns
+     - +0.569 ns
+     - +0.680 ns
    * - hold slack, fast and slow
-     - +0.013 ns and +0.027 ns
-     - +0.019 ns and +0.048 ns
+     - +0.016 ns and +0.073 ns
+     - +0.018 ns and +0.086 ns
    * - mean ``clk`` latency at the registers, slow and fast (clock report)
-     - 2.302 and 0.960 ns
-     - 2.402 and 0.999 ns
+     - 2.406 and 1.001 ns
+     - 2.348 and 0.957 ns
    * - total power in the workload's scatter window, clock network power
-     - 67.9 mW, 9.33 mW
-     - 68.4 mW, 9.51 mW
+     - 58.8 mW, 7.90 mW
+     - 59.1 mW, 8.04 mW
    * - scan chains
-     - 24, longest 259, 5,755 flops
-     - 24, longest 259, 5,755 flops
+     - 24, longest 260, 5,780 flops
+     - 24, longest 260, 5,780 flops
    * - spares
-     - 42 clusters, 936 cells, 1.53% of the cell area
-     - 42 clusters, 936 cells, 1.50%
+     - 42 clusters, 936 cells, 1.52% of the cell area
+     - 42 clusters, 936 cells, 1.52%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800
      - about 51,800

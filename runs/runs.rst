@@ -520,3 +520,83 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 685,881
      - ``outline3-01.rst``
+   * - power-01, trial 1, 115 MHz 4:1
+     - 0d9e02a
+     - whole sign-off: every check but the record passed
+     - +0.604
+     - 0.0
+     - +0.009
+     - 0
+     - 0
+     -
+     - ``power-01.rst``
+   * - power-01, trial 1, 3:1
+     - 0d9e02a
+     - ECO stage, 592 delay cells
+     - +0.700 (ECO)
+     -
+     - +0.017 (ECO)
+     -
+     -
+     -
+     - ``power-01.rst``
+   * - power-01, trial 4, 115 MHz 4:1 (BIST clock pins two levels up)
+     - f35ae15
+     - whole sign-off: FAIL on slew at the read gates' test enables
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``power-01.rst``
+   * - power-01, trial 7, 3:1 (gates aimed at their SRAMs)
+     - 2604af8
+     - clock report: tile spread 0.386 ns, 508 delay cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power-01.rst``
+   * - power-01, trial 8, all levels (aimed no later than the SRAMs)
+     - 3e35778
+     - clock report: tile spread 0.275 / 0.380 / 0.439 ns, 433 / 411 / 514 delay cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power-01.rst``
+   * - power-01, 115 MHz 4:1 (release 2.2)
+     - 0bb7c6f
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.680
+     - 0.0
+     - +0.018
+     - 0
+     - 0
+     - 691,535
+     - ``power-01.rst``
+   * - power-01, 125 MHz 4:1 (release 2.2)
+     - 0bb7c6f
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.349
+     - 0.0
+     - +0.003
+     - 0
+     - 0
+     - 687,714
+     - ``power-01.rst``
+   * - power-01, 115 MHz 3:1 (release 2.2)
+     - 0bb7c6f
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.569
+     - 0.0
+     - +0.016
+     - 0
+     - 0
+     - 689,378
+     - ``power-01.rst``

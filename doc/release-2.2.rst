@@ -1,0 +1,159 @@
+sas_former release 2.2
+======================
+
+Release 2.2 gives back power at all three levels of the block. Its RTL is
+RTL 3, which stops the clocks of what idles in the sign-off workload's
+scatter window, with the same function, ports, registers, pins, outlines,
+macros, regions, grid, trunk, H-tree, taps, modes, test and timing limits as
+release 2.1. ``ID`` stays 0x5A5F0002 and ``IDCODE`` 0x15AF0001. All three
+levels are laid out again from RTL 3, and their layout commit is
+945e1dd. Release 2.1 stays at commit 9835b7f, whose build gives its
+three layouts with the locked files of release 2.1 beside it.
+
+What changed
+------------
+
+* Power report. ``flow/power_report.py`` (``make power-report``) splits a
+  sign-off run, or a power trial, by class, unit, register group, leaf tree
+  and net, and checks its sums against sign-off's figures. It fails on a
+  missing, cut or unparsed input, and 21 broken inputs in
+  ``tests/cases/power_report`` fail it as they must (``make
+  power-report-faults``).
+* Power trials. ``make power-trial`` simulates the workload on a stage's own
+  netlist at the level's period, dumps the scatter window, and reports the
+  power of the stage's database under it (``flow/power_trial.tcl``). It
+  refuses a trial below 95% of pins annotated or with the activity's clock off
+  the level's period.
+* RTL 3. Clock gates placed in the RTL for the MBIST sequencer, its ten
+  collars and 22 byte lanes and handshake groups of ``cfg_regs``, and
+  registers that load only under their valid in the banks, the crossbar, the
+  echo and pixel pipes and the FFT engine. 4,648 of 5,850 flops are behind a
+  leaf gate (79.5%, against 45.2% in RTL 2).
+* Test enables. Every gate but the ten of RTL 2 takes its domain's
+  ``scan_en`` as test enable at scan stitching, and the RTL ties the new
+  gates' test enables low. The capture run counts every such gate at enable 0
+  and 1, and a broken copy with a new gate's enable stuck low must fail it
+  (``tests/cases/capture_faults/new_gate_enable_stuck.txt``). The floorplan
+  check's gate items follow (``test_mode clock gates``, ``clock gates on their
+  scan enable``).
+* Proofs. ``make proofs`` (``formal/``, in CI) proves the new gates pure
+  gating on RTL 2 with RTL 3's enables as monitors, ties the monitors to RTL
+  3's gate pins, and proves the valid-qualified loads against RTL 2 or at
+  their users. 22 broken copies fail from reset. RTL 2's files for the proofs
+  are in ``formal/rtl2``. Two new benches (``tests/mbist_cells_tb.sv``,
+  ``tests/register_lanes_tb.sv``) join sign-off's coverage and mutation runs.
+* Tree stage. A gate below another gate is timed with the gate above it. The
+  SRAMs' BIST clock pins hang two levels up in their tile's tree, because the
+  collars' registers behind their new gates reach the BIST inputs about
+  0.3 ns before the SRAM's own leaf.
+* ECO stage. Once setup and hold are met, cells on paths with slack are made
+  smaller down to the level's setup target and 0.03 ns, and hold is repaired
+  after it. The cells of the ``test_mode`` and ``scan_en`` nets are kept
+  from it, and nets that a taken-back repair left without wires are routed
+  again.
+* Floorplan. The west region keeps its width of release 2.1 (157.44 um at
+  4:1, 122.88 um at 3:1) instead of following the always-on area, which RTL
+  3 made smaller, and the floorplan stops if the cells ever need more.
+* Locked limits. Each level's limits carry ``power_mw`` and
+  ``clock_power_mw`` goals, and the project row ``clock_power`` of
+  ``signoff/pending`` has gone.
+* CI renews its base digests (``tests/cases/base_digests.txt``) and adds the
+  proofs.
+
+Sign-off
+--------
+
+``signoff run --record`` gave SIGNOFF PASS with 30 checks passed at every
+level, on the layouts of commit 945e1dd (``THREADS=8``), with the floorplan
+check passing after every stage. The netlist runs (reset, power cycle, memory
+test with and without its stuck cell), the chain flush and the capture run
+passed on each final netlist, and every broken copy of them failed as it
+must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 115 MHz, 4:1
+     - 125 MHz, 4:1
+     - 115 MHz, 3:1
+   * - total power, release 2.1 / release 2.2 / goal (mW)
+     - 68.37 / 59.07 / 62.9
+     - 74.17 / 63.82 / 68.2
+     - 67.91 / 58.85 / 62.4
+   * - clock network power (mW)
+     - 9.51 / 8.04 / 8.06
+     - 10.52 / 8.58 / 8.76
+     - 9.33 / 7.90 / 8.06
+   * - tile spread with the SRAM pins / tile means, slow (ns)
+     - 0.568 / 0.105
+     - 0.710 / 0.117
+     - 0.639 / 0.134
+   * - setup at slow, func and mbist (ns)
+     - +0.680
+     - +0.349
+     - +0.569
+   * - hold at fast / slow (ns)
+     - +0.018 / +0.086
+     - +0.003 / +0.097
+     - +0.016 / +0.073
+   * - clock skew (sign-off, ns)
+     - 0.325
+     - 0.445
+     - 0.341
+   * - mean ``clk`` latency at slow (ns)
+     - 2.369
+     - 2.334
+     - 2.386
+   * - hold repair delay cells (at most 453)
+     - 346
+     - 316
+     - 372
+   * - static drop, worst rail
+     - 1.204%
+     - 1.391% (VDD, 16.7 mV)
+     - 1.065%
+   * - utilization
+     - 51.17%
+     - 51.07%
+     - 51.36%
+
+The fresh-clone build of ``make signoff`` and the three ``--release`` runs of
+release 2.2 have not been run yet.
+
+Known weaknesses
+----------------
+
+* The 115 MHz part's clock network power, 8.04 mW, meets its 8.06 mW goal
+  by 0.02 mW. The tap trees gave back 2.2 mW, but the 173 new inferred gates
+  cost 0.67 mW of it again, since a gate's clock pin switches every cycle
+  whether its enable is high or not. Gates that share an enable could share
+  one gate and a subtree, which was not tried.
+* Hold at fast is +0.016 and +0.018 ns at 115 MHz, inside the ECO stage's
+  15 ps margin plus a few ps.
+* Sign-off's mutation run with ``--seed 4`` caught 23 of 30 in its
+  all-modules draw, under the 26 that the bar asks for. The default draw,
+  which CI and sign-off run, meets both bars. Survivors in the new logic that
+  no port shows are caught by the proofs (``mbist_tie``, ``cfg_regs_tie``,
+  the crossbar miter) and listed in ``runs/power-01.rst``.
+* A power trial counts a flop that holds at about half of what sign-off
+  counts (2.45 against 4.92 uW), with the same clock activity at its pin, so
+  a trial shows about half the saving of a stopped flop. Trials compare with
+  each other, not with sign-off.
+* The proofs rest on the RTL's own ownership checks for the banks and on the
+  kit's gate and SRAM models, and a butterfly miter against RTL 2 did not end
+  on either engine, so the butterfly is proved at its users.
+* ``mbist`` and ``cfg_regs`` gates open for one cycle after their reset, and
+  ``cfg_regs``'s while in reset, so that a simulation from a random start
+  loads the reset values. Silicon does not need it.
+* ``ID`` and ``IDCODE`` do not tell an RTL 3 part from an RTL 2 part, or the
+  3:1 part from the 4:1 part; the release does.
+* The clock report's spread within a tile, which counts the SRAMs' clock
+  pins, is 0.568, 0.710 and 0.639 ns at slow against 0.35 ns, because the
+  SRAMs' BIST clock pins hang two levels up to keep hold repair within 453
+  delay cells. Sign-off's clock skew stays within 0.45 ns (0.445 ns at
+  125 MHz). Gates aimed at their SRAMs' clocks instead kept the 115 MHz level
+  within both targets but not the other two (``runs/power-01.rst``).
+* Hold at fast is +0.003 ns at 125 MHz.
+* The mean ``clk`` latency stays above 1.8 ns at every level
+  (``signoff/pending``).
