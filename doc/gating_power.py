@@ -110,10 +110,12 @@ def main():
     if not gates:
         fail("no inferred clock gates")
 
-    # Clock power of a flop that is clocked but holds its value, and of one behind a closed gate
+    # Clock power of a flop that is clocked but holds its value, and of one behind a closed gate. Since RTL 3
+    # many plain flops sit behind gates of the RTL, so a clocked one must see its clock toggle.
     clocked = [power[inst][1] for inst, (cell, _, _) in power.items()
                if FLOP.fullmatch(cell) and "$_DFF_" in inst and not inst.startswith(ALWAYS_ON)
-               and activity.get(f"{inst}.Q", (1.0, 0.0))[0] == 0.0]
+               and activity.get(f"{inst}.Q", (1.0, 0.0))[0] == 0.0
+               and activity.get(f"{inst}.CLK", (0.0, 0.0))[0] > 0.0]
     stopped = [power[flop][2] for gate in gates if gate["duty"] == 0.0 for flop in gate["flops"]]
     if not clocked or not stopped:
         fail("no quiet clocked flop or no closed gate to measure")
