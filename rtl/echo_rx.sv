@@ -38,6 +38,7 @@ module echo_rx (
   logic [1:0] sent_next;
   logic [1:0] credits_next;
   logic       drop_delayed;
+  logic       ready_q;
 
   logic beat;
   logic last_sample;
@@ -54,19 +55,20 @@ module echo_rx (
   logic header_abort;
   logic drop_event;
 
+  // The levels behind sw_ready change on the very edge at which a request
+  // takes effect, so the port closes in that cycle and not one later.
+  assign echo_tready = ready_q & sw_ready;
   assign beat = echo_tvalid & echo_tready;
   assign last_sample = (sample_count == 8'd255);
   assign ping_open = (mode == MODE_SAMPLES) | (mode == MODE_OVERRUN);
 
-  // Beat decode while the switched domain is ready
-  assign header_take = sw_ready & beat & (mode == MODE_HEADER) & !echo_tlast;
-  assign sample_take = sw_ready & beat & (mode == MODE_SAMPLES) & (last_sample | !echo_tlast);
+  // Beat decode
+  assign header_take = beat & (mode == MODE_HEADER) & !echo_tlast;
+  assign sample_take = beat & (mode == MODE_SAMPLES) & (last_sample | !echo_tlast);
   assign sample_commit = sample_take & echo_tlast;
-  assign sample_short = sw_ready & beat & (mode == MODE_SAMPLES) & !last_sample & echo_tlast;
-  assign overrun_end = sw_ready & beat & (mode == MODE_OVERRUN) & echo_tlast;
-
-  // A beat taken in the cycle in which sw_ready falls belongs to the lost ping.
-  assign lost_end = beat & echo_tlast & (mode == MODE_LOST | !sw_ready);
+  assign sample_short = beat & (mode == MODE_SAMPLES) & !last_sample & echo_tlast;
+  assign overrun_end = beat & (mode == MODE_OVERRUN) & echo_tlast;
+  assign lost_end = beat & echo_tlast & (mode == MODE_LOST);
   assign header_drop = beat & echo_tlast & (mode == MODE_HEADER);
 
   assign forward = header_take | sample_take;
@@ -76,15 +78,13 @@ module echo_rx (
   // reset the abort finds no buffer filling, but under isolation alone it frees
   // the buffer that the ping had claimed.
   assign abort_now = header_abort | (!sw_ready & ping_open);
-  assign drop_event = header_drop | header_abort | (lost_end & mode != MODE_HEADER);
+  assign drop_event = header_drop | header_abort | lost_end;
 
   // Next mode
   always_comb begin
     mode_next = mode;
     if (!sw_ready) begin
-      if (beat & echo_tlast) begin
-        mode_next = MODE_HEADER;
-      end else if (beat | ping_open) begin
+      if (ping_open) begin
         mode_next = MODE_LOST;
       end
     end else begin
@@ -143,9 +143,9 @@ module echo_rx (
   // ping_dropped pulses never merge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      echo_tready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      echo_tready <= sw_ready & !drop_event
+      ready_q <= sw_ready & !drop_event
                      & ((mode_next != MODE_HEADER) | (ctrl_enable & (credits_next != 2'd0)));
     end
   end

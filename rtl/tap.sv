@@ -54,6 +54,7 @@ module tap (
   logic        start_wait;
   logic        start_request;
   logic        done_synced;
+  logic [9:0]  fail_synced;
   logic        done_held;
   logic [9:0]  fail_held;
   logic        start_synced;
@@ -160,15 +161,25 @@ module tap (
   end
 
   // Test status into tck
-  // The fail bits are only sampled while the synchronized done bit is high,
-  // because they are stable then. After a start the old done is ignored until
-  // the synchronized done has been seen low.
+  // Done and the fail bits go through synchronizers of the same depth, because
+  // rst_n closes the west output clamp and drops all of them at once. They then
+  // reach the register at the same tck edge. After a start the old done is
+  // ignored until the synchronized done has been seen low.
   sync_2ff u_done_sync (
     .clk      (tap_tck),
     .rst_n    (tap_trst_n),
     .data_in  (mbist_done),
     .data_out (done_synced)
   );
+
+  for (genvar macro = 0; macro < 10; macro++) begin : gen_fail_sync
+    sync_2ff u_fail_sync (
+      .clk      (tap_tck),
+      .rst_n    (tap_trst_n),
+      .data_in  (mbist_fail[macro]),
+      .data_out (fail_synced[macro])
+    );
+  end
 
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
@@ -185,7 +196,7 @@ module tap (
       done_held <= done_synced && !start_wait && !start_request;
 
       if (done_synced && !start_wait && !start_request) begin
-        fail_held <= mbist_fail;
+        fail_held <= fail_synced;
       end else begin
         fail_held <= '0;
       end

@@ -72,6 +72,9 @@ module echo_rx_tb;
     if (rst_n && echo_tready && !sw_ready_previous) begin
       fail("ready while the switched domain was not ready");
     end
+    if (rst_n && echo_tready && !sw_ready) begin
+      fail("ready in a cycle in which the switched domain is not ready");
+    end
     sw_ready_previous <= sw_ready;
     if (rst_n && fill_commit) begin
       commit_pulses++;
@@ -586,45 +589,26 @@ module echo_rx_tb;
     expect_counts("not ready between pings", 17, 8);
     wait_all_free();
 
-    // sw_ready falls in the very cycle that a header is taken
+    // sw_ready falls in the cycle in which a header is offered. The header
+    // waits until the domain is ready again, and its ping is used.
     @(negedge clk);
     while (!echo_tready) begin
       @(negedge clk);
     end
-    echo_tvalid = 1'b1;
-    echo_tdata = beat_data(id, 0);
     sw_ready = 1'b0;
     sw_reset = 1'b1;
-    @(negedge clk);
-    echo_tvalid = 1'b0;
-    idle(6);
-    sw_reset = 1'b0;
-    sw_ready = 1'b1;
-    samples_wait_ok = 1'b1;
-    beats_seen = forwarded;
+    // The source looks at echo_tready once the fall of sw_ready has reached it.
+    #0.001;
     fork_id = id++;
-    begin
-      automatic int index = 1;
-      while (index <= 256) begin
-        @(negedge clk);
-        echo_tvalid = 1'b1;
-        echo_tdata = beat_data(fork_id, index);
-        echo_tlast = (index == 256);
-        if (echo_tready) begin
-          index++;
-        end
+    fork
+      send_ping(fork_id, 256);
+      begin
+        idle(6);
+        sw_reset = 1'b0;
+        sw_ready = 1'b1;
       end
-      @(negedge clk);
-      echo_tvalid = 1'b0;
-      echo_tlast = 1'b0;
-    end
-    samples_wait_ok = 1'b0;
-    idle(4);
-    if (forwarded != beats_seen || aborts != 4) begin
-      fail("the ping whose header met the falling sw_ready was forwarded");
-    end
-    send_ping(id++, 256);
-    expect_counts("not ready as a header is taken", 18, 9);
+    join
+    expect_counts("not ready as a header is offered", 18, 8);
     wait_all_free();
 
     // Isolation alone with a header on its way. While the levels read 0, the
@@ -656,9 +640,9 @@ module echo_rx_tb;
       end
     join
     samples_wait_ok = 1'b0;
-    expect_counts("isolation with a header on its way", 19, 10);
+    expect_counts("isolation with a header on its way", 19, 9);
     expect_two_credits("credits after isolation with a header on its way");
-    expect_counts("credits after isolation with a header on its way", 22, 10);
+    expect_counts("credits after isolation with a header on its way", 22, 9);
     wait_all_free();
     claim_delay = 2;
 
@@ -702,7 +686,7 @@ module echo_rx_tb;
         hold_frees = 1'b0;
       end
     join
-    expect_counts("isolation with a buffer freed", 26, 10);
+    expect_counts("isolation with a buffer freed", 26, 9);
     wait_all_free();
 
     // Random traffic, claim delays and random frees, with isolation and
