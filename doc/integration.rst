@@ -194,14 +194,20 @@ net drives the unpowered rail and the inputs are low while VDD_SW comes up.
      - inputs of ``PD_SW``
      - 0
      - ``input_pass`` low
-     - ``u_iso_west_in``, ``u_iso_east_in``
+     - ``u_iso_west_in``
+   * - ``iso_sw_image_ready``
+     - ``image_tready`` into ``PD_SW``
+     - 0
+     - ``output_pass`` low
+     - ``u_iso_east_in``
 
 The clamps are ``sg13g2_and2_1`` gates on VDD. The RTL places them, and the
 scan stitching adds those of the scan ports to the same groups. The UPF names
 them with ``use_interface_cell``, so a power-aware flow at the top must take
 them as the isolation and add no clamps. ``output_pass`` is
 the isolation state from ``PWR_CTRL``, and ``input_pass`` the input hold.
-``test_mode`` opens both.
+``image_tready`` enters with ``output_pass``, because the image port is
+isolated as a whole. ``test_mode`` opens both.
 
 Static drop
 ~~~~~~~~~~~
@@ -341,7 +347,8 @@ Clocks and resets
    * - ``cfg_aclk``
      - output ``cfg_aclk``
      - as ``ctl_clk``
-     - the AXI4-Lite master outside
+     - the AXI4-Lite master outside. ``cfg_aclk`` stops while ``rst_n`` is
+       asserted, so the master on it must take its reset asynchronously.
    * - ``tck``
      - input ``tap_tck``
      - 50 ns (20 MHz) at most, asynchronous to ``clk``
@@ -380,7 +387,8 @@ assigns one, which is a change of the TAP's RTL.
      - 1 ``tck`` cycle and 4 ``clk`` cycles
      - Resets the TAP to Test-Logic-Reset with ``IDCODE`` selected, and its
        synchronizers on both clocks. A running memory test stops, as when the
-       ``MBIST`` instruction is left. The functional logic runs on.
+       ``MBIST`` instruction is left. The functional logic runs on. The chip
+       must assert it at power-up, because no other reset reaches the TAP.
    * - switched reset
      - ``SW_RST`` set for 4 ``clk`` cycles
      - Resets the switched domain alone. The buffered pings, the open frame,
@@ -780,8 +788,9 @@ test. The captured register reads as follows.
 
 A clean run reads 0x001. A failing macro sets its bit and bit 1, so a
 stuck cell in ``u_bank[3]`` reads 0x023. Done and fail stay until the next
-start or until the instruction is left. The test makes 10 accesses to each of
-512 words plus the pipeline, about 5,200 ``clk`` cycles. In the netlist
+start, until the instruction is left, or until ``rst_n``. The test makes 10
+accesses to each of 512 words plus the pipeline, and it ends within 5,300
+``clk`` cycles of the Update-DR that starts it. In the netlist
 simulation of the memory test (``make verify-mbist``) done was read within
 5,278 ``clk`` cycles of the start, polling at 20 MHz, both for the clean
 macros (0x001) and with a stuck cell in ``u_bank[3]`` (0x023).

@@ -81,7 +81,7 @@ signed Q1.15. A sample carries I in ``[15:0]`` and Q in ``[31:16]``, both
 signed 16-bit. ``echo_tlast`` marks the last sample. A beat is taken when
 ``echo_tvalid`` and ``echo_tready`` are both high.
 
-The beat after every ``echo_tlast``, and the first beat after any reset, is a
+The beat after every ``echo_tlast``, and the first beat after ``rst_n``, is a
 header. A ping whose ``echo_tlast`` is not on its 257th beat is discarded, and
 is counted in ``DROP_COUNT``. Beats after the 257th up to ``echo_tlast`` are
 taken and dropped. A ping interrupted by the switched reset or by isolation
@@ -90,9 +90,12 @@ is released, and counts once in ``DROP_COUNT``. Complete pings that were
 buffered when a switched reset came are lost without being counted.
 
 ``echo_tready`` is low while ``rst_n`` is asserted, while the switched domain
-is isolated, in reset or held, while ``CTRL.ENABLE`` is 0 at a header, and
-while no ping buffer is free at a header. Once a header is taken the ping's
-other beats are taken as they come, so the source only waits at headers.
+is isolated, in reset or held and for one cycle after its release, while
+``CTRL.ENABLE`` is 0 at a header, while no ping buffer is free at a header,
+and in the cycle after the ``echo_tlast`` of a dropped ping. In the middle of a
+ping it is otherwise high, whatever ``echo_tvalid``. Once a header is taken the
+ping's other beats are taken as they come, so the source only waits at
+headers.
 
 Image stream
 ------------
@@ -107,10 +110,10 @@ control). Only ``rst_n`` withdraws a beat.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. ``cfg_wstrb`` selects the bytes
-written. A read of an unmapped address returns 0, and a write to it is
-ignored, both with ``SLVERR`` (``2'b10``). Other accesses return ``OKAY``.
-Unused bits read as 0.
+Registers are 32 bits wide at word addresses. Address bits 1:0 are ignored.
+``cfg_wstrb`` selects the bytes written. A read of an unmapped address returns
+0, and a write to it is ignored, both with ``SLVERR`` (``2'b10``). Other
+accesses return ``OKAY``. Unused bits read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -195,18 +198,32 @@ Unused bits read as 0.
      - 0x0
      - bits 15:0, pings discarded since ``rst_n`` or the last write, wrapping
 
-``cfg_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered. A status bit that is
-set by an event and cleared by a write in the same cycle stays set. The frame
-configuration registers (0x020 to 0x034) read back what was written at once,
-and the datapath takes them when the next frame opens.
+``FRAME_OPEN`` is set from a frame's first scatter until its last scatter
+ends, ``CLOSING`` while the last writes drain and the image transform runs,
+``OUTPUT_ACTIVE`` from the start of the output pass until a few cycles after
+its last beat is taken, and ``CLEAR_BUSY`` while the switched reset is active
+and during each grid clear. A clear starts once the last pixel is read, so it
+can overlap ``OUTPUT_ACTIVE``. These four bits read 0 while isolation is
+active. ``MBIST_ACTIVE`` is set while the ``MBIST`` instruction holds the
+switched logic in reset. While that reset waits for a leaving image,
+``RST_PENDING`` is set instead.
 
-Software reads ``DROP_COUNT`` and then writes it, once a frame for example. A
-write clears the count whatever its data and its strobes, ``cfg_wstrb`` of 0
-included, and returns ``OKAY``. The count changes at the clock edge that ends
-the cycle in which the write is done, which is the cycle after both its
-address and its data are held. A ping dropped in that cycle is counted after
-the clear, so the count is 1 after the write, as an event wins over a clear in
-``IRQ_STATUS``. A write to any other address leaves the count alone.
+``cfg_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered. ``DROP_COUNT``,
+``FRAME_COUNT`` and ``IRQ_STATUS`` count an event at most 8 ``clk`` cycles
+after the edge that takes the beat ending it (the ``echo_tlast`` of a dropped
+ping, or the last beat of an image). A status bit that is set by an event and
+cleared by a write in the same cycle stays set. The frame configuration
+registers (0x020 to 0x034) read back what was written at once, and the
+datapath takes them when the next frame opens.
+
+Software that must see every drop reads ``DROP_COUNT`` without writing it and
+takes the difference from its last read, modulo 65,536. A write clears the
+count, and a drop counted between a read and that write is lost. The clear
+does not depend on the write's data or strobes (``cfg_wstrb`` of 0 included),
+and the write returns ``OKAY``. A drop counted in the cycle of the write is
+added after the clear, so the count is 1 after the write, as an event wins
+over a clear in ``IRQ_STATUS``. A write to any other address leaves the count
+alone.
 
 Note that parts of the first RTL (RTL 1) read ``ID`` as 0x5A5F0001, and their
 ``DROP_COUNT`` ignores writes, which return ``OKAY``. ECO 1 parts behave as
@@ -216,9 +233,11 @@ part. The chip's own identification must tell them apart. The integration
 notes list every part that has been built, with the commits that build it.
 
 A write address and its data may arrive in either order and are held until
-both are there. The slave takes one write and one read at a time. When a read
-and a write to the same register are taken in the same cycle, the read returns
-the value from before the write.
+both are there. A write takes effect at the clock edge that ends the cycle in
+which it is done, which is the cycle after both its address and its data are
+held. The slave takes one write and one read at a time. When a read and a
+write to the same register are taken in the same cycle, the read returns the
+value from before the write.
 
 Power control
 -------------
@@ -282,7 +301,8 @@ Resets
    * - ``rst_n``
      - 4 ``clk`` cycles, with ``clk`` running
      - everything except the TAP; registers take their reset values,
-       ``PWR_CTRL`` = 0x7, the counters restart
+       ``PWR_CTRL`` = 0x7, the counters restart; a running memory test, whose
+       done and fail then read 0
    * - ``tap_trst_n``
      - 1 ``tck`` cycle and 4 ``clk`` cycles
      - the TAP (Test-Logic-Reset, ``IDCODE`` selected) and its synchronizers on
@@ -335,10 +355,11 @@ same bits.
 While ``MBIST`` is the current instruction the switched functional logic is in
 reset, the echo port is closed, isolation and the input hold are released, and
 the memory test logic is released. ``VDD_SW`` must be on. A test is started by
-an update with bit 0 set and runs about 5,200 ``clk`` cycles. Done and fail
-stay until the next start or until the instruction is left. When the
-instruction is left, the switched reset follows ``PWR_CTRL`` again and the grid
-is cleared after its release.
+an update with bit 0 set and ends within 5,300 ``clk`` cycles of the
+Update-DR that starts it. Done and fail stay until the next start, until the
+instruction is left, or until ``rst_n``. When the instruction is left, the
+switched reset follows ``PWR_CTRL`` again and the grid is cleared after its
+release.
 
 Where requests meet
 -------------------
