@@ -170,6 +170,7 @@ ci:
 	run() { echo "== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$*"; return 1; fi; }; \
 	run signoff run signoff/sas_former.toml --only lock,design,bench,mutants,coverage; \
 	run $(MAKE) --no-print-directory unit-cfg-regs; \
+	run $(MAKE) --no-print-directory unit-echo-rx; \
 	run $(MAKE) --no-print-directory proofs; \
 	run signoff run signoff/sas_former_125mhz.toml --only lock,design,bench --out build/signoff/grade125_ci; \
 	if run $(MAKE) --no-print-directory LEVEL=sas_former place; then \
@@ -261,13 +262,14 @@ layout-digests-check: $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
 	    || { echo "FAIL layout digests: the layout of $(LEVEL) differs from $(LAYOUT_DIGESTS)"; exit 1; }
 	@echo "PASS layout digests: $(LAYOUT_FILES) match $(LAYOUT_DIGESTS)"
 
-# Every level and the unit bench of cfg_regs, whatever each of the others gives
+# Every level and the unit benches of cfg_regs and echo_rx, whatever each of the others gives
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=sas_former signoff-level || status=1; \
 	$(MAKE) --no-print-directory LEVEL=sas_former_125mhz signoff-level || status=1; \
 	$(MAKE) --no-print-directory LEVEL=sas_former_3to1 signoff-level || status=1; \
 	$(MAKE) --no-print-directory unit-cfg-regs || status=1; \
+	$(MAKE) --no-print-directory unit-echo-rx || status=1; \
 	exit $$status
 
 # The unit bench of cfg_regs alone. It is the one bench that checks the clear of DROP_COUNT cycle by cycle
@@ -275,6 +277,12 @@ signoff:
 .PHONY: unit-cfg-regs
 unit-cfg-regs: $(UNIT_BUILD)/cfg_regs_tb/result
 	@grep -Eq '^cfg_regs_tb PASS( |$$)' $< || { echo "cfg_regs_tb did not pass: $$(cat $<)"; exit 1; }
+
+# The unit bench of echo_rx alone. It checks echo_tready against sw_ready in every cycle, which the
+# top-level benches reach only at a few requests, so CI and sign-off run it too.
+.PHONY: unit-echo-rx
+unit-echo-rx: $(UNIT_BUILD)/echo_rx_tb/result
+	@grep -Eq '^echo_rx_tb PASS( |$$)' $< || { echo "echo_rx_tb did not pass: $$(cat $<)"; exit 1; }
 
 # Analyses of a routed layout at slow: the setup endpoints under the grade's target by group, and the clock
 # latency part by part. Sign-off's own extraction can be given in place of the layout's.
