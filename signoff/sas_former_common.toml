@@ -35,25 +35,20 @@ scheme = "synchroniser"
 from = ["u_tap.mbist_instruction", "u_tap.start_toggle"]
 reason = "MBIST instruction select and start toggle, from tck into clk"
 
+# The west output clamps gate done and fail with the isolation state, which rst_n sets at any time. Done and
+# every fail bit enter tck through synchronizers of the same depth, so they reach the TAP's register together.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done*"]
+from = ["u_mbist.done*", "u_mbist.fail*"]
 gated_by = ["u_clock_reset.iso_active"]
-reason = "memory test done, from clk into tck through the west output clamp"
+reason = "memory test done and fail, from clk into tck through the west output clamp, each through a two-flop synchronizer"
 
-# The west output clamps gate done and fail with the isolation state. The TAP reads both only while
-# it holds the MBIST instruction, and isolation is released and stays so for that whole time.
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["u_clock_reset.iso_active"]
 to = ["u_tap.*"]
-reason = "isolation holds still while the TAP holds the MBIST instruction, the only time it reads done and fail"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.*fail*"]
-gated_by = ["u_clock_reset.iso_active"]
-reason = "fail bits are stable while the synchronized done bit is high, and the TAP samples them only then"
+gated_by = ["u_mbist.done*", "u_mbist.fail*"]
+reason = "isolation reaches tck only through the clamps of done and fail, into the first stages of their synchronizers"
 
 # Scan
 
@@ -95,3 +90,16 @@ plusargs = ["+stuck_cell=u_bank.u_sram.u_macro:300:37:0 +expect_mbist=3ff", "+st
 top = "register_lanes_tb"
 files = ["tb/tb_pkg.sv", "tb/axi_lite_master.sv", "tb/tap_driver.sv", "tests/register_lanes_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+# The echo port closing on the edge at which isolation, the switched reset or the MBIST instruction takes effect,
+# with a ping cut before its 257th beat and a header offered on that edge
+[[extra_bench]]
+top = "echo_isolation_tb"
+files = ["tb/tb_pkg.sv", "tb/axi_lite_master.sv", "tb/tap_driver.sv", "tb/echo_source.sv", "tb/image_sink.sv",
+         "tests/echo_isolation_tb.sv"]
+plusargs = ["+request=iso", "+request=reset", "+request=mbist"]
+
+# A read of the MBIST register with rst_n falling at 16 offsets into the scan, after a test that found a stuck cell
+[[extra_bench]]
+top = "mbist_reset_read_tb"
+files = ["tb/tb_pkg.sv", "tb/axi_lite_master.sv", "tb/tap_driver.sv", "tests/mbist_reset_read_tb.sv"]
+plusargs = ["+stuck_cell=gen_bank[1].u_bank.u_sram.u_macro:300:37:0 +expect_mbist=00b"]
