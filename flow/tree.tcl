@@ -271,38 +271,42 @@ foreach net $trunk_nets {
 }
 
 # The tree builder can drive up to ten leaf buffers straight from the port of a small clock, over the
-# fanout limit. Such a root is split over buffers, each taking the leaves nearest to it.
+# fanout limit. Such a root is split over buffers, each taking the loads nearest to it, and the split is
+# repeated one level up while the port still drives more than a cluster (tap_tck reaches 82 registers).
 foreach clock_port $clock_ports {
     set net [[$block findBTerm $clock_port] getNet]
-    set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
-        list [lindex [$iterm getAvgXY] 1] $iterm
-    }]]
-    set count [llength $loads]
-    if {$count <= $cts_cluster_size} {
-        continue
-    }
-    set groups [expr {($count + $cts_cluster_size - 1) / $cts_cluster_size}]
-    set size [expr {($count + $groups - 1) / $groups}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_root_${group}_$clock_port]
-        set branch [odb::dbNet_create $block clknet_root_${group}_$clock_port]
-        set x 0
-        set y 0
-        foreach member $members {
-            set iterm [lindex $member 1]
-            lassign [$iterm getAvgXY] found ix iy
-            incr x $ix
-            incr y $iy
-            $iterm disconnect
-            $iterm connect $branch
+    set level 0
+    while {[llength [$net getITerms]] > $cts_cluster_size} {
+        set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+            list [lindex [$iterm getAvgXY] 1] $iterm
+        }]]
+        set count [llength $loads]
+        set groups [expr {($count + $cts_cluster_size - 1) / $cts_cluster_size}]
+        set size [expr {($count + $groups - 1) / $groups}]
+        set prefix [expr {$level == 0 ? "" : "level${level}_"}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name ${prefix}${group}_$clock_port
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_root_$name]
+            set branch [odb::dbNet_create $block clknet_root_$name]
+            set x 0
+            set y 0
+            foreach member $members {
+                set iterm [lindex $member 1]
+                lassign [$iterm getAvgXY] found ix iy
+                incr x $ix
+                incr y $iy
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
         }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-        $buffer setPlacementStatus PLACED
+        puts "Clock root $clock_port: $count loads split over $groups buffers"
+        incr level
     }
-    puts "Clock root $clock_port: $count loads split over $groups buffers"
 }
 
 assign_domains
