@@ -463,6 +463,44 @@ module echo_isolation_tb;
     echo_closed = 1'b1;
   endtask
 
+  // The request, the ping and the port's closing run side by side, each in a
+  // process of its own. A fork and join in the sequence would be simpler, but
+  // the simulator's coverage build splits long sequences and loses the join.
+  event   request_start;
+  event   offer_start;
+  event   close_start;
+  longint offer_shown;
+  longint close_edge;
+  int     sides_done;
+
+  initial forever begin
+    @(request_start);
+    act_request();
+    sides_done++;
+  end
+
+  initial forever begin
+    @(offer_start);
+    offer_ping(offer_shown);
+    sides_done++;
+  end
+
+  initial forever begin
+    @(close_start);
+    close_at(close_edge);
+    sides_done++;
+  end
+
+  task automatic request_with_ping(input longint shown, input longint closed);
+    offer_shown = shown;
+    close_edge = closed;
+    sides_done = 0;
+    -> request_start;
+    -> offer_start;
+    -> close_start;
+    wait (sides_done == 3);
+  endtask
+
   // The request must change at edge change and the domain go down at the next
   function automatic bit check_aim(input longint change, input string what);
     check(request_edge == change,
@@ -493,11 +531,7 @@ module echo_isolation_tb;
     beat_edges.delete();
     plan_request(cycle + PING_BEATS + 4, change);
     header = change - (LAST_SAMPLE - 2);
-    fork
-      act_request();
-      offer_ping(header - 1);
-      close_at(change + 1);
-    join
+    request_with_ping(header - 1, change + 1);
     wait_edge(change + 8, what);
 
     // The aim, from the header as taken
@@ -548,11 +582,7 @@ module echo_isolation_tb;
     string what = {"header offered as ", request_name, " takes effect"};
     beat_edges.delete();
     plan_request(cycle + 12, change);
-    fork
-      act_request();
-      offer_ping(change + 1);
-      close_at(change + 1);
-    join
+    request_with_ping(change + 1, change + 1);
     wait_edge(change + 8, what);
     offered = offer_edge;
     check(offered == change + 1, $sformatf("%s: header shown from edge %0d, aimed at %0d", what, offered, change + 1));
