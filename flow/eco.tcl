@@ -340,9 +340,11 @@ set next [repair_rounds $rounds 1]
 # less and some paths get faster. The router takes the whole recovery back if its own estimate ends under the
 # margin. Repair rounds follow where that left anything unmet.
 # The nets of test_mode and scan_en are constant in every timed mode, so they have no slack to guard, and
-# the recovery would shrink their buffers and clamps beyond the slew limit. Those cells are kept from it.
+# the recovery would shrink their buffers and clamps beyond the slew limit, or split their nets with small
+# buffers (a buf_1 on the read gates' test enables gave 2.68 ns of slew). Those cells and nets are kept
+# from it.
 proc constant_cone {ports} {
-    set cells {}
+    set objects {}
     set work [lmap port $ports {[$::block findBTerm $port] getNet}]
     set seen [dict create]
     while {[llength $work]} {
@@ -352,6 +354,7 @@ proc constant_cone {ports} {
             continue
         }
         dict set seen [$net getName] 1
+        lappend objects $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
@@ -361,7 +364,7 @@ proc constant_cone {ports} {
                 }]]} {
                 continue
             }
-            lappend cells $inst
+            lappend objects $inst
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
                     lappend work [$output getNet]
@@ -369,22 +372,22 @@ proc constant_cone {ports} {
             }
         }
     }
-    return [lsort -unique $cells]
+    return [lsort -unique $objects]
 }
 
 set kept {}
-foreach inst [constant_cone [list $test_mode_port $scan_enable_port]] {
-    if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend kept $inst
+foreach object [constant_cone [list $test_mode_port $scan_enable_port]] {
+    if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend kept $object
     }
 }
-puts "Power recovery: [llength $kept] cells of the test_mode and scan_en nets kept as they are"
+puts "Power recovery: [llength $kept] cells and nets of the test_mode and scan_en cone kept as they are"
 snapshot
 global_route -start_incremental
 repair_timing -recover_power $power_recovery_percent -setup_margin [expr {$setup_target + $power_recovery_margin}]
-foreach inst $kept {
-    $inst setDoNotTouch 0
+foreach object $kept {
+    $object setDoNotTouch 0
 }
 repair_hold -setup_margin $setup_target {*}[tool_options repair_timing]
 set counts [commit_changes "power recovery"]
