@@ -171,6 +171,7 @@ ci:
 	run signoff run signoff/sas_former.toml --only lock,design,bench,mutants,coverage; \
 	run $(MAKE) --no-print-directory unit-cfg-regs; \
 	run $(MAKE) --no-print-directory unit-echo-rx; \
+	run $(MAKE) --no-print-directory bench-echo-isolation; \
 	run $(MAKE) --no-print-directory proofs; \
 	run signoff run signoff/sas_former_125mhz.toml --only lock,design,bench --out build/signoff/grade125_ci; \
 	if run $(MAKE) --no-print-directory LEVEL=sas_former place; then \
@@ -270,6 +271,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=sas_former_3to1 signoff-level || status=1; \
 	$(MAKE) --no-print-directory unit-cfg-regs || status=1; \
 	$(MAKE) --no-print-directory unit-echo-rx || status=1; \
+	$(MAKE) --no-print-directory bench-echo-isolation || status=1; \
 	exit $$status
 
 # The unit bench of cfg_regs alone. It is the one bench that checks the clear of DROP_COUNT cycle by cycle
@@ -283,6 +285,36 @@ unit-cfg-regs: $(UNIT_BUILD)/cfg_regs_tb/result
 .PHONY: unit-echo-rx
 unit-echo-rx: $(UNIT_BUILD)/echo_rx_tb/result
 	@grep -Eq '^echo_rx_tb PASS( |$$)' $< || { echo "echo_rx_tb did not pass: $$(cat $<)"; exit 1; }
+
+# The echo port at the edge at which isolation, the switched reset or the MBIST instruction takes effect
+# (tests/echo_isolation_tb.sv), one run a request. The bench aims each request by the top's request and
+# domain levels, which sign-off's benches may not read, so it runs here and not under sign-off.
+.PHONY: bench-echo-isolation
+ECHO_BENCH_DIR := $(UNIT_BUILD)/echo_isolation_tb
+ECHO_BENCH_FILES := tb/tb_pkg.sv tb/axi_lite_master.sv tb/tap_driver.sv tb/echo_source.sv tb/image_sink.sv \
+                    tests/echo_isolation_tb.sv
+ECHO_BENCH_MODELS := tb/models/sram_1p_512x64_model.sv tb/models/sram_2p_256x32_model.sv \
+                     $(UNIT_CELLS)/sg13g2_udp.v $(UNIT_CELLS)/sg13g2_stdcell.v
+ECHO_BENCH_REQUESTS := iso reset mbist
+
+bench-echo-isolation:
+	@rm -rf $(ECHO_BENCH_DIR)
+	@mkdir -p $(ECHO_BENCH_DIR)
+	@$(VERILATOR) $(UNIT_FLAGS) --top-module echo_isolation_tb -Mdir $(ECHO_BENCH_DIR)/obj -o bench \
+	    $(UNIT_RTL) $(ECHO_BENCH_MODELS) $(ECHO_BENCH_FILES) > $(ECHO_BENCH_DIR)/build.log 2>&1 \
+	    || { grep -m3 '%Error' $(ECHO_BENCH_DIR)/build.log; echo "echo_isolation_tb did not build"; exit 1; }
+	@status=0; \
+	for request in $(ECHO_BENCH_REQUESTS); do \
+	    log=$(ECHO_BENCH_DIR)/$$request.log; \
+	    if timeout $(UNIT_TIMEOUT) $(ECHO_BENCH_DIR)/obj/bench +request=$$request > $$log 2>&1 \
+	            && grep -q '^BENCH PASS' $$log; then \
+	        echo "echo_isolation_tb +request=$$request PASS"; \
+	    else \
+	        echo "echo_isolation_tb +request=$$request FAIL: $$(grep -m1 -E 'ERROR|FAIL|%Error' $$log)"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # Analyses of a routed layout at slow: the setup endpoints under the grade's target by group, and the clock
 # latency part by part. Sign-off's own extraction can be given in place of the layout's.

@@ -90,13 +90,6 @@ plusargs = ["+stuck_cell=u_bank.u_sram.u_macro:300:37:0 +expect_mbist=3ff", "+st
 top = "register_lanes_tb"
 files = ["tb/tb_pkg.sv", "tb/axi_lite_master.sv", "tb/tap_driver.sv", "tests/register_lanes_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
-# The echo port closing on the edge at which isolation, the switched reset or the MBIST instruction takes effect,
-# with a ping cut before its 257th beat and a header offered on that edge
-[[extra_bench]]
-top = "echo_isolation_tb"
-files = ["tb/tb_pkg.sv", "tb/axi_lite_master.sv", "tb/tap_driver.sv", "tb/echo_source.sv", "tb/image_sink.sv",
-         "tests/echo_isolation_tb.sv"]
-plusargs = ["+request=iso", "+request=reset", "+request=mbist"]
 
 # A read of the MBIST register with rst_n falling at 16 offsets into the scan, after a test that found a stuck cell
 [[extra_bench]]
