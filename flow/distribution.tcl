@@ -227,14 +227,14 @@ proc untouched {objects script} {
     }
 }
 
-# Delay stages of clock_aon_delay_cell between a net and all of its loads, at x y. Returns the stages.
+# Delay stages of clock_tile_stage_cell between a net and all of its loads, at x y. Returns the stages.
 proc delay_loads {net count prefix x y} {
     set loads [input_loads $net]
     set source $net
     set added {}
     untouched [concat $net [lmap iterm $loads {$iterm getInst}]] {
         for {set index 0} {$index < $count} {incr index} {
-            lassign [buffer_stage [fresh_name $prefix] $::clock_aon_delay_cell $x $y $source] stage source
+            lassign [buffer_stage [fresh_name $prefix] $::clock_tile_stage_cell $x $y $source] stage source
             lappend added $stage
         }
         foreach iterm $loads {
@@ -315,8 +315,8 @@ proc line_chain {name} {
 
 # Count of delay stages to add (or, below 0, take out, down to least) that closes the gaps by which some
 # registers come early at slow and at fast together, and the miss that remains. Returns {stages miss}.
-proc stage_count {slow_gap fast_gap least} {
-    lassign $::clock_delay_stages slow fast
+proc stage_count {slow_gap fast_gap least {stage_delays {}}} {
+    lassign [expr {[llength $stage_delays] ? $stage_delays : $::clock_delay_stages}] slow fast
     set best [list 0 [expr {max(abs($slow_gap), abs($fast_gap))}]]
     for {set count $least} {$count <= 30} {incr count} {
         set miss [expr {max(abs($slow_gap - $count * $slow), abs($fast_gap - $count * $fast))}]

@@ -197,10 +197,14 @@ set saved 0
 # the switched mean, here at slow and at fast together on the route stage's extraction, in up to two rounds.
 set tiles [lsort [lmap tile [tiles] {dict get $tile name}]]
 set balance [open $out/balance.txt w]
+set stage_delays [dict create]
 for {set round 1} {$round <= 2} {incr round} {
     set slow [clock_means func_slow 2]
     set fast [clock_means func_fast 2]
-    # Each tile's mean without its balance stages, whose delay is measured from the net that feeds them
+    # Each tile's mean without its balance stages, whose delay is measured from the net that feeds them.
+    # A tile's stages are priced at their delay as last measured, because the last one drives the gates that
+    # hang beside the tap as well, and one that reached a collar gate 460 um away took 0.32 ns at slow, not
+    # the 0.12 of a stage that drives the tap alone.
     set natural [dict create]
     foreach tile $tiles {
         set tap [$block findInst clk_tap_$tile]
@@ -209,6 +213,9 @@ for {set round 1} {$round <= 2} {incr round} {
         foreach scene {func_slow func_fast} means [list $slow $fast] {
             set chain [expr {[scene_arrival [input_pin $tap] $scene] - [scene_arrival $start $scene]}]
             dict set natural $tile $scene [expr {[dict get $means $tile] - $chain}]
+            if {[llength $stages]} {
+                dict set stage_delays $tile $scene [expr {$chain / [llength $stages]}]
+            }
         }
     }
     set latest [lindex $tiles 0]
@@ -221,7 +228,11 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach tile $tiles {
         set slow_gap [expr {[dict get $natural $latest func_slow] - [dict get $natural $tile func_slow]}]
         set fast_gap [expr {[dict get $natural $latest func_fast] - [dict get $natural $tile func_fast]}]
-        set count [expr {[lindex [stage_count $slow_gap $fast_gap 0] 0] - [llength [tile_stages $tile]]}]
+        set measured {}
+        if {[dict exists $stage_delays $tile]} {
+            set measured [list [dict get $stage_delays $tile func_slow] [dict get $stage_delays $tile func_fast]]
+        }
+        set count [expr {[lindex [stage_count $slow_gap $fast_gap 0 $measured] 0] - [llength [tile_stages $tile]]}]
         lappend changes tile $tile $count
         set line [format "Tile %s, round %d: %.3f ns early at slow, %.3f at fast without its stages, %+d delay stages" \
             $tile $round $slow_gap $fast_gap $count]

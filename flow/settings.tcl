@@ -228,6 +228,9 @@ set clock_trunk_rule_factor 2
 set clock_aon_delay_cell sg13g2_buf_2
 set clock_delay_stages {0.12 0.05}
 set clock_delay_stage [lindex $clock_delay_stages 0]
+# A tile's balance stages drive its tap and the gates that hang beside the tap on its input net, which can
+# reach a collar gate 460 um away, so they are of a stronger buffer than the lines' stages.
+set clock_tile_stage_cell sg13g2_buf_4
 # The always-on trunk's buffers stand this far inside the west region's east edge, and its turn this far
 # short of the strip's centre, on the corridor.
 set clock_aon_trunk_inset 20.0
