@@ -802,8 +802,8 @@ Releases 1.0 to 1.6 are built from the first RTL (RTL 1), ECO 1 apart.
 Releases 2.0 and 2.1 are built from RTL 2, which adds ECO 1's change to
 ``ID`` and ``DROP_COUNT`` and nothing else. Release 2.1 adds the 3:1 outline
 and keeps both layouts of release 2.0. Release 2.2 is built from RTL 3, which
-is RTL 2 with clock gating for power and nothing else, and lays out all
-three levels again in their outlines, with their pins, macros, regions, grid
+is RTL 2 with clock gating for power and two mends at the ports, and lays out
+all three levels again in their outlines, with their pins, macros, regions, grid
 and clock distribution. Every part that has been built is in
 the table below. A release commit is the last commit of its release, and a
 checkout of it builds the release's layouts. A layout commit is the one whose
@@ -901,9 +901,15 @@ chip's own identification must tell them apart. They are
 different layouts, with their own timing views. The ECO 1 part's views are in
 ``views/eco1`` of releases 1.5 and 1.6. The 3:1 part is the same RTL as the
 4:1 part at 115 MHz, so ``ID`` and ``IDCODE`` cannot tell these two apart
-either. RTL 3 behaves as RTL 2 at every port and register and reads the same
-``ID``, so only the release tells an RTL 3 part from an RTL 2 part. The two
-differ in power and in their timing views.
+either. RTL 3 reads the same ``ID`` as RTL 2, so only the release tells an
+RTL 3 part from an RTL 2 part. The two differ in power, in their timing views
+and in two cases at the ports. An RTL 1 or RTL 2 part (ECO 1 included) keeps
+``echo_tready`` high for one cycle after isolation, the switched reset or the
+``MBIST`` instruction takes effect. A beat taken in that cycle belongs to the
+ping that the request cuts, so a header offered then loses its whole ping.
+Such a part's ``MBIST`` register can read 0x001 after a failing test when the
+capture comes within two ``tck`` periods of a fall of ``rst_n``. An RTL 3 part
+does neither (``doc/interface.rst``).
 
 Spare cells
 -----------

@@ -378,6 +378,11 @@ Where requests meet
    * - ``ISO`` or ``SW_RST`` set mid-ping at the echo port
      - active at once; the ping is dropped up to its ``echo_tlast`` once the
        domain is released
+   * - an echo beat offered in the cycle in which ``ISO``, ``SW_RST`` or
+       ``MBIST`` takes effect
+     - not taken, as ``echo_tready`` is low from that cycle. A header waits
+       for the release and its ping is used. Any other beat waits too, and
+       its ping is dropped up to its ``echo_tlast``.
    * - ``MBIST`` loaded while a frame runs
      - as ``SW_RST``: waits for a leaving image, then the frame and the buffered
        pings are lost
