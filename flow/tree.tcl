@@ -210,11 +210,16 @@ set inset [dbu $clock_aon_trunk_inset]
 set places [list [list [expr {[$west xMax] - $inset}] [expr {min([$west yMax], $channel_hi) - $inset}]] \
                  [list [expr {$centre_x - $inset}] $corridor_y] \
                  [list [expr {[$west xMax] - $inset}] [expr {max([$west yMin], $channel_lo) + $inset}]]]
+# The always-on trunk's nets keep the default width. Sign-off extracts a net of the trunk rule at the
+# default width, and on this trunk, out and back over the strip, that made it 0.04 ns a segment slower at
+# fast than the layout's own timing saw (1,227 against 783 ohms), so the always-on registers at the echo
+# port missed hold at sign-off by 0.014 ns. At the default width both see the same wires.
+set aon_trunk_nets {}
 foreach place $places index {0 1 2} {
     lassign [buffer_stage clk_aon_trunk_$index $clock_trunk_cell {*}$place $source] cell net
     lappend designed $cell
     if {$index < 2} {
-        lappend trunk_nets $net
+        lappend aon_trunk_nets $net
     }
     set source $net
 }
@@ -266,7 +271,7 @@ $switched_gate setPlacementStatus FIRM
 foreach cell $designed {
     $cell setDoNotTouch 1
 }
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $aon_trunk_nets] {
     $net setDoNotTouch 1
 }
 
