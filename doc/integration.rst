@@ -1,25 +1,25 @@
-.. Sign-off figures of the 115 MHz layout of release 2.2 (RTL 3, layout commit 0bb7c6f), from its sign-off
-.. run in runs/power-01.rst, each set here once and used below. The scan_en figures and the read-back of the
+.. Sign-off figures of the 115 MHz layout of release 2.2 (RTL 3, layout commit 1fe714a), from its sign-off
+.. run in runs/mend-01.rst, each set here once and used below. The scan_en figures and the read-back of the
 .. views are those of release 2.0's layout (runs/rtl2-01.rst), which release 2.2 did not measure again.
 
-.. |POWER_MW| replace:: 59.1 mW
-.. |IR_VDD_MV| replace:: 14.5 mV (1.20%)
-.. |IR_VDD_SW_MV| replace:: 2.99 mV (0.25%)
-.. |IR_VSS_MV| replace:: 2.50 mV (0.21%)
-.. |IR_CHIP_VDD_MV| replace:: 5.9 mV
-.. |IR_CHIP_VDD_SW_MV| replace:: 20.3 mV
+.. |POWER_MW| replace:: 58.8 mW
+.. |IR_VDD_MV| replace:: 16.3 mV (1.36%)
+.. |IR_VDD_SW_MV| replace:: 2.77 mV (0.23%)
+.. |IR_VSS_MV| replace:: 2.47 mV (0.21%)
+.. |IR_CHIP_VDD_MV| replace:: 3.6 mV
+.. |IR_CHIP_VDD_SW_MV| replace:: 20.5 mV
 .. |IR_CHIP_VSS_MV| replace:: 20.9 mV
-.. |SETUP_FUNC_NS| replace:: +0.680 ns
-.. |SETUP_MBIST_NS| replace:: +0.680 ns
-.. |SETUP_SHIFT_NS| replace:: +1.800 ns
-.. |SETUP_CAPTURE_NS| replace:: +1.800 ns
+.. |SETUP_FUNC_NS| replace:: +0.591 ns
+.. |SETUP_MBIST_NS| replace:: +0.591 ns
+.. |SETUP_SHIFT_NS| replace:: +2.105 ns
+.. |SETUP_CAPTURE_NS| replace:: +2.105 ns
 .. |SCAN_EN_SETUP_NS| replace:: +18.722 ns
 .. |SCAN_EN_HOLD_NS| replace:: +0.126 ns
-.. |HOLD_NS| replace:: +0.018 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.35 ns at the slow corner and 0.96 ns at the fast one
-.. |PORT_SKEW_NS| replace:: 0.17 ns
+.. |HOLD_NS| replace:: +0.020 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.36 ns at the slow corner and 0.98 ns at the fast one
+.. |PORT_SKEW_NS| replace:: 0.21 ns
 .. |READBACK_SCAN_EN_HOLD| replace:: 1.54 ns at the slow corner and 0.73 ns at the fast one
-.. |CAPTURE_RUN| replace:: ``runs/power-01.rst``
+.. |CAPTURE_RUN| replace:: ``runs/mend-01.rst``
 
 SAS image former: integration notes
 ===================================
@@ -879,19 +879,19 @@ bit.
      - as ECO 1
      - 115 MHz
      - release 2.2: (release 2.2's last commit, given in
-       ``runs/release-2.2.rst``), layout ``ddeda13``
+       ``runs/release-2.2.rst``), layout ``1fe714a``
    * - RTL 3, release 2.2
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 125 MHz
-     - release 2.2, layout ``ddeda13``
+     - release 2.2, layout ``1fe714a``
    * - RTL 3 in the 3:1 outline, release 2.2
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 115 MHz
-     - release 2.2, layout ``ddeda13``
+     - release 2.2, layout ``1fe714a``
 
 The interface specification gives ``DROP_COUNT`` in full. Every part reads
 ``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells
@@ -935,16 +935,17 @@ joins, but a spare flop used as a new register would stay off the chains.
 The 125 MHz grade
 -----------------
 
-The block also comes as a 125 MHz grade, ``sas_former_125mhz``: the same RTL
-(RTL 2), ports, outline, pins, macros, regions, supply taps, spares and test
+The block also comes as a 125 MHz grade, ``sas_former_125mhz``: the same RTL,
+ports, outline, pins, macros, regions, supply taps, spares and test
 protocol, laid out for ``clk`` at 8.0 ns. Its views are written by ``make views
 LEVEL=sas_former_125mhz`` into ``build/sas_former_125mhz/views``, and its LEF
 and Liberty models are committed in ``views/125mhz``. The LEF has the same
 pins and outline as the 115 MHz part's, and the same pins as releases 1.3 to
 1.5, so either grade fits the same place in the chip. Of the constraints and layout settings, only the periods, their
 uncertainties and bounds, and the repairs' setup target differ by grade. The
-layout figures below are those of release 2.2's layouts of both grades, from
-their sign-off runs and clock reports (``runs/power-01.rst``).
+layout figures below are those of release 2.2's layouts of both grades
+(commit 1fe714a), from their sign-off runs and clock reports
+(``runs/mend-01.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -969,23 +970,23 @@ their sign-off runs and clock reports (``runs/power-01.rst``).
      - echo 3.5 ns, image 4.0 ns, AXI4-Lite 8.7 ns
      - the same nanoseconds, so 4.26, 3.76 and 6.82 ns are left inside
    * - mean ``clk`` latency at the registers, slow and fast (clock report)
-     - 2.348 and 0.957 ns
-     - 2.369 and 0.974 ns
+     - 2.358 and 0.975 ns
+     - 2.481 and 1.025 ns
    * - port skew
-     - 0.17 ns
-     - 0.27 ns
+     - 0.21 ns
+     - 0.22 ns
    * - total power in the workload's scatter window, clock network power
-     - 59.1 mW, 8.04 mW
-     - 63.8 mW, 8.58 mW
+     - 58.8 mW, 7.96 mW
+     - 64.5 mW, 8.74 mW
    * - static drop, VDD, VDD_SW and VSS
-     - 1.204%, 0.249% and 0.208%
-     - 1.391%, 0.254% and 0.214%
+     - 1.361%, 0.231% and 0.206%
+     - 1.443%, 0.287% and 0.220%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800
      - about 56,300
 
-The grade's VDD drop, 16.7 mV at the same always-on trunk buffer, leaves the
-chip's VDD grid 3.1 mV of the 24 mV budget at 1.25 times, against 5.9 mV for
+The grade's VDD drop, 17.3 mV at the same always-on trunk buffer, leaves the
+chip's VDD grid 2.4 mV of the 24 mV budget at 1.25 times, against 3.6 mV for
 the 115 MHz part.
 
 The 3:1 outline
@@ -993,7 +994,7 @@ The 3:1 outline
 
 Release 2.1 adds the 115 MHz part in a strip three times as long as it is
 tall, ``sas_former_3to1``, for a chip whose slot takes at most 3,515 x
-1,172 um. It is the same RTL (RTL 2) with the same ports, clocks, supplies,
+1,172 um. It is the same RTL with the same ports, clocks, supplies,
 port budgets, spare rules and test protocol as the 115 MHz part. The outline,
 the macro places, the regions, the pins and the tap positions are its own.
 Its views are written by ``make views LEVEL=sas_former_3to1`` into
@@ -1001,8 +1002,8 @@ Its views are written by ``make views LEVEL=sas_former_3to1`` into
 in ``views/3to1``. Note that this LEF and these models name the cell
 ``sas_former``, as the 4:1 part's do, so the chip must take every view of the
 3:1 part from ``views/3to1`` and mix none with the 4:1 views. The figures
-below come from release 2.2's layout (commit 0bb7c6f), its sign-off run and
-its clock report (``runs/power-01.rst``). The outline, pin and tap tables
+below come from release 2.2's layout (commit 1fe714a), its sign-off run and
+its clock report (``runs/mend-01.rst``). The outline, pin and tap tables
 come from release 2.1's final DEF (commit 22da428) through
 ``doc/integration_tables.py``, and release 2.2 keeps that outline, those
 pins and those taps.
@@ -1118,9 +1119,9 @@ TopMetal2.
      - 10.00
 
 Sign-off measured the drop in the same window as for the 4:1 part, at
-58.8 mW. The worst VDD point is again the always-on trunk's buffer on the
+59.6 mW. The worst VDD point is again the always-on trunk's buffer on the
 corridor, which now stands about 1.65 mm from the VDD taps, and VDD leaves
-the chip's grid 8.0 mV of the 24 mV budget at 1.25 times, against 5.9 mV for
+the chip's grid 7.4 mV of the 24 mV budget at 1.25 times, against 3.6 mV for
 the 4:1 part.
 
 .. list-table::
@@ -1130,14 +1131,14 @@ the 4:1 part.
      - block drop at full-rate gridding (sign-off)
      - left to the chip's grid at 1.25 times
    * - VDD
-     - 12.8 mV (1.065%)
-     - 8.0 mV
+     - 13.3 mV (1.105%)
+     - 7.4 mV
    * - VDD_SW
-     - 2.75 mV (0.229%)
-     - 20.6 mV
+     - 3.51 mV (0.293%)
+     - 19.6 mV
    * - VSS
-     - 3.13 mV (0.261%)
-     - 20.1 mV
+     - 3.00 mV (0.250%)
+     - 20.3 mV
 
 Timing and power
 ~~~~~~~~~~~~~~~~
@@ -1154,22 +1155,22 @@ must take the figures of this part's Liberty models.
      - 3:1 part
      - 4:1 part at 115 MHz
    * - setup slack in func and mbist, slow
-     - +0.569 ns
-     - +0.680 ns
+     - +1.006 ns
+     - +0.591 ns
    * - hold slack, fast and slow
-     - +0.016 ns and +0.073 ns
-     - +0.018 ns and +0.086 ns
+     - +0.015 ns and +0.107 ns
+     - +0.020 ns and +0.144 ns
    * - mean ``clk`` latency at the registers, slow and fast (clock report)
-     - 2.406 and 1.001 ns
-     - 2.348 and 0.957 ns
+     - 2.415 and 0.997 ns
+     - 2.358 and 0.975 ns
    * - total power in the workload's scatter window, clock network power
-     - 58.8 mW, 7.90 mW
-     - 59.1 mW, 8.04 mW
+     - 59.6 mW, 8.24 mW (over the goal of 8.06 mW)
+     - 58.8 mW, 7.96 mW
    * - scan chains
      - 24, longest 260, 5,780 flops
      - 24, longest 260, 5,780 flops
    * - spares
-     - 42 clusters, 936 cells, 1.52% of the cell area
+     - 42 clusters, 936 cells, 1.49% of the cell area
      - 42 clusters, 936 cells, 1.52%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800

@@ -5,9 +5,9 @@ Release 2.2 gives back power at all three levels of the block. Its RTL is
 RTL 3, which stops the clocks of what idles in the sign-off workload's
 scatter window, with the same function, ports, registers, pins, outlines,
 macros, regions, grid, trunk, H-tree, taps, modes, test and timing limits as
-release 2.1. ``ID`` stays 0x5A5F0002 and ``IDCODE`` 0x15AF0001. All three
-levels are laid out again from RTL 3, and their layout commit is
-945e1dd. Release 2.1 stays at commit 9835b7f, whose build gives its
+release 2.1, and two mends at the ports. ``ID`` stays 0x5A5F0002 and
+``IDCODE`` 0x15AF0001. All three levels are laid out again from RTL 3, and
+their layout commit is 1fe714a. Release 2.1 stays at commit 9835b7f, whose build gives its
 three layouts with the locked files of release 2.1 beside it.
 
 What changed
@@ -27,8 +27,17 @@ What changed
 * RTL 3. Clock gates placed in the RTL for the MBIST sequencer, its ten
   collars and 22 byte lanes and handshake groups of ``cfg_regs``, and
   registers that load only under their valid in the banks, the crossbar, the
-  echo and pixel pipes and the FFT engine. 4,648 of 5,850 flops are behind a
-  leaf gate (79.5%, against 45.2% in RTL 2).
+  echo and pixel pipes and the FFT engine. 4,648 of 5,870 flops are behind a
+  leaf gate (79.2%, against 45.2% in RTL 2).
+* Mends. ``echo_tready`` is low in every cycle in which the switched domain
+  is isolated, in reset or held, from the cycle in which the request takes
+  effect; earlier parts took a beat offered in that cycle. The memory test's
+  done and fail bits reach the TAP's register through synchronizers of one
+  depth, so a fall of ``rst_n`` can no longer show done without the test's
+  fail bits. The UPF isolates ``image_tready`` with ``output_pass``, as the
+  RTL does. ``tests/mbist_reset_read_tb.sv`` (a sign-off extra bench), ``make
+  bench-echo-isolation`` and ``make unit-echo-rx`` (the locked unit bench)
+  fail on the earlier RTL and pass on RTL 3, and CI runs all three.
 * Test enables. Every gate but the ten of RTL 2 takes its domain's
   ``scan_en`` as test enable at scan stitching, and the RTL ties the new
   gates' test enables low. The capture run counts every such gate at enable 0
@@ -45,12 +54,17 @@ What changed
 * Tree stage. A gate below another gate is timed with the gate above it. The
   SRAMs' BIST clock pins hang two levels up in their tile's tree, because the
   collars' registers behind their new gates reach the BIST inputs about
-  0.3 ns before the SRAM's own leaf.
+  0.3 ns before the SRAM's own leaf. A tile's balance stages are
+  ``sg13g2_buf_4``, since the last one also drives the gates beside the tap.
+  The always-on trunk keeps the default width, as sign-off extracts it. The
+  root split of ``tap_tck`` (82 registers) repeats until the port drives at
+  most eight loads.
 * ECO stage. Once setup and hold are met, cells on paths with slack are made
   smaller down to the level's setup target and 0.03 ns, and hold is repaired
-  after it. The cells of the ``test_mode`` and ``scan_en`` nets are kept
-  from it, and nets that a taken-back repair left without wires are routed
-  again.
+  after it. The cells and nets of the ``test_mode`` and ``scan_en`` cone are
+  kept from it, and nets that a taken-back repair left without wires are
+  routed again. The tile balance prices a tile's stages at their measured
+  delay.
 * Floorplan. The west region keeps its width of release 2.1 (157.44 um at
   4:1, 122.88 um at 3:1) instead of following the always-on area, which RTL
   3 made smaller, and the floorplan stops if the cells ever need more.
@@ -63,12 +77,13 @@ What changed
 Sign-off
 --------
 
-``signoff run --record`` gave SIGNOFF PASS with 30 checks passed at every
-level, on the layouts of commit 945e1dd (``THREADS=8``), with the floorplan
-check passing after every stage. The netlist runs (reset, power cycle, memory
-test with and without its stuck cell), the chain flush and the capture run
-passed on each final netlist, and every broken copy of them failed as it
-must.
+``signoff run --record`` gave SIGNOFF PASS with 30 checks passed at 115 MHz
+and at 125 MHz, and SIGNOFF OPEN with 29 passed in the 3:1 outline, whose
+clock network goal is open. The layouts are those of commit 1fe714a
+(``THREADS=8``), and the floorplan check passed after every stage. The
+netlist runs (reset, power cycle, memory test with and without its stuck
+cell), the chain flush and the capture run passed on each final netlist, and
+every broken copy of them failed as it must.
 
 .. list-table::
    :header-rows: 1
@@ -78,45 +93,45 @@ must.
      - 125 MHz, 4:1
      - 115 MHz, 3:1
    * - total power, release 2.1 / release 2.2 / goal (mW)
-     - 68.37 / 59.07 / 62.9
-     - 74.17 / 63.82 / 68.2
-     - 67.91 / 58.85 / 62.4
+     - 68.37 / 58.76 / 62.9
+     - 74.17 / 64.47 / 68.2
+     - 67.91 / 59.61 / 62.4
    * - clock network power (mW)
-     - 9.51 / 8.04 / 8.06
-     - 10.52 / 8.58 / 8.76
-     - 9.33 / 7.90 / 8.06
+     - 9.51 / 7.96 / 8.06
+     - 10.52 / 8.74 / 8.76
+     - 9.33 / 8.24 / 8.06 (missed)
    * - tile spread with the SRAM pins / tile means, slow (ns)
-     - 0.568 / 0.105
-     - 0.710 / 0.117
-     - 0.639 / 0.134
+     - 0.605 / 0.038
+     - 0.688 / 0.114
+     - 0.576 / 0.156
    * - setup at slow, func and mbist (ns)
-     - +0.680
-     - +0.349
-     - +0.569
+     - +0.591
+     - +0.244
+     - +1.006
    * - hold at fast / slow (ns)
-     - +0.018 / +0.086
-     - +0.003 / +0.097
-     - +0.016 / +0.073
+     - +0.020 / +0.144
+     - +0.006 / +0.089
+     - +0.015 / +0.107
    * - clock skew (sign-off, ns)
-     - 0.325
-     - 0.445
-     - 0.341
+     - 0.343
+     - 0.417
+     - 0.379
    * - mean ``clk`` latency at slow (ns)
-     - 2.369
-     - 2.334
-     - 2.386
+     - 2.278
+     - 2.376
+     - 2.287
    * - hold repair delay cells (at most 453)
-     - 346
-     - 316
-     - 372
-   * - static drop, worst rail
-     - 1.204%
-     - 1.391% (VDD, 16.7 mV)
-     - 1.065%
+     - 337
+     - 359
+     - 457
+   * - static drop, worst rail (VDD)
+     - 1.361%
+     - 1.443%
+     - 1.105%
    * - utilization
-     - 51.17%
-     - 51.07%
-     - 51.36%
+     - 51.14%
+     - 51.42%
+     - 51.66%
 
 The fresh-clone build of ``make signoff`` and the three ``--release`` runs of
 release 2.2 have not been run yet.
@@ -124,13 +139,28 @@ release 2.2 have not been run yet.
 Known weaknesses
 ----------------
 
-* The 115 MHz part's clock network power, 8.04 mW, meets its 8.06 mW goal
-  by 0.02 mW. The tap trees gave back 2.2 mW, but the 173 new inferred gates
-  cost 0.67 mW of it again, since a gate's clock pin switches every cycle
-  whether its enable is high or not. Gates that share an enable could share
-  one gate and a subtree, which was not tried.
-* Hold at fast is +0.016 and +0.018 ns at 115 MHz, inside the ECO stage's
-  15 ps margin plus a few ps.
+* The 3:1 outline misses its clock network goal, 8.24 mW against 8.06 mW, and
+  is not signed off. Its tap trees take 0.2 mW more than the first release
+  2.2 layout's did with the same tree rules, because the mends moved the
+  placement (``runs/mend-01.rst``). No change of the tree was tried for it.
+* The 3:1 outline's tile means are 0.156 ns apart against 0.15 ns, and its
+  hold repair takes 457 delay cells against 453. Setup at 125 MHz is
+  +0.244 ns against +0.25 ns, on a path from ``echo_tvalid`` that the
+  layout's own timing gave +0.27 ns.
+* The 125 MHz grade's clock network power, 8.74 mW, meets its 8.76 mW goal by
+  0.03 mW. Hold at fast is +0.006 ns at 125 MHz, +0.015 ns in the 3:1
+  outline and +0.020 ns at 115 MHz. The ECO stage repairs hold to 15 ps at
+  fast on its own extraction, and sign-off's reads up to 10 ps less.
+* The ECO stage's power recovery was taken back whole at all three levels,
+  since its own estimate ended under the setup floor, so the cells on paths
+  with slack keep the sizes of the repairs.
+* Sign-off extracts the trunk rule's nets at the default width. The
+  always-on trunk now keeps the default width for that reason, while the
+  switched trunk and H-tree keep the rule, where both timings agreed within
+  0.01 ns a net.
+* ``make bench-echo-isolation`` reads the top's request and domain levels to
+  aim its requests, so it runs outside sign-off and counts for neither its
+  coverage nor its mutation run.
 * Sign-off's mutation run with ``--seed 4`` caught 23 of 30 in its
   all-modules draw, under the 26 that the bar asks for. The default draw,
   which CI and sign-off run, meets both bars. Survivors in the new logic that
@@ -149,11 +179,10 @@ Known weaknesses
 * ``ID`` and ``IDCODE`` do not tell an RTL 3 part from an RTL 2 part, or the
   3:1 part from the 4:1 part; the release does.
 * The clock report's spread within a tile, which counts the SRAMs' clock
-  pins, is 0.568, 0.710 and 0.639 ns at slow against 0.35 ns, because the
-  SRAMs' BIST clock pins hang two levels up to keep hold repair within 453
-  delay cells. Sign-off's clock skew stays within 0.45 ns (0.445 ns at
-  125 MHz). Gates aimed at their SRAMs' clocks instead kept the 115 MHz level
-  within both targets but not the other two (``runs/power-01.rst``).
-* Hold at fast is +0.003 ns at 125 MHz.
+  pins, is 0.605, 0.688 and 0.576 ns at slow against 0.35 ns, because the
+  SRAMs' BIST clock pins hang two levels up to keep hold repair near 453
+  delay cells. Sign-off's clock skew stays within 0.45 ns. Gates aimed at
+  their SRAMs' clocks instead kept the 115 MHz level within both targets but
+  not the other two (``runs/power-01.rst``).
 * The mean ``clk`` latency stays above 1.8 ns at every level
   (``signoff/pending``).
