@@ -600,3 +600,83 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 689,378
      - ``power-01.rst``
+   * - mend-01, 115 MHz 4:1, preview
+     - 1983491
+     - sign-off slack, electrical, clocks, power: FAIL (``tap_tck`` fanout 11)
+     - +0.563
+     - 0.0
+     - +0.014
+     - 0
+     - 0
+     -
+     - ``mend-01.rst``
+   * - mend-01, 115 MHz 4:1
+     - a4a195c
+     - whole sign-off with --record: FAIL (slew 2.678 ns at the read gates' test enables; the first echo bench failed the coverage and mutation builds)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mend-01.rst``
+   * - mend-01, 115 MHz 4:1
+     - 764911b
+     - whole sign-off: SIGNOFF PASS; tile means 0.325 ns, skew 0.504 ns
+     - +0.601
+     - 0.0
+     - +0.017
+     - 0
+     - 0
+     - 692,700
+     - ``mend-01.rst``
+   * - mend-01, 115 MHz 4:1
+     - 029d8e4
+     - whole sign-off with --record: SIGNOFF PASS; tile means 0.165 ns
+     - +0.773
+     - 0.0
+     - +0.010
+     - 0
+     - 0
+     - 698,393
+     - ``mend-01.rst``
+   * - mend-01, 115 MHz 3:1
+     - 029d8e4
+     - whole sign-off with --record: FAIL (hold -0.014 ns at the echo port, clock power 8.228 mW)
+     - +0.637
+     - 0.0
+     - -0.014
+     - 0
+     - 0
+     - 691,860
+     - ``mend-01.rst``
+   * - mend-01, 115 MHz 4:1 (release 2.2)
+     - 1fe714a
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.591
+     - 0.0
+     - +0.020
+     - 0
+     - 0
+     - 690,633
+     - ``mend-01.rst``
+   * - mend-01, 125 MHz 4:1 (release 2.2)
+     - 1fe714a
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.244
+     - 0.0
+     - +0.006
+     - 0
+     - 0
+     - 701,872
+     - ``mend-01.rst``
+   * - mend-01, 115 MHz 3:1 (release 2.2)
+     - 1fe714a
+     - whole sign-off with --record: SIGNOFF OPEN (clock network goal, 8.238 mW)
+     - +1.006
+     - 0.0
+     - +0.015
+     - 0
+     - 0
+     - 701,665
+     - ``mend-01.rst``
