@@ -806,8 +806,8 @@ through that layout's figures.
        priced tree by tree at 1.85 to 3.6 uW a sink, 2.93 mW in all at
        115 MHz against the 1.45, 1.76 and 1.27 mW needed.
      - the derivation in the specification; sign-off ``clock_power_mw`` at
-       each level against its goal: 8.04, 8.58 and 7.90 mW against 8.06, 8.76
-       and 8.06 mW
+       each level against its goal: 7.96, 8.74 and 8.24 mW against 8.06, 8.76
+       and 8.06 mW, the 3:1 outline's open in ``signoff/pending``
    * - R51
      - With ``test_mode`` as test enable, a new placed gate is held open in
        capture, so its functional enable leaves scan test. A stuck-at-0 on a

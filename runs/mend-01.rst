@@ -226,8 +226,10 @@ capture run compared 99, 110 and 81 loads with no mismatch, 499 of 499 gates
 at enable 0 and 1, and its four broken copies failing. The floorplan check
 passed at every stage. The 115 MHz verify run first ended on a race of two
 makes in one build folder (a stamp moved under it) and was run again alone.
-``make proofs`` passed 38 of 38 on the mended RTL, and CI in a fresh clone of
-a1b9b18 with an empty HOME is recorded below.
+``make proofs`` passed 38 of 38 on the mended RTL. ``.ci/run`` in a fresh
+clone of a1b9b18 beside the locked files, with ``env -i`` and an empty HOME,
+ended ``21 passed, 0 failed`` in 26 min (the echo_rx unit bench, the echo
+isolation bench and the renewed base digests among them).
 
 What failed or went unchecked
 -----------------------------
@@ -245,6 +247,6 @@ What failed or went unchecked
   in ``signoff/pending``.
 * The power recovery was taken back whole at all three levels.
 * The fresh-clone ``make signoff`` and the ``--release`` runs were not run for
-  these layouts. The layouts were built once, in a clone, and not rebuilt bit
-  for bit; a rebuild of the first release 2.2 layout of the 3:1 outline
-  (0bb7c6f) gave its recorded digests exactly.
+  these layouts. In a fresh clone of 66324bf, ``make final`` and ``make
+  layout-digests-check`` at THREADS=8 gave the recorded DEF and GDS digests
+  at all three levels.
