@@ -16,16 +16,32 @@ proc pin_load {iterm} {
     return [get_property [get_property [sta::db_to_sta_pin $iterm] liberty_port] capacitance]
 }
 
-# Smallest buffer of leaf_buffer_loads for the pins of a group and their wire
+# A pin of a buffer or a clock gate, whose slew sign-off does not bound as it bounds a register's clock pin
+proc inner_pin {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    foreach pattern $::leaf_inner_masters {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Smallest buffer for the pins of a group and their wire: of leaf_buffer_loads where the group holds a
+# register's or an SRAM's clock pin, else of leaf_inner_buffer_loads
 proc leaf_master {items} {
     set load 0.0
+    set limits $::leaf_inner_buffer_loads
     foreach item $items {
         set load [expr {$load + [pin_load [lindex $item 0]]}]
+        if {![inner_pin [lindex $item 0]]} {
+            set limits $::leaf_buffer_loads
+        }
     }
     if {[llength $items] > 1} {
         set load [expr {$load + [span $items] * $::leaf_wire_load}]
     }
-    foreach {master limit} $::leaf_buffer_loads {
+    foreach {master limit} $limits {
         if {$load <= $limit} {
             return $master
         }

@@ -247,6 +247,12 @@ set gate_group_span 200.0
 # the gates ask for, until none asks another or leaf_passes builds have been measured.
 set leaf_buffer_loads {sg13g2_buf_4 0.060 sg13g2_buf_8 0.150 sg13g2_buf_16 0.250}
 set leaf_wire_load 0.00024
+# A group of nothing but buffers' and clock gates' inputs takes its buffer from leaf_inner_buffer_loads.
+# Sign-off bounds the slew at the registers' clock pins, 150 ps at typical, which the sizes above keep; at a
+# buffer's or a gate's input only Liberty's limit binds, and a buffer's internal energy moves by 5% at most for
+# input edges from 0.02 to 0.33 ns (typical Liberty, sg13g2_buf_4). A level sets its own.
+set leaf_inner_masters {sg13g2_buf_* sg13g2_slgcp_1 sg13g2_lgcp_1}
+set leaf_inner_buffer_loads $leaf_buffer_loads
 set clock_gate_delay 0.25
 set clock_level_delay 0.15
 set leaf_passes 4
@@ -349,6 +355,12 @@ switch -- $level {
         set pins_file pins_3to1.tcl
         # West region of release 2.1's layout, x = 4.80 to 127.68 um
         set aon_west_frozen_width 122.88
+        # Leaf buffers that drive only buffers and gates take larger loads: at slow each size then gives an
+        # edge of 0.17 to 0.21 ns at its limit, against 0.12 to 0.13 ns at the registers' limits. Sized as for
+        # registers, the tap trees' 99 buffers above their leaf level took 1.02 mW of internal power, and the
+        # clock network 8.24 mW against the goal of 8.06 (layout of commit 1fe714a); sized so, 7.82 mW
+        # (runs/mend-01.rst). The 4:1 levels keep the registers' sizes throughout, as they signed off.
+        set leaf_inner_buffer_loads {sg13g2_buf_4 0.100 sg13g2_buf_8 0.250 sg13g2_buf_16 0.400}
     }
     default {
         error "level $level is neither sas_former, sas_former_125mhz nor sas_former_3to1"
