@@ -670,7 +670,7 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 701,872
      - ``mend-01.rst``
-   * - mend-01, 115 MHz 3:1 (release 2.2)
+   * - mend-01, 115 MHz 3:1
      - 1fe714a
      - whole sign-off with --record: SIGNOFF OPEN (clock network goal, 8.238 mW)
      - +1.006
@@ -679,4 +679,24 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 0
      - 701,665
+     - ``mend-01.rst``
+   * - mend-01, 115 MHz 3:1 trial, inner leaf buffers sized for power
+     - 87574db
+     - layout in a clone at THREADS=8; sign-off slack, electrical, clocks, power: PARTIAL, 4 passed (clock network 7.820 mW)
+     - +0.605
+     - 0.0
+     - +0.013
+     - 0
+     - not run
+     - 696,485
+     - ``mend-01.rst``
+   * - mend-01, 115 MHz 3:1 (release 2.2)
+     - 87574db
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.605
+     - 0.0
+     - +0.013
+     - 0
+     - 0
+     - 696,485
      - ``mend-01.rst``

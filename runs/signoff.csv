@@ -37,19 +37,19 @@ sas_former_3to1,bench_frame_close_cycles,57517
 sas_former_3to1,bench_ping_cycles,2220
 sas_former_3to1,bench_scatter_end_ns,101887
 sas_former_3to1,bench_scatter_start_ns,92983
-sas_former_3to1,cell_area_um2,701665
+sas_former_3to1,cell_area_um2,696485
 sas_former_3to1,core_area_um2,2.41722e+06
 sas_former_3to1,die_area_um2,4.09274e+06
-sas_former_3to1,excepted_endpoints,36252
+sas_former_3to1,excepted_endpoints,36236
 sas_former_3to1,exceptions,19
-sas_former_3to1,hold_slack_ns,0.014789
+sas_former_3to1,hold_slack_ns,0.013092
 sas_former_3to1,max_delays_ns,8.695
 sas_former_3to1,period_ns,8.695
-sas_former_3to1,power_mw,59.6141
-sas_former_3to1,setup_slack_ns,1.0061
+sas_former_3to1,power_mw,59.1817
+sas_former_3to1,setup_slack_ns,0.605421
 sas_former_3to1,synth_cells,28709
-sas_former_3to1,timed_endpoints,70786
-sas_former_3to1,wire_length_um,3.60356e+06
+sas_former_3to1,timed_endpoints,70778
+sas_former_3to1,wire_length_um,3.58843e+06
 sas_former_eco1,bench_frame_close_cycles,57517
 sas_former_eco1,bench_ping_cycles,2220
 sas_former_eco1,bench_scatter_end_ns,101887
