@@ -806,8 +806,9 @@ through that layout's figures.
        priced tree by tree at 1.85 to 3.6 uW a sink, 2.93 mW in all at
        115 MHz against the 1.45, 1.76 and 1.27 mW needed.
      - the derivation in the specification; sign-off ``clock_power_mw`` at
-       each level against its goal: 7.96, 8.74 and 8.24 mW against 8.06, 8.76
-       and 8.06 mW, the 3:1 outline's open in ``signoff/pending``
+       each level against its goal: 7.96, 8.74 and 7.82 mW against 8.06, 8.76
+       and 8.06 mW, the 3:1 outline with its leaf buffers above the leaf level
+       sized for power (8.24 mW with the registers' sizes)
    * - R51
      - With ``test_mode`` as test enable, a new placed gate is held open in
        capture, so its functional enable leaves scan test. A stuck-at-0 on a

@@ -891,7 +891,7 @@ bit.
      - 0x15AF0001
      - as ECO 1
      - 115 MHz
-     - release 2.2, layout ``1fe714a``
+     - release 2.2, layout ``87574db``
 
 The interface specification gives ``DROP_COUNT`` in full. Every part reads
 ``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells
@@ -1002,7 +1002,7 @@ Its views are written by ``make views LEVEL=sas_former_3to1`` into
 in ``views/3to1``. Note that this LEF and these models name the cell
 ``sas_former``, as the 4:1 part's do, so the chip must take every view of the
 3:1 part from ``views/3to1`` and mix none with the 4:1 views. The figures
-below come from release 2.2's layout (commit 1fe714a), its sign-off run and
+below come from release 2.2's layout (commit 87574db), its sign-off run and
 its clock report (``runs/mend-01.rst``). The outline, pin and tap tables
 come from release 2.1's final DEF (commit 22da428) through
 ``doc/integration_tables.py``, and release 2.2 keeps that outline, those
@@ -1119,7 +1119,7 @@ TopMetal2.
      - 10.00
 
 Sign-off measured the drop in the same window as for the 4:1 part, at
-59.6 mW. The worst VDD point is again the always-on trunk's buffer on the
+59.2 mW. The worst VDD point is again the always-on trunk's buffer on the
 corridor, which now stands about 1.65 mm from the VDD taps, and VDD leaves
 the chip's grid 7.4 mV of the 24 mV budget at 1.25 times, against 3.6 mV for
 the 4:1 part.
@@ -1131,11 +1131,11 @@ the 4:1 part.
      - block drop at full-rate gridding (sign-off)
      - left to the chip's grid at 1.25 times
    * - VDD
-     - 13.3 mV (1.105%)
+     - 13.2 mV (1.104%)
      - 7.4 mV
    * - VDD_SW
-     - 3.51 mV (0.293%)
-     - 19.6 mV
+     - 2.84 mV (0.237%)
+     - 20.4 mV
    * - VSS
      - 3.00 mV (0.250%)
      - 20.3 mV
@@ -1144,8 +1144,9 @@ Timing and power
 ~~~~~~~~~~~~~~~~
 
 The 3:1 part has the 115 MHz part's constraints, periods, uncertainties and
-port budgets. Its clock reaches the registers about 0.06 ns later than the
-4:1 part's at slow, so a chip that balances its clock to the block's latency
+port budgets. Its clock reaches the registers about 0.19 ns later than the
+4:1 part's at slow, since its leaf buffers above the leaf level are sized for
+power, so a chip that balances its clock to the block's latency
 must take the figures of this part's Liberty models.
 
 .. list-table::
@@ -1155,22 +1156,22 @@ must take the figures of this part's Liberty models.
      - 3:1 part
      - 4:1 part at 115 MHz
    * - setup slack in func and mbist, slow
-     - +1.006 ns
+     - +0.605 ns
      - +0.591 ns
    * - hold slack, fast and slow
-     - +0.015 ns and +0.107 ns
+     - +0.013 ns and +0.100 ns
      - +0.020 ns and +0.144 ns
    * - mean ``clk`` latency at the registers, slow and fast (clock report)
-     - 2.415 and 0.997 ns
+     - 2.552 and 1.033 ns
      - 2.358 and 0.975 ns
    * - total power in the workload's scatter window, clock network power
-     - 59.6 mW, 8.24 mW (over the goal of 8.06 mW)
+     - 59.2 mW, 7.82 mW
      - 58.8 mW, 7.96 mW
    * - scan chains
      - 24, longest 260, 5,780 flops
      - 24, longest 260, 5,780 flops
    * - spares
-     - 42 clusters, 936 cells, 1.49% of the cell area
+     - 42 clusters, 936 cells, 1.51% of the cell area
      - 42 clusters, 936 cells, 1.52%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800

@@ -7,7 +7,7 @@ scatter window, with the same function, ports, registers, pins, outlines,
 macros, regions, grid, trunk, H-tree, taps, modes, test and timing limits as
 release 2.1, and two mends at the ports. ``ID`` stays 0x5A5F0002 and
 ``IDCODE`` 0x15AF0001. All three levels are laid out again from RTL 3, and
-their layout commit is 1fe714a. Release 2.1 stays at commit 9835b7f, whose build gives its
+their layout commits are 1fe714a at 4:1 and 87574db in the 3:1 outline. Release 2.1 stays at commit 9835b7f, whose build gives its
 three layouts with the locked files of release 2.1 beside it.
 
 What changed
@@ -58,7 +58,10 @@ What changed
   ``sg13g2_buf_4``, since the last one also drives the gates beside the tap.
   The always-on trunk keeps the default width, as sign-off extracts it. The
   root split of ``tap_tck`` (82 registers) repeats until the port drives at
-  most eight loads.
+  most eight loads. In the 3:1 outline a leaf buffer that drives only
+  buffers' and gates' clock inputs is sized by a table of its own, for power
+  (``buf_4`` up to 100 fF, ``_8`` up to 250 fF); the 4:1 levels keep the
+  registers' sizes throughout.
 * ECO stage. Once setup and hold are met, cells on paths with slack are made
   smaller down to the level's setup target and 0.03 ns, and hold is repaired
   after it. The cells and nets of the ``test_mode`` and ``scan_en`` cone are
@@ -77,10 +80,10 @@ What changed
 Sign-off
 --------
 
-``signoff run --record`` gave SIGNOFF PASS with 30 checks passed at 115 MHz
-and at 125 MHz, and SIGNOFF OPEN with 29 passed in the 3:1 outline, whose
-clock network goal is open. The layouts are those of commit 1fe714a
-(``THREADS=8``), and the floorplan check passed after every stage. The
+``signoff run --record`` gave SIGNOFF PASS with 30 checks passed at each
+level. The layouts are those of commit 1fe714a at 4:1 and of commit 87574db
+in the 3:1 outline (``THREADS=8``), and the floorplan check passed after
+every stage. The
 netlist runs (reset, power cycle, memory test with and without its stuck
 cell), the chain flush and the capture run passed on each final netlist, and
 every broken copy of them failed as it must.
@@ -95,43 +98,43 @@ every broken copy of them failed as it must.
    * - total power, release 2.1 / release 2.2 / goal (mW)
      - 68.37 / 58.76 / 62.9
      - 74.17 / 64.47 / 68.2
-     - 67.91 / 59.61 / 62.4
+     - 67.91 / 59.18 / 62.4
    * - clock network power (mW)
      - 9.51 / 7.96 / 8.06
      - 10.52 / 8.74 / 8.76
-     - 9.33 / 8.24 / 8.06 (missed)
+     - 9.33 / 7.82 / 8.06
    * - tile spread with the SRAM pins / tile means, slow (ns)
      - 0.605 / 0.038
      - 0.688 / 0.114
-     - 0.576 / 0.156
+     - 0.747 / 0.132
    * - setup at slow, func and mbist (ns)
      - +0.591
      - +0.244
-     - +1.006
+     - +0.605
    * - hold at fast / slow (ns)
      - +0.020 / +0.144
      - +0.006 / +0.089
-     - +0.015 / +0.107
+     - +0.013 / +0.100
    * - clock skew (sign-off, ns)
      - 0.343
      - 0.417
-     - 0.379
+     - 0.433
    * - mean ``clk`` latency at slow (ns)
      - 2.278
      - 2.376
-     - 2.287
+     - 2.415
    * - hold repair delay cells (at most 453)
      - 337
      - 359
-     - 457
+     - 451
    * - static drop, worst rail (VDD)
      - 1.361%
      - 1.443%
-     - 1.105%
+     - 1.104%
    * - utilization
      - 51.14%
      - 51.42%
-     - 51.66%
+     - 51.54%
 
 The fresh-clone build of ``make signoff`` and the three ``--release`` runs of
 release 2.2 have not been run yet.
@@ -139,16 +142,16 @@ release 2.2 have not been run yet.
 Known weaknesses
 ----------------
 
-* The 3:1 outline misses its clock network goal, 8.24 mW against 8.06 mW, and
-  is not signed off. Its tap trees take 0.2 mW more than the first release
-  2.2 layout's did with the same tree rules, because the mends moved the
-  placement (``runs/mend-01.rst``). No change of the tree was tried for it.
-* The 3:1 outline's tile means are 0.156 ns apart against 0.15 ns, and its
-  hold repair takes 457 delay cells against 453. Setup at 125 MHz is
-  +0.244 ns against +0.25 ns, on a path from ``echo_tvalid`` that the
-  layout's own timing gave +0.27 ns.
+* The 3:1 outline meets its clock network goal, 7.82 mW against 8.06 mW,
+  only with its leaf buffers above the leaf level sized for power: with the
+  registers' sizes throughout, as at 4:1, the mends' placement gave it
+  8.24 mW. That sizing costs it 0.13 ns of latency (2.415 ns), widens its
+  spread within a tile to 0.747 ns and its sign-off skew to 0.433 ns, within
+  0.45 ns by 17 ps (``runs/mend-01.rst``).
+* Setup at 125 MHz is +0.244 ns against +0.25 ns, on a path from
+  ``echo_tvalid`` that the layout's own timing gave +0.27 ns.
 * The 125 MHz grade's clock network power, 8.74 mW, meets its 8.76 mW goal by
-  0.03 mW. Hold at fast is +0.006 ns at 125 MHz, +0.015 ns in the 3:1
+  0.03 mW. Hold at fast is +0.006 ns at 125 MHz, +0.013 ns in the 3:1
   outline and +0.020 ns at 115 MHz. The ECO stage repairs hold to 15 ps at
   fast on its own extraction, and sign-off's reads up to 10 ps less.
 * The ECO stage's power recovery was taken back whole at all three levels,
@@ -179,7 +182,7 @@ Known weaknesses
 * ``ID`` and ``IDCODE`` do not tell an RTL 3 part from an RTL 2 part, or the
   3:1 part from the 4:1 part; the release does.
 * The clock report's spread within a tile, which counts the SRAMs' clock
-  pins, is 0.605, 0.688 and 0.576 ns at slow against 0.35 ns, because the
+  pins, is 0.605, 0.688 and 0.747 ns at slow against 0.35 ns, because the
   SRAMs' BIST clock pins hang two levels up to keep hold repair near 453
   delay cells. Sign-off's clock skew stays within 0.45 ns. Gates aimed at
   their SRAMs' clocks instead kept the 115 MHz level within both targets but
