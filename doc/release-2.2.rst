@@ -136,8 +136,10 @@ every broken copy of them failed as it must.
      - 51.42%
      - 51.54%
 
-The fresh-clone build of ``make signoff`` and the three ``--release`` runs of
-release 2.2 have not been run yet.
+In a fresh clone of commit 21bf06e, ``make signoff THREADS=8`` rebuilt the
+three levels equal to their layout digests and signed each off (SIGNOFF PASS,
+31 checks at each level), and the three ``--release`` runs gave SIGNOFF PASS
+with 31 checks and nothing open (``runs/release-2.2.rst``).
 
 Known weaknesses
 ----------------

@@ -380,7 +380,8 @@ What failed or went unchecked
   0.45 ns target). Setup at 125 MHz (+0.244 ns) misses its target by a
   little and stands in ``signoff/pending``.
 * The power recovery was taken back whole at all three levels.
-* The fresh-clone ``make signoff`` and the ``--release`` runs were not run for
-  these layouts. In a fresh clone of 66324bf, ``make final`` and ``make
-  layout-digests-check`` at THREADS=8 gave the recorded DEF and GDS digests
-  at all three levels.
+* In a fresh clone of 66324bf, ``make final`` and ``make
+  layout-digests-check`` at THREADS=8 gave the digests of the layouts of
+  1fe714a at all three levels. The fresh-clone ``make signoff`` and the
+  ``--release`` runs of the release layouts (the 3:1 one of 87574db) are in
+  ``runs/release-2.2.rst``.
