@@ -210,7 +210,7 @@ The leaf level drives the registers, whose clock pins sign-off holds to
 99 buffers above it drive only buffers' and gates' clock inputs, which only
 Liberty's limit binds, yet they were sized by the registers' table
 (``sg13g2_buf_4`` up to 60 fF, ``_8`` up to 150 fF) and took 1.02 mW of
-internal power, which a size's intrinsic energy sets: 4.3, 8.6 and 17.2 uW
+internal power, which a size's intrinsic energy sets: 4.3, 8.6 and 17.1 uW
 for ``buf_4``, ``_8`` and ``_16`` here, moving by 5% at most for input edges
 from 0.02 to 0.33 ns in the typical Liberty. Commit 87574db gives such a
 group its buffer from a table of its own, which the 3:1 level sets to

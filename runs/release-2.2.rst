@@ -107,7 +107,10 @@ CI
 
 ``.ci/run`` in fresh clones without the locked files, as ``env -i
 HOME=<empty folder> PATH=...``: on commit 21bf06e, 21 passed, 0 failed, exit
-0, in 23 min 35 s, beside the fresh-clone build.
+0, in 23 min 35 s, beside the fresh-clone build; on commit d43201b, the
+release record, 21 passed, 0 failed, exit 0, in 16 min 25 s. Release 2.2's
+release commit is the one that adds this line (``git log -1 --
+runs/release-2.2.rst``).
 
 Sign-off figures
 ----------------
