@@ -172,6 +172,7 @@ ci:
 	run $(MAKE) --no-print-directory unit-cfg-regs; \
 	run $(MAKE) --no-print-directory unit-echo-rx; \
 	run $(MAKE) --no-print-directory bench-echo-isolation; \
+	run $(MAKE) --no-print-directory bench-mbist-crossing; \
 	run $(MAKE) --no-print-directory proofs; \
 	run signoff run signoff/sas_former_125mhz.toml --only lock,design,bench --out build/signoff/grade125_ci; \
 	if run $(MAKE) --no-print-directory LEVEL=sas_former place; then \
@@ -263,7 +264,8 @@ layout-digests-check: $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
 	    || { echo "FAIL layout digests: the layout of $(LEVEL) differs from $(LAYOUT_DIGESTS)"; exit 1; }
 	@echo "PASS layout digests: $(LAYOUT_FILES) match $(LAYOUT_DIGESTS)"
 
-# Every level and the unit benches of cfg_regs and echo_rx, whatever each of the others gives
+# Every level, the unit benches of cfg_regs and echo_rx and the benches of the echo port and the MBIST read, whatever
+# each of the others gives
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=sas_former signoff-level || status=1; \
@@ -272,6 +274,7 @@ signoff:
 	$(MAKE) --no-print-directory unit-cfg-regs || status=1; \
 	$(MAKE) --no-print-directory unit-echo-rx || status=1; \
 	$(MAKE) --no-print-directory bench-echo-isolation || status=1; \
+	$(MAKE) --no-print-directory bench-mbist-crossing || status=1; \
 	exit $$status
 
 # The unit bench of cfg_regs alone. It is the one bench that checks the clear of DROP_COUNT cycle by cycle
@@ -311,6 +314,40 @@ bench-echo-isolation:
 	        echo "echo_isolation_tb +request=$$request PASS"; \
 	    else \
 	        echo "echo_isolation_tb +request=$$request FAIL: $$(grep -m1 -E 'ERROR|FAIL|%Error' $$log)"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The MBIST register read at a fall of rst_n that races done and fail into tck (tests/mbist_crossing_tb.sv), with a
+# synchronizer model that resolves late inputs at random, one run a seed and one with the clamp outputs skewed.
+.PHONY: bench-mbist-crossing
+CROSSING_BENCH_DIR := $(UNIT_BUILD)/mbist_crossing_tb
+CROSSING_BENCH_FILES := tb/tb_pkg.sv tb/axi_lite_master.sv tb/tap_driver.sv tests/sync_2ff_random.sv \
+                        tests/mbist_crossing_tb.sv
+CROSSING_BENCH_SEEDS := 1 2 3
+CROSSING_BENCH_SKEW_SEED := 4
+CROSSING_BENCH_SKEW_NS := 8.695
+
+bench-mbist-crossing:
+	@rm -rf $(CROSSING_BENCH_DIR)
+	@mkdir -p $(CROSSING_BENCH_DIR)
+	@$(VERILATOR) $(UNIT_FLAGS) --top-module mbist_crossing_tb -Mdir $(CROSSING_BENCH_DIR)/obj -o bench \
+	    $(filter-out rtl/sync_2ff.sv,$(UNIT_RTL)) $(ECHO_BENCH_MODELS) $(CROSSING_BENCH_FILES) \
+	    > $(CROSSING_BENCH_DIR)/build.log 2>&1 \
+	    || { grep -m3 '%Error' $(CROSSING_BENCH_DIR)/build.log; echo "mbist_crossing_tb did not build"; exit 1; }
+	@status=0; \
+	for run in $(CROSSING_BENCH_SEEDS) $(CROSSING_BENCH_SKEW_SEED):$(CROSSING_BENCH_SKEW_NS); do \
+	    seed=$${run%%:*}; \
+	    options="+seed=$$seed"; \
+	    case $$run in *:*) options="$$options +sync_skew_ns=$${run#*:}";; esac; \
+	    log=$(CROSSING_BENCH_DIR)/seed$$seed.log; \
+	    if timeout $(UNIT_TIMEOUT) $(CROSSING_BENCH_DIR)/obj/bench $$options +verilator+seed+$$seed \
+	            +stuck_cell=gen_bank[1].u_bank.u_sram.u_macro:300:37:0 > $$log 2>&1 \
+	            && grep -q '^BENCH PASS' $$log; then \
+	        echo "mbist_crossing_tb $$options PASS"; \
+	    else \
+	        echo "mbist_crossing_tb $$options FAIL: $$(grep -m1 -E 'ERROR|FAIL|%Error' $$log)"; \
 	        status=1; \
 	    fi; \
 	done; \

@@ -2,7 +2,7 @@
 // TDO and its enable are registered on the rising edge of tck from the next
 // state, so they carry the values the standard launches half a period later.
 // The MBIST select and start cross into clk through synchronizers here, and
-// the test status comes back through a synchronized done bit.
+// the test status comes back as fail bits qualified by a synchronized done.
 
 module tap (
   input  logic       tap_tck,
@@ -55,8 +55,11 @@ module tap (
   logic        start_request;
   logic        done_synced;
   logic [9:0]  fail_synced;
+  logic        done_valid;
+  logic        done_seen;
   logic        done_held;
   logic [9:0]  fail_held;
+  logic [9:0]  fail_shown;
   logic        start_synced;
   logic        start_seen;
   logic        tdo_next;
@@ -111,7 +114,7 @@ module tap (
     if (state == CAPTURE_DR) begin
       case (instruction)
         INSTR_IDCODE: dr_shift_next = IDCODE_VALUE;
-        INSTR_MBIST:  dr_shift_next = {20'd0, fail_held, |fail_held, done_held};
+        INSTR_MBIST:  dr_shift_next = {20'd0, fail_shown, |fail_shown, done_held};
         default:      dr_shift_next = 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -161,10 +164,12 @@ module tap (
   end
 
   // Test status into tck
-  // Done and the fail bits go through synchronizers of the same depth, because
-  // rst_n closes the west output clamp and drops all of them at once. They then
-  // reach the register at the same tck edge. After a start the old done is
-  // ignored until the synchronized done has been seen low.
+  // The fail bits are steady before done rises, so they are taken as a set at
+  // the first edge at which the synchronized done is high. rst_n can drop done
+  // and every fail bit at any time, and each first stage may resolve that fall
+  // either way, so done shows one edge later and only if it is still high.
+  // The fail bits show only with done, and both clear at the same edge. After
+  // a start the old done is ignored until the synchronized done is seen low.
   sync_2ff u_done_sync (
     .clk      (tap_tck),
     .rst_n    (tap_trst_n),
@@ -181,9 +186,12 @@ module tap (
     );
   end
 
+  assign done_valid = done_synced && !start_wait && !start_request;
+
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       start_wait <= 1'b0;
+      done_seen  <= 1'b0;
       done_held  <= 1'b0;
       fail_held  <= '0;
     end else begin
@@ -193,15 +201,18 @@ module tap (
         start_wait <= 1'b0;
       end
 
-      done_held <= done_synced && !start_wait && !start_request;
+      done_seen <= done_valid;
+      done_held <= done_valid && done_seen;
 
-      if (done_synced && !start_wait && !start_request) begin
-        fail_held <= fail_synced;
-      end else begin
+      if (!done_valid) begin
         fail_held <= '0;
+      end else if (!done_seen) begin
+        fail_held <= fail_synced;
       end
     end
   end
+
+  assign fail_shown = done_held ? fail_held : '0;
 
   // Select and start into clk
   // tap_trst_n clears these clk registers at once and releases them through
