@@ -908,8 +908,12 @@ and in two cases at the ports. An RTL 1 or RTL 2 part (ECO 1 included) keeps
 ``MBIST`` instruction takes effect. A beat taken in that cycle belongs to the
 ping that the request cuts, so a header offered then loses its whole ping.
 Such a part's ``MBIST`` register can read 0x001 after a failing test when the
-capture comes within two ``tck`` periods of a fall of ``rst_n``. An RTL 3 part
-does neither (``doc/interface.rst``).
+capture comes within two ``tck`` periods of a fall of ``rst_n``. The release
+2.2 layouts of commits 1fe714a and 87574db, whose TAP passed each fail bit
+through a synchronizer of its own, can still read 0x001 when ``rst_n`` falls
+within the setup window of those synchronizers. An RTL 3 part built now does
+neither (``doc/interface.rst``), because its TAP takes the fail bits as a set
+qualified by the synchronized done.
 
 Spare cells
 -----------

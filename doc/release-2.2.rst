@@ -31,13 +31,15 @@ What changed
   leaf gate (79.2%, against 45.2% in RTL 2).
 * Mends. ``echo_tready`` is low in every cycle in which the switched domain
   is isolated, in reset or held, from the cycle in which the request takes
-  effect; earlier parts took a beat offered in that cycle. The memory test's
-  done and fail bits reach the TAP's register through synchronizers of one
-  depth, so a fall of ``rst_n`` can no longer show done without the test's
-  fail bits. The UPF isolates ``image_tready`` with ``output_pass``, as the
-  RTL does. ``tests/mbist_reset_read_tb.sv`` (a sign-off extra bench), ``make
+  effect; earlier parts took a beat offered in that cycle. The TAP takes the
+  memory test's fail bits as a set at the first ``tck`` edge at which the
+  synchronized done is high, shows done one edge later while it stays high
+  and clears both at one edge, so a fall of ``rst_n`` can no longer show done
+  without the test's fail bits. The UPF isolates ``image_tready`` with
+  ``output_pass``, as the RTL does. ``tests/mbist_reset_read_tb.sv`` (a
+  sign-off extra bench), ``make bench-mbist-crossing``, ``make
   bench-echo-isolation`` and ``make unit-echo-rx`` (the locked unit bench)
-  fail on the earlier RTL and pass on RTL 3, and CI runs all three.
+  fail on the earlier RTL and pass on RTL 3, and CI runs all four.
 * Test enables. Every gate but the ten of RTL 2 takes its domain's
   ``scan_en`` as test enable at scan stitching, and the RTL ties the new
   gates' test enables low. The capture run counts every such gate at enable 0

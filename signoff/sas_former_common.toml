@@ -36,19 +36,20 @@ from = ["u_tap.mbist_instruction", "u_tap.start_toggle"]
 reason = "MBIST instruction select and start toggle, from tck into clk"
 
 # The west output clamps gate done and fail with the isolation state, which rst_n sets at any time. Done and
-# every fail bit enter tck through synchronizers of the same depth, so they reach the TAP's register together.
+# every fail bit enter tck through two-flop synchronizers, and the TAP takes the fail bits as a set at the first
+# edge of the synchronized done, shows done one edge later while it stays high, and clears both at one edge.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done*", "u_mbist.fail*"]
 gated_by = ["u_clock_reset.iso_active"]
-reason = "memory test done and fail, from clk into tck through the west output clamp, each through a two-flop synchronizer"
+reason = "memory test done and fail, from clk into tck through the west output clamp, each through a two-flop synchronizer; the fail bits are steady from three clk cycles before done rises and are taken once, qualified by the synchronized done"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_reset.iso_active"]
 to = ["u_tap.*"]
 gated_by = ["u_mbist.done*", "u_mbist.fail*"]
-reason = "isolation reaches tck only through the clamps of done and fail, into the first stages of their synchronizers"
+reason = "isolation reaches tck only through the clamps of done and fail, into the first stages of their synchronizers, and a fall of either reaches the TAP's register as done and fail cleared at one edge"
 
 # Scan
 
