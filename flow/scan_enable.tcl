@@ -1,4 +1,4 @@
-# scan_en distribution, sourced by the placement stage after the chains are stitched
+# scan_en and switched test_mode distribution, sourced by the placement stage after the chains are stitched
 #
 # The always-on part stays on VDD cells in the west region: the port's buffer drives a tree to every
 # always-on select pin and test enable, and to the west input clamp. Behind the clamp a switched trunk runs
@@ -82,5 +82,49 @@ foreach tile $tile_list {
 keep_as_built [list {*}$aon_cells {*}$trunk_cells {*}$tap_cells {*}$local_cells]
 $port_net setDoNotTouch 1
 $switched_net setDoNotTouch 1
+
 puts "scan_en: [llength $aon_loads] always-on loads under [llength $aon_cells] buffers, [llength $switched_loads]\
       switched loads under [llength $trunk_cells] trunk, [llength $tap_cells] tap and [llength $local_cells] local buffers"
+
+# test_mode behind its clamp
+# The switched test_mode reaches the bank read gates along the whole strip, so it runs on a line of its own
+# beside the scan_en trunk, one buffer a tile column, each driving its column's loads. Left to the repairs,
+# the clamp drove the far gates over 3.5 mm with its own and four repair buffers, at a 2.58 ns edge against
+# Liberty's 2.507 ns.
+set test_mode_clamps [lmap iterm [input_loads [[$block findBTerm $test_mode_port] getNet]] {
+    set inst [$iterm getInst]
+    expr {[string match $scan_input_clamp_unit.* [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $test_mode_clamps] != 1} {
+    error "test_mode meets [llength $test_mode_clamps] west input clamps, where the RTL has one"
+}
+set test_mode_net [[output_pin [lindex $test_mode_clamps 0]] getNet]
+set column_loads [dict create]
+foreach iterm [input_loads $test_mode_net] {
+    if {[domain_of [$iterm getInst]] ne "switched"} {
+        error "the switched test_mode reaches the always-on cell [[$iterm getInst] getName]"
+    }
+    dict lappend column_loads [dict get [lindex [lmap tile $tile_list {
+        expr {[dict get $tile name] eq [tile_of [$iterm getInst]] ? $tile : [continue]}
+    }] 0] column] $iterm
+}
+set test_mode_cells {}
+set source $test_mode_net
+set x [expr {[$west xMax] + [dbu 10.0]}]
+set line_y [expr {$centre_y + [dbu 10.0]}]
+foreach column [lsort -integer [dict keys $columns]] {
+    if {$column > 0} {
+        set x [dict get $columns $column]
+    }
+    lassign [buffer_stage test_mode_line_$column $scan_enable_trunk_cell $x $line_y $source] cell net
+    lappend test_mode_cells $cell
+    if {[dict exists $column_loads $column]} {
+        foreach iterm [dict get $column_loads $column] {
+            move_pin $iterm $net
+        }
+    }
+    set source $net
+}
+keep_as_built $test_mode_cells
+$test_mode_net setDoNotTouch 1
+puts "test_mode: [llength [concat {*}[dict values $column_loads]]] switched loads on a line of [llength $test_mode_cells] buffers"

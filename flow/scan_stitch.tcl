@@ -263,6 +263,22 @@ set y [expr {min(max([$pin_box yMin], [$area yMin]), [$area yMax] - [$master get
 $buffer setLocation [expr {[$area xMax] - [$master getWidth] - [dbu 6.0]}] $y
 $buffer setPlacementStatus PLACED
 $region addInst $buffer
+
+# The port's own loads over the fanout limit move behind the same buffer, for the same reason. Timing-driven
+# placement has buffered some of them on its own at some levels, but not at every one.
+set port_loads [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} \
+    [lmap iterm [$test_mode_port_net getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getInst] ne $buffer ? $iterm : [continue]}
+    }]]
+set moved_loads 0
+while {[llength $port_loads] + 1 > $cts_cluster_size} {
+    set iterm [lindex $port_loads 0]
+    set port_loads [lrange $port_loads 1 end]
+    $iterm disconnect
+    $iterm connect $test_mode
+    incr moved_loads
+}
+puts "test_mode: [expr {[llength $port_loads] + 1}] loads on the port, $moved_loads moved behind its buffer"
 set switched_enable ""
 set clamps 0
 set port 0
