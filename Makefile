@@ -242,20 +242,22 @@ signoff-level: $(SIGNOFF_STAGE) views
 	exit $$status
 
 # Digests of the released layouts: the MD5 sums of each level's final DEF and GDS from the release build
-# (THREADS=8), written by layout-digests at release and committed. The check fails where a rebuilt layout
-# differs from them, or where the file holds no digests of the level, so that a later change to a routing
-# or repair stage cannot move a released layout unseen. CI's base digests guard synthesis and placement only.
+# (THREADS=4, as CI builds), written by layout-digests at release and committed. The check fails where a
+# rebuilt layout differs from them, or where the file holds no digests of the level, so that a later change
+# to a routing or repair stage cannot move a released layout unseen. CI's base digests guard synthesis and
+# placement only.
 LAYOUT_DIGESTS ?= views/layout_digests.txt
 LAYOUT_FILES = $(LEVEL)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).def $(LEVEL)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
 .PHONY: layout-digests layout-digests-check
 layout-digests: $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
-	@test "$(THREADS)" = 8 || { echo "the layout digests hold for THREADS=8, not $(THREADS)"; exit 1; }
+	@test "$(THREADS)" = 4 || { echo "the layout digests hold for THREADS=4, not $(THREADS)"; exit 1; }
 	{ grep -v ' $(LEVEL)/' $(LAYOUT_DIGESTS) 2>/dev/null || true; cd build && md5sum $(LAYOUT_FILES); } \
 	    | sort -k 2 > $(LAYOUT_DIGESTS).new
 	mv $(LAYOUT_DIGESTS).new $(LAYOUT_DIGESTS)
 	@cat $(LAYOUT_DIGESTS)
 
 layout-digests-check: $(BUILD)/$(SIGNOFF_STAGE)/$(SIGNOFF_STAGE).gds
+	@test "$(THREADS)" = 4 || { echo "FAIL layout digests: they hold for THREADS=4, not $(THREADS)"; exit 1; }
 	@test -f $(LAYOUT_DIGESTS) || { echo "FAIL layout digests: $(LAYOUT_DIGESTS) not found"; exit 1; }
 	@grep ' $(LEVEL)/' $(LAYOUT_DIGESTS) > $(BUILD)/layout_digests.txt || true
 	@test "$$(awk '{print $$2}' $(BUILD)/layout_digests.txt)" = "$$(printf '%s\n' $(LAYOUT_FILES) | sort)" \

@@ -43,10 +43,13 @@ proc corner_of {scene} {
     return [lindex [split $scene _] end]
 }
 
-# Setup misses the target or hold its corner's margin in some scene
-proc unmet {} {
+# Setup misses the target (or the given floor) or hold its corner's margin in some scene
+proc unmet {{setup_limit ""}} {
+    if {$setup_limit eq ""} {
+        set setup_limit $::setup_target
+    }
     foreach scene $::all_scenes {
-        if {[worst_slack -max -scene $scene] < $::setup_target
+        if {[worst_slack -max -scene $scene] < $setup_limit
                 || [worst_slack -min -scene $scene] < [dict get $::hold_margins [corner_of $scene]]} {
             return 1
         }
@@ -315,6 +318,10 @@ if {$read_clock_order} {
 proc repair_rounds {rounds first} {
     for {set round $first} {[unmet]} {incr round} {
         if {$round >= $first + $::eco_rounds} {
+            if {![unmet $::setup_floor]} {
+                puts "ECO: setup between the level's target and the repairs' margin after $::eco_rounds rounds"
+                break
+            }
             close $rounds
             set count [report_conflicts $::out/conflicts.rpt]
             error "ECO: setup or hold unmet after $::eco_rounds rounds; $count endpoints in $::out/conflicts.rpt"
@@ -329,6 +336,10 @@ proc repair_rounds {rounds first} {
         repair_hold -setup_margin $::setup_target {*}[tool_options repair_timing]
         set counts [commit_changes "round $round"]
         if {![llength $counts]} {
+            if {![unmet $::setup_floor]} {
+                puts "ECO round $round: setup between the level's target and the repairs' margin, and the repairs changed nothing"
+                break
+            }
             close $rounds
             set count [report_conflicts $::out/conflicts.rpt]
             error "ECO round $round: the repairs changed nothing with setup or hold unmet; $count endpoints in $::out/conflicts.rpt"

@@ -28,10 +28,14 @@ proc inner_pin {iterm} {
 }
 
 # Smallest buffer for the pins of a group and their wire: of leaf_buffer_loads where the group holds a
-# register's or an SRAM's clock pin, else of leaf_inner_buffer_loads
-proc leaf_master {items} {
+# register's or an SRAM's clock pin or stands in a leaf tree below leaf_inner_level (or at any level where
+# that is none), else of leaf_inner_buffer_loads
+proc leaf_master {items level} {
     set load 0.0
     set limits $::leaf_inner_buffer_loads
+    if {$level ne "" && ($::leaf_inner_level eq "none" || $level < $::leaf_inner_level)} {
+        set limits $::leaf_buffer_loads
+    }
     foreach item $items {
         set load [expr {$load + [pin_load [lindex $item 0]]}]
         if {![inner_pin [lindex $item 0]]} {
@@ -50,9 +54,9 @@ proc leaf_master {items} {
 }
 
 # Buffer that drives a group of pins from its centre. Returns the buffer and its input as an item.
-proc group_buffer {items name} {
+proc group_buffer {items name {level ""}} {
     lassign [centroid $items] x y
-    set inst [new_buffer $name [leaf_master $items] $x $y]
+    set inst [new_buffer $name [leaf_master $items $level] $x $y]
     set net [new_net ${name}_net]
     move_pin [output_pin $inst] $net
     foreach item $items {
@@ -94,6 +98,23 @@ proc gate_subtree {gate prefix} {
     set items [located [input_loads $output]]
     lassign [centroid $items] x y
     set_centre $gate $x $y
+
+    # Gates below this one stay on its output beside its first buffer, where it drives buffers, because their
+    # own delay would otherwise leave their registers late (the MBIST sequencer's counters came 0.27 ns after
+    # their tile's mean).
+    set lower {}
+    set direct {}
+    foreach item $items {
+        if {[[[[lindex $item 0] getInst] getMaster] getName] eq $::inferred_gate_master} {
+            lappend lower $item
+        } else {
+            lappend direct $item
+        }
+    }
+    if {[llength $lower] && [llength $direct] && [llength $lower] < $::cts_cluster_size
+            && ([llength $direct] > $::cts_cluster_size || [span $direct] > $::gate_group_span)} {
+        set items $direct
+    }
     if {[llength $items] > $::cts_cluster_size} {
         set groups [split_groups $items [expr {int(ceil([llength $items] / double($::cts_cluster_size)))}]]
     } else {
@@ -194,7 +215,7 @@ proc build_leaves {items depth root_net input_net prefix} {
         set index 0
         if {$count > 0} {
             foreach group [split_groups $current $count] {
-                lassign [group_buffer $group ${prefix}_${level}_$index] inst item
+                lassign [group_buffer $group ${prefix}_${level}_$index $level] inst item
                 lappend created [list $inst $level]
                 lappend next $item
                 incr index

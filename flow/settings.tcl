@@ -250,16 +250,27 @@ set leaf_wire_load 0.00024
 # A group of nothing but buffers' and clock gates' inputs takes its buffer from leaf_inner_buffer_loads.
 # Sign-off bounds the slew at the registers' clock pins, 150 ps at typical, which the sizes above keep; at a
 # buffer's or a gate's input only Liberty's limit binds, and a buffer's internal energy moves by 5% at most for
-# input edges from 0.02 to 0.33 ns (typical Liberty, sg13g2_buf_4). A level sets its own.
+# input edges from 0.02 to 0.33 ns (typical Liberty, sg13g2_buf_4). At slow each size then gives an edge of
+# 0.17 to 0.21 ns at its limit, against 0.12 to 0.13 ns at the registers' limits. Sized as for registers,
+# the 3:1 tap trees' 99 buffers above their leaf level took 1.02 mW of internal power (layout of commit
+# 1fe714a, runs/mend-01.rst).
 set leaf_inner_masters {sg13g2_buf_* sg13g2_slgcp_1 sg13g2_lgcp_1}
-set leaf_inner_buffer_loads $leaf_buffer_loads
+set leaf_inner_buffer_loads {sg13g2_buf_4 0.100 sg13g2_buf_8 0.250 sg13g2_buf_16 0.400}
+# Lowest level of a leaf tree whose buffers take leaf_inner_buffer_loads (none: no level). A level so sized
+# slows every register below it, while a gate's subtree so sized only asks its gate in higher, so a level
+# sets the lowest that its clock network goal asks for (trials in runs/mend-02.rst).
+set leaf_inner_level none
 set clock_gate_delay 0.25
 set clock_level_delay 0.15
 set leaf_passes 4
 # Level of the SRAMs' BIST clock pins in their tile's tree (flow/tree.tcl). At level 1 the 3:1 level still
-# took 462 delay cells, 148 of them at BIST inputs, and at level 2 372 in all.
+# took 462 delay cells, 148 of them at BIST inputs, and at level 2 372 in all. Each macro's BIST clock pins
+# hang from a buffer of macro_bist_clock_buffer at that level (none where it is empty).
 set macro_bist_clock_pins {A_BIST_CLK B_BIST_CLK}
 set macro_bist_clock_level 2
+set macro_bist_clock_buffer sg13g2_buf_2
+# Buffer of each SRAM's own clock pins, one level up (none where it is empty)
+set macro_clock_buffer ""
 # A gate moves to the level that its measured delay asks for only where that brings its registers this
 # much closer to the others (ns).
 set leaf_level_gain 0.03
@@ -272,6 +283,10 @@ set scan_enable_cell sg13g2_buf_4
 # sign-off's extraction (doc/specification.rst, "Clock distribution")
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margins {slow 0.010 typical 0.010 fast 0.015}
+# Setup slack that the repairs aim for above the level's setup target (setup_floor), which the ECO stage must
+# reach. On the 125 MHz layout of commit 1fe714a sign-off read the worst path, echo_tvalid to
+# u_echo_rx.ready_q, 0.026 ns below the layout's own timing.
+set setup_margin 0.03
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -280,8 +295,9 @@ set antenna_margin 20
 
 # ECO
 # Rounds of repair on the routed database, each routed and extracted again, until setup meets setup_target
-# and hold its corner's margin in every scene. Hold repair keeps setup at the target. Power recovery then
-# spends the slack of every path down to setup_target, and more rounds mend what it left unmet.
+# and hold its corner's margin in every scene, or the rounds run out with setup at least setup_floor. Hold
+# repair keeps setup at the target. Power recovery then spends the slack of every path down to setup_target,
+# and more rounds mend what it left unmet.
 set eco_rounds 4
 set power_recovery_percent 100
 set power_recovery_margin 0.03
@@ -317,22 +333,29 @@ set design_cap_margin 10
 # (sas_former_3to1) share every setting above. Their periods and the settings derived from them come from the
 # constraints (constraints/grade_*.sdc); here each level sets the setup slack that the repairs after the tree
 # aim for, which is also the floor that hold repair keeps setup at: the specification's setup target of the
-# level. The 3:1 level also sets what its outline changes. The Makefile names the level in SAS_LEVEL.
+# level and setup_margin. The 3:1 level also sets what its outline changes. The Makefile names the level in
+# SAS_LEVEL.
 if {![info exists ::env(SAS_LEVEL)]} {
     error "SAS_LEVEL is not set; it names the level, sas_former, sas_former_125mhz or sas_former_3to1"
 }
 set level $::env(SAS_LEVEL)
 switch -- $level {
     sas_former {
-        set setup_target 0.50
+        set setup_floor 0.50
+        set setup_target [expr {$setup_floor + $setup_margin}]
     }
     sas_former_125mhz {
-        set setup_target 0.25
+        set setup_floor 0.25
+        set setup_target [expr {$setup_floor + $setup_margin}]
         # West region of release 2.0's grade, x = 4.80 to 162.72 um
         set aon_west_frozen_width 157.92
+        # The leaf trees take the larger loads at their top level, for the clock network goal (trials in
+        # runs/mend-02.rst)
+        set leaf_inner_level 3
     }
     sas_former_3to1 {
-        set setup_target 0.50
+        set setup_floor 0.50
+        set setup_target [expr {$setup_floor + $setup_margin}]
         # Outline (doc/specification.rst, "The 3:1 outline"): the chip's slot of at most 3,515 x 1,172 um. The
         # base's routed layout had 2,091,526 um2 of cells and macros; 7,280 sites by 307 rows hold them at
         # 51.6%, the middle of the 51% to 52% that the routed layout must end in.
@@ -355,12 +378,12 @@ switch -- $level {
         set pins_file pins_3to1.tcl
         # West region of release 2.1's layout, x = 4.80 to 127.68 um
         set aon_west_frozen_width 122.88
-        # Leaf buffers that drive only buffers and gates take larger loads: at slow each size then gives an
-        # edge of 0.17 to 0.21 ns at its limit, against 0.12 to 0.13 ns at the registers' limits. Sized as for
-        # registers, the tap trees' 99 buffers above their leaf level took 1.02 mW of internal power, and the
-        # clock network 8.24 mW against the goal of 8.06 (layout of commit 1fe714a); sized so, 7.82 mW
-        # (runs/mend-01.rst). The 4:1 levels keep the registers' sizes throughout, as they signed off.
-        set leaf_inner_buffer_loads {sg13g2_buf_4 0.100 sg13g2_buf_8 0.250 sg13g2_buf_16 0.400}
+        # The leaf trees take the larger loads from level 2 up, for the clock network goal. The SRAMs' own clock
+        # pins hang behind buffers of their own, which gives the write data into A_DIN more hold and leaves hold
+        # repair room for the BIST clock buffers (trials in runs/mend-02.rst). A_DIN has 0.7 ns of setup slack
+        # here, and 0.3 ns in the 125 MHz grade, which keeps the pins with their registers.
+        set leaf_inner_level 2
+        set macro_clock_buffer sg13g2_buf_4
     }
     default {
         error "level $level is neither sas_former, sas_former_125mhz nor sas_former_3to1"

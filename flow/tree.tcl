@@ -457,20 +457,67 @@ foreach gate $gates {
     dict set gate_delays $gate $delay
     dict set asked [$gate findITerm CLK] [expr {int(round($delay / $clock_level_delay))}]
 }
-# The SRAMs' BIST clock pins hang macro_bist_clock_level levels up. The collars' registers that drive the
-# BIST inputs sit behind their collar's gate, whose subtree reaches them about 0.3 ns before the SRAM's own
-# leaf, and the BIST inputs ask 0.27 to 0.32 ns of hold at fast. The functional clock pins stay with the
-# registers.
+# The SRAMs' BIST clock pins hang macro_bist_clock_level levels up, behind a buffer of their own at the
+# macro. The collars' registers that drive the BIST inputs sit behind their collar's gate, whose subtree
+# reaches them about 0.3 ns before the SRAM's own leaf, and the BIST inputs ask 0.27 to 0.32 ns of hold at
+# fast. The buffer takes back part of that lead at slow, where it only widens the tile's spread, and less
+# at fast, where the hold is needed. The functional clock pins stay with the registers.
 set bist_clock_pins 0
+set bist_pins_of [dict create]
 dict for {name root} $roots {
     foreach iterm [root_loads $name] {
         if {[[$iterm getInst] isBlock] && [[$iterm getMTerm] getName] in $macro_bist_clock_pins} {
-            dict set asked $iterm $macro_bist_clock_level
+            dict lappend bist_pins_of [$iterm getInst] $iterm
             incr bist_clock_pins
         }
     }
 }
-puts "SRAM BIST clock pins: $bist_clock_pins at level $macro_bist_clock_level"
+set bist_index 0
+dict for {macro pins} $bist_pins_of {
+    set source [[lindex $pins 0] getNet]
+    if {$macro_bist_clock_buffer eq ""} {
+        foreach iterm $pins {
+            dict set asked $iterm $macro_bist_clock_level
+        }
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    lassign [buffer_stage clk_bist_$bist_index $macro_bist_clock_buffer \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $source] buffer net
+    foreach iterm $pins {
+        move_pin $iterm $net
+    }
+    dict set asked [input_pin $buffer] $macro_bist_clock_level
+    incr bist_index
+}
+puts "SRAM BIST clock pins: $bist_clock_pins at level $macro_bist_clock_level, behind $bist_index buffers"
+
+# Where the level names macro_clock_buffer, each SRAM's own clock pins hang one level up behind a buffer of
+# their own at the macro, so that they see the clock a little before the registers of their leaf level and
+# not after them, as the last pin at the end of a leaf's longest wire
+set macro_clock_index 0
+if {$macro_clock_buffer ne ""} {
+    set clock_pins_of [dict create]
+    dict for {name root} $roots {
+        foreach iterm [root_loads $name] {
+            if {[[$iterm getInst] isBlock] && [[$iterm getMTerm] getName] ni $macro_bist_clock_pins} {
+                dict lappend clock_pins_of [$iterm getInst] $iterm
+            }
+        }
+    }
+    dict for {macro pins} $clock_pins_of {
+        set box [[lindex $pins 0] getBBox]
+        lassign [buffer_stage clk_sram_$macro_clock_index $macro_clock_buffer \
+            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [[lindex $pins 0] getNet]] buffer net
+        foreach iterm $pins {
+            move_pin $iterm $net
+        }
+        dict set asked [input_pin $buffer] 1
+        incr macro_clock_index
+    }
+}
+puts "SRAM clock pins behind $macro_clock_index buffers of their own"
 set gate_root [dict create]
 dict for {name root} $roots {
     foreach iterm [root_loads $name] {
@@ -547,7 +594,10 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
             if {![dict exists $gate_root $pin] || [dict get $gate_root $pin] ne $name} {
                 continue
             }
-            set delay [expr {[mean_of [lmap iterm [sinks_below [[$gate findITerm $clock_gate_output_pin] getNet]] {arrival_of $iterm}]] - [arrival_of $pin]}]
+            # The delay runs to the middle of the earliest and latest registers below the gate, so that a late
+            # group (the counters behind the gates below the MBIST sequencer's gate) is not left late by the mean.
+            set below [lmap iterm [sinks_below [[$gate findITerm $clock_gate_output_pin] getNet]] {arrival_of $iterm}]
+            set delay [expr {([tcl::mathfunc::min {*}$below] + [tcl::mathfunc::max {*}$below]) / 2.0 - [arrival_of $pin]}]
             dict set gate_delays $gate $delay
             set best 0
             for {set level 1} {$level < [llength $arrivals]} {incr level} {
