@@ -700,3 +700,83 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 696,485
      - ``mend-01.rst``
+   * - mend-02, trial 1, 125 MHz 4:1
+     - before 4eda8d4
+     - layout in a clone at THREADS=4; sign-off slack, electrical, clocks, power: PARTIAL, 4 passed (clock network 8.829 mW, over its goal)
+     - +0.383
+     - 0.0
+     - +0.010
+     - 0
+     - not run
+     - not measured
+     - ``mend-02.rst``
+   * - mend-02, trial 1b, 115 MHz 3:1 with BIST clock buffers
+     - before 4eda8d4
+     - layout in a clone at THREADS=4; preview as above: PARTIAL (484 delay cells, over 453)
+     - +0.685
+     - 0.0
+     - +0.015
+     - 0
+     - not run
+     - not measured
+     - ``mend-02.rst``
+   * - mend-02, trial 3r, 115 MHz 4:1
+     - before 4eda8d4
+     - layout in a clone at THREADS=4; preview: FAIL electrical (test_mode edge 2.582 ns)
+     - +0.885
+     - 0.0
+     - +0.009
+     - 0
+     - not run
+     - not measured
+     - ``mend-02.rst``
+   * - mend-02, trial 5, 125 MHz 4:1, first ECO
+     - before 4eda8d4
+     - ECO stage stopped: setup +0.273 ns against the 0.28 ns aim after four rounds
+     - +0.273 (layout's own)
+     - -
+     - +0.017
+     - 0
+     - not run
+     - not measured
+     - ``mend-02.rst``
+   * - mend-02, 115 MHz 4:1 (release 2.2)
+     - 4eda8d4
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.632
+     - 0.0
+     - +0.017
+     - 0
+     - 0
+     - 691,105
+     - ``mend-02.rst``
+   * - mend-02, 125 MHz 4:1 (release 2.2), first run
+     - 4eda8d4
+     - whole sign-off with --record: SIGNOFF FAIL on rebuilt (the views were not yet committed)
+     - +0.319
+     - 0.0
+     - +0.015
+     - 0
+     - 0
+     - 699,190
+     - ``mend-02.rst``
+   * - mend-02, 125 MHz 4:1 (release 2.2)
+     - 4eda8d4
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.319
+     - 0.0
+     - +0.015
+     - 0
+     - 0
+     - 699,190
+     - ``mend-02.rst``
+   * - mend-02, 115 MHz 3:1 (release 2.2)
+     - 4eda8d4
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.663
+     - 0.0
+     - +0.017
+     - 0
+     - 0
+     - 692,072
+     - ``mend-02.rst``

@@ -3,53 +3,53 @@ sas_former,bench_frame_close_cycles,57517
 sas_former,bench_ping_cycles,2220
 sas_former,bench_scatter_end_ns,101887
 sas_former,bench_scatter_start_ns,92983
-sas_former,cell_area_um2,690633
+sas_former,cell_area_um2,691105
 sas_former,core_area_um2,2.64014e+06
 sas_former,die_area_um2,4.11495e+06
 sas_former,excepted_endpoints,36240
 sas_former,exceptions,19
-sas_former,hold_slack_ns,0.019591
+sas_former,hold_slack_ns,0.016614
 sas_former,max_delays_ns,8.695
 sas_former,period_ns,8.695
-sas_former,power_mw,58.7602
-sas_former,setup_slack_ns,0.590942
-sas_former,synth_cells,28709
-sas_former,timed_endpoints,70780
-sas_former,wire_length_um,3.59988e+06
+sas_former,power_mw,59.077
+sas_former,setup_slack_ns,0.632112
+sas_former,synth_cells,28716
+sas_former,timed_endpoints,70784
+sas_former,wire_length_um,3.69428e+06
 sas_former_125mhz,bench_frame_close_cycles,57517
 sas_former_125mhz,bench_ping_cycles,2220
 sas_former_125mhz,bench_scatter_end_ns,93732
 sas_former_125mhz,bench_scatter_start_ns,85540
-sas_former_125mhz,cell_area_um2,701872
+sas_former_125mhz,cell_area_um2,699190
 sas_former_125mhz,core_area_um2,2.64014e+06
 sas_former_125mhz,die_area_um2,4.11495e+06
-sas_former_125mhz,excepted_endpoints,36244
+sas_former_125mhz,excepted_endpoints,36248
 sas_former_125mhz,exceptions,19
-sas_former_125mhz,hold_slack_ns,0.006003
+sas_former_125mhz,hold_slack_ns,0.014633
 sas_former_125mhz,max_delays_ns,8
 sas_former_125mhz,period_ns,8
-sas_former_125mhz,power_mw,64.4709
-sas_former_125mhz,setup_slack_ns,0.24385
-sas_former_125mhz,synth_cells,28776
-sas_former_125mhz,timed_endpoints,70782
-sas_former_125mhz,wire_length_um,3.75196e+06
+sas_former_125mhz,power_mw,64.2892
+sas_former_125mhz,setup_slack_ns,0.31919
+sas_former_125mhz,synth_cells,28801
+sas_former_125mhz,timed_endpoints,70788
+sas_former_125mhz,wire_length_um,3.7512e+06
 sas_former_3to1,bench_frame_close_cycles,57517
 sas_former_3to1,bench_ping_cycles,2220
 sas_former_3to1,bench_scatter_end_ns,101887
 sas_former_3to1,bench_scatter_start_ns,92983
-sas_former_3to1,cell_area_um2,696485
+sas_former_3to1,cell_area_um2,692072
 sas_former_3to1,core_area_um2,2.41722e+06
 sas_former_3to1,die_area_um2,4.09274e+06
-sas_former_3to1,excepted_endpoints,36236
+sas_former_3to1,excepted_endpoints,36240
 sas_former_3to1,exceptions,19
-sas_former_3to1,hold_slack_ns,0.013092
+sas_former_3to1,hold_slack_ns,0.016754
 sas_former_3to1,max_delays_ns,8.695
 sas_former_3to1,period_ns,8.695
-sas_former_3to1,power_mw,59.1817
-sas_former_3to1,setup_slack_ns,0.605421
-sas_former_3to1,synth_cells,28709
-sas_former_3to1,timed_endpoints,70778
-sas_former_3to1,wire_length_um,3.58843e+06
+sas_former_3to1,power_mw,58.6782
+sas_former_3to1,setup_slack_ns,0.663078
+sas_former_3to1,synth_cells,28716
+sas_former_3to1,timed_endpoints,70784
+sas_former_3to1,wire_length_um,3.45067e+06
 sas_former_eco1,bench_frame_close_cycles,57517
 sas_former_eco1,bench_ping_cycles,2220
 sas_former_eco1,bench_scatter_end_ns,101887
