@@ -607,7 +607,7 @@ worked through each of its changes.
        125 MHz level had no digest at all.
      - medium
      - At release the MD5 sums of both levels' final DEF and GDS from the
-       release build (``THREADS=8``) go into ``views/layout_digests.txt``
+       release build (``THREADS=4``) go into ``views/layout_digests.txt``
        (``make layout-digests``). Each level's sign-off in ``make signoff``
        runs ``layout-digests-check``, which fails where a rebuilt final DEF or
        GDS differs from them or where the file holds no digests of the level.
@@ -806,9 +806,9 @@ through that layout's figures.
        priced tree by tree at 1.85 to 3.6 uW a sink, 2.93 mW in all at
        115 MHz against the 1.45, 1.76 and 1.27 mW needed.
      - the derivation in the specification; sign-off ``clock_power_mw`` at
-       each level against its goal: 7.96, 8.74 and 7.82 mW against 8.06, 8.76
-       and 8.06 mW, the 3:1 outline with its leaf buffers above the leaf level
-       sized for power (8.24 mW with the registers' sizes)
+       each level against its goal: 8.00, 8.72 and 7.77 mW against 8.06, 8.76
+       and 8.06 mW, the 125 MHz grade with the top level of its leaf trees and
+       the 3:1 outline with its leaf trees from level 2 up sized for power
    * - R51
      - With ``test_mode`` as test enable, a new placed gate is held open in
        capture, so its functional enable leaves scan test. A stuck-at-0 on a

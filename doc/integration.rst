@@ -1,25 +1,25 @@
-.. Sign-off figures of the 115 MHz layout of release 2.2 (RTL 3, layout commit 1fe714a), from its sign-off
-.. run in runs/mend-01.rst, each set here once and used below. The scan_en figures and the read-back of the
+.. Sign-off figures of the 115 MHz layout of release 2.2 (RTL 3, layout commit 4eda8d4), from its sign-off
+.. run in runs/mend-02.rst, each set here once and used below. The scan_en figures and the read-back of the
 .. views are those of release 2.0's layout (runs/rtl2-01.rst), which release 2.2 did not measure again.
 
-.. |POWER_MW| replace:: 58.8 mW
-.. |IR_VDD_MV| replace:: 16.3 mV (1.36%)
-.. |IR_VDD_SW_MV| replace:: 2.77 mV (0.23%)
-.. |IR_VSS_MV| replace:: 2.47 mV (0.21%)
-.. |IR_CHIP_VDD_MV| replace:: 3.6 mV
-.. |IR_CHIP_VDD_SW_MV| replace:: 20.5 mV
-.. |IR_CHIP_VSS_MV| replace:: 20.9 mV
-.. |SETUP_FUNC_NS| replace:: +0.591 ns
-.. |SETUP_MBIST_NS| replace:: +0.591 ns
-.. |SETUP_SHIFT_NS| replace:: +2.105 ns
-.. |SETUP_CAPTURE_NS| replace:: +2.105 ns
+.. |POWER_MW| replace:: 59.1 mW
+.. |IR_VDD_MV| replace:: 15.8 mV (1.32%)
+.. |IR_VDD_SW_MV| replace:: 3.02 mV (0.25%)
+.. |IR_VSS_MV| replace:: 2.38 mV (0.20%)
+.. |IR_CHIP_VDD_MV| replace:: 4.2 mV
+.. |IR_CHIP_VDD_SW_MV| replace:: 20.2 mV
+.. |IR_CHIP_VSS_MV| replace:: 21.0 mV
+.. |SETUP_FUNC_NS| replace:: +0.632 ns
+.. |SETUP_MBIST_NS| replace:: +0.632 ns
+.. |SETUP_SHIFT_NS| replace:: +1.334 ns
+.. |SETUP_CAPTURE_NS| replace:: +1.334 ns
 .. |SCAN_EN_SETUP_NS| replace:: +18.722 ns
 .. |SCAN_EN_HOLD_NS| replace:: +0.126 ns
-.. |HOLD_NS| replace:: +0.020 ns (fast corner)
-.. |CLK_LATENCY_NS| replace:: 2.36 ns at the slow corner and 0.98 ns at the fast one
-.. |PORT_SKEW_NS| replace:: 0.21 ns
+.. |HOLD_NS| replace:: +0.017 ns (fast corner)
+.. |CLK_LATENCY_NS| replace:: 2.43 ns at the slow corner and 1.01 ns at the fast one
+.. |PORT_SKEW_NS| replace:: 0.15 ns
 .. |READBACK_SCAN_EN_HOLD| replace:: 1.54 ns at the slow corner and 0.73 ns at the fast one
-.. |CAPTURE_RUN| replace:: ``runs/mend-01.rst``
+.. |CAPTURE_RUN| replace:: ``runs/mend-02.rst``
 
 SAS image former: integration notes
 ===================================
@@ -879,19 +879,19 @@ bit.
      - as ECO 1
      - 115 MHz
      - release 2.2: (release 2.2's last commit, given in
-       ``runs/release-2.2.rst``), layout ``1fe714a``
+       ``runs/release-2.2.rst``), layout ``4eda8d4``
    * - RTL 3, release 2.2
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 125 MHz
-     - release 2.2, layout ``1fe714a``
+     - release 2.2, layout ``4eda8d4``
    * - RTL 3 in the 3:1 outline, release 2.2
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 115 MHz
-     - release 2.2, layout ``87574db``
+     - release 2.2, layout ``4eda8d4``
 
 The interface specification gives ``DROP_COUNT`` in full. Every part reads
 ``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells
@@ -948,8 +948,8 @@ pins and outline as the 115 MHz part's, and the same pins as releases 1.3 to
 1.5, so either grade fits the same place in the chip. Of the constraints and layout settings, only the periods, their
 uncertainties and bounds, and the repairs' setup target differ by grade. The
 layout figures below are those of release 2.2's layouts of both grades
-(commit 1fe714a), from their sign-off runs and clock reports
-(``runs/mend-01.rst``).
+(commit 4eda8d4), from their sign-off runs and clock reports
+(``runs/mend-02.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -968,29 +968,29 @@ layout figures below are those of release 2.2's layouts of both grades
      - 8.695 ns
      - 8.0 ns
    * - setup target of the layout's repairs
-     - 0.50 ns
-     - 0.25 ns
+     - 0.53 ns (0.50 ns and a margin)
+     - 0.28 ns (0.25 ns and a margin)
    * - port budgets outside the block
      - echo 3.5 ns, image 4.0 ns, AXI4-Lite 8.7 ns
      - the same nanoseconds, so 4.26, 3.76 and 6.82 ns are left inside
    * - mean ``clk`` latency at the registers, slow and fast (clock report)
-     - 2.358 and 0.975 ns
-     - 2.481 and 1.025 ns
+     - 2.427 and 1.012 ns
+     - 2.427 and 0.983 ns
    * - port skew
-     - 0.21 ns
-     - 0.22 ns
+     - 0.15 ns
+     - 0.15 ns
    * - total power in the workload's scatter window, clock network power
-     - 58.8 mW, 7.96 mW
-     - 64.5 mW, 8.74 mW
+     - 59.1 mW, 8.00 mW
+     - 64.3 mW, 8.72 mW
    * - static drop, VDD, VDD_SW and VSS
-     - 1.361%, 0.231% and 0.206%
-     - 1.443%, 0.287% and 0.220%
+     - 1.317%, 0.252% and 0.198%
+     - 1.434%, 0.265% and 0.223%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800
      - about 56,300
 
-The grade's VDD drop, 17.3 mV at the same always-on trunk buffer, leaves the
-chip's VDD grid 2.4 mV of the 24 mV budget at 1.25 times, against 3.6 mV for
+The grade's VDD drop, 17.2 mV at the same always-on trunk buffer, leaves the
+chip's VDD grid 2.5 mV of the 24 mV budget at 1.25 times, against 4.2 mV for
 the 115 MHz part.
 
 The 3:1 outline
@@ -1006,8 +1006,8 @@ Its views are written by ``make views LEVEL=sas_former_3to1`` into
 in ``views/3to1``. Note that this LEF and these models name the cell
 ``sas_former``, as the 4:1 part's do, so the chip must take every view of the
 3:1 part from ``views/3to1`` and mix none with the 4:1 views. The figures
-below come from release 2.2's layout (commit 87574db), its sign-off run and
-its clock report (``runs/mend-01.rst``). The outline, pin and tap tables
+below come from release 2.2's layout (commit 4eda8d4), its sign-off run and
+its clock report (``runs/mend-02.rst``). The outline, pin and tap tables
 come from release 2.1's final DEF (commit 22da428) through
 ``doc/integration_tables.py``, and release 2.2 keeps that outline, those
 pins and those taps.
@@ -1123,9 +1123,9 @@ TopMetal2.
      - 10.00
 
 Sign-off measured the drop in the same window as for the 4:1 part, at
-59.2 mW. The worst VDD point is again the always-on trunk's buffer on the
+58.7 mW. The worst VDD point is again the always-on trunk's buffer on the
 corridor, which now stands about 1.65 mm from the VDD taps, and VDD leaves
-the chip's grid 7.4 mV of the 24 mV budget at 1.25 times, against 3.6 mV for
+the chip's grid 7.7 mV of the 24 mV budget at 1.25 times, against 4.2 mV for
 the 4:1 part.
 
 .. list-table::
@@ -1135,23 +1135,23 @@ the 4:1 part.
      - block drop at full-rate gridding (sign-off)
      - left to the chip's grid at 1.25 times
    * - VDD
-     - 13.2 mV (1.104%)
-     - 7.4 mV
+     - 13.0 mV (1.086%)
+     - 7.7 mV
    * - VDD_SW
-     - 2.84 mV (0.237%)
-     - 20.4 mV
+     - 2.76 mV (0.230%)
+     - 20.6 mV
    * - VSS
-     - 3.00 mV (0.250%)
+     - 2.97 mV (0.247%)
      - 20.3 mV
 
 Timing and power
 ~~~~~~~~~~~~~~~~
 
 The 3:1 part has the 115 MHz part's constraints, periods, uncertainties and
-port budgets. Its clock reaches the registers about 0.19 ns later than the
-4:1 part's at slow, since its leaf buffers above the leaf level are sized for
-power, so a chip that balances its clock to the block's latency
-must take the figures of this part's Liberty models.
+port budgets. Its clock reaches the registers about 0.02 ns earlier than the
+4:1 part's at slow, with its leaf buffers from level 2 up sized for power, and
+a chip that balances its clock to the block's latency must take the figures
+of this part's Liberty models.
 
 .. list-table::
    :header-rows: 1
@@ -1160,23 +1160,23 @@ must take the figures of this part's Liberty models.
      - 3:1 part
      - 4:1 part at 115 MHz
    * - setup slack in func and mbist, slow
-     - +0.605 ns
-     - +0.591 ns
+     - +0.663 ns
+     - +0.632 ns
    * - hold slack, fast and slow
-     - +0.013 ns and +0.100 ns
-     - +0.020 ns and +0.144 ns
+     - +0.017 ns and +0.077 ns
+     - +0.017 ns and +0.117 ns
    * - mean ``clk`` latency at the registers, slow and fast (clock report)
-     - 2.552 and 1.033 ns
-     - 2.358 and 0.975 ns
+     - 2.405 and 0.970 ns
+     - 2.427 and 1.012 ns
    * - total power in the workload's scatter window, clock network power
-     - 59.2 mW, 7.82 mW
-     - 58.8 mW, 7.96 mW
+     - 58.7 mW, 7.77 mW
+     - 59.1 mW, 8.00 mW
    * - scan chains
      - 24, longest 260, 5,780 flops
      - 24, longest 260, 5,780 flops
    * - spares
-     - 42 clusters, 936 cells, 1.51% of the cell area
-     - 42 clusters, 936 cells, 1.52%
+     - 42 clusters, 936 cells, about 1.5% of the cell area
+     - 42 clusters, 936 cells, about 1.5%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800
      - about 51,800

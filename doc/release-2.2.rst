@@ -7,8 +7,8 @@ scatter window, with the same function, ports, registers, pins, outlines,
 macros, regions, grid, trunk, H-tree, taps, modes, test and timing limits as
 release 2.1, and two mends at the ports. ``ID`` stays 0x5A5F0002 and
 ``IDCODE`` 0x15AF0001. All three levels are laid out again from RTL 3, and
-their layout commits are 1fe714a at 4:1 and 87574db in the 3:1 outline. Release 2.1 stays at commit 9835b7f, whose build gives its
-three layouts with the locked files of release 2.1 beside it.
+their layout commit is 4eda8d4. Release 2.1 stays at commit 9835b7f, whose
+build gives its three layouts with the locked files of release 2.1 beside it.
 
 What changed
 ------------
@@ -27,7 +27,7 @@ What changed
 * RTL 3. Clock gates placed in the RTL for the MBIST sequencer, its ten
   collars and 22 byte lanes and handshake groups of ``cfg_regs``, and
   registers that load only under their valid in the banks, the crossbar, the
-  echo and pixel pipes and the FFT engine. 4,648 of 5,870 flops are behind a
+  echo and pixel pipes and the FFT engine. 4,648 of 5,871 flops are behind a
   leaf gate (79.2%, against 45.2% in RTL 2).
 * Mends. ``echo_tready`` is low in every cycle in which the switched domain
   is isolated, in reset or held, from the cycle in which the request takes
@@ -53,20 +53,30 @@ What changed
   their users. 22 broken copies fail from reset. RTL 2's files for the proofs
   are in ``formal/rtl2``. Two new benches (``tests/mbist_cells_tb.sv``,
   ``tests/register_lanes_tb.sv``) join sign-off's coverage and mutation runs.
-* Tree stage. A gate below another gate is timed with the gate above it. The
-  SRAMs' BIST clock pins hang two levels up in their tile's tree, because the
-  collars' registers behind their new gates reach the BIST inputs about
-  0.3 ns before the SRAM's own leaf. A tile's balance stages are
+* Tree stage. A gate below another gate is timed with the gate above it, and
+  where the upper gate drives buffers the lower gates stay on its output
+  beside its first buffer. A gate's delay runs to the middle of its
+  registers' earliest and latest arrivals. The SRAMs' BIST clock pins hang
+  two levels up in their tile's tree, each macro's behind an
+  ``sg13g2_buf_2`` of its own, because the BIST inputs ask up to 0.32 ns of
+  hold at fast. In the 3:1 outline each SRAM's own clock pins hang one level
+  up behind an ``sg13g2_buf_4``, which gives the write data into ``A_DIN``
+  the hold that leaves room for the BIST buffers. A tile's balance stages are
   ``sg13g2_buf_4``, since the last one also drives the gates beside the tap.
   The always-on trunk keeps the default width, as sign-off extracts it. The
-  root split of ``tap_tck`` (82 registers) repeats until the port drives at
-  most eight loads. In the 3:1 outline a leaf buffer that drives only
-  buffers' and gates' clock inputs is sized by a table of its own, for power
-  (``buf_4`` up to 100 fF, ``_8`` up to 250 fF); the 4:1 levels keep the
-  registers' sizes throughout.
-* ECO stage. Once setup and hold are met, cells on paths with slack are made
-  smaller down to the level's setup target and 0.03 ns, and hold is repaired
-  after it. The cells and nets of the ``test_mode`` and ``scan_en`` cone are
+  root split of ``tap_tck`` (83 registers) repeats until the port drives at
+  most eight loads. A leaf buffer that drives only buffers' and gates' clock
+  inputs is sized by a table of its own, for power (``buf_4`` up to 100 fF,
+  ``_8`` up to 250 fF), at every level of a gate's subtree, and in the leaf
+  trees from the level that the level's clock network goal asks for: none at
+  115 MHz, the top level at 125 MHz and level 2 up in the 3:1 outline.
+* Placement. ``test_mode`` keeps at most eight loads on its port, and behind
+  its clamp it runs on a line of four ``sg13g2_buf_16`` to the bank read
+  gates, kept from the repairs.
+* ECO stage. The repairs aim 0.03 ns above the level's setup target, and the
+  stage fails only where setup stays under the target itself. Once setup and
+  hold are met, cells on paths with slack are made smaller down to that aim
+  and 0.03 ns, and hold is repaired after it. The cells and nets of the ``test_mode`` and ``scan_en`` cone are
   kept from it, and nets that a taken-back repair left without wires are
   routed again. The tile balance prices a tile's stages at their measured
   delay.
@@ -83,12 +93,11 @@ Sign-off
 --------
 
 ``signoff run --record`` gave SIGNOFF PASS with 30 checks passed at each
-level. The layouts are those of commit 1fe714a at 4:1 and of commit 87574db
-in the 3:1 outline (``THREADS=8``), and the floorplan check passed after
-every stage. The
-netlist runs (reset, power cycle, memory test with and without its stuck
-cell), the chain flush and the capture run passed on each final netlist, and
-every broken copy of them failed as it must.
+level. The layouts are those of commit 4eda8d4 (``THREADS=4``), and the
+floorplan check passed after every stage. The netlist runs (reset, power
+cycle, memory test with and without its stuck cell), the chain flush and the
+capture run passed on each final netlist, and every broken copy of them
+failed as it must.
 
 .. list-table::
    :header-rows: 1
@@ -98,69 +107,69 @@ every broken copy of them failed as it must.
      - 125 MHz, 4:1
      - 115 MHz, 3:1
    * - total power, release 2.1 / release 2.2 / goal (mW)
-     - 68.37 / 58.76 / 62.9
-     - 74.17 / 64.47 / 68.2
-     - 67.91 / 59.18 / 62.4
+     - 68.37 / 59.08 / 62.9
+     - 74.17 / 64.29 / 68.2
+     - 67.91 / 58.68 / 62.4
    * - clock network power (mW)
-     - 9.51 / 7.96 / 8.06
-     - 10.52 / 8.74 / 8.76
-     - 9.33 / 7.82 / 8.06
+     - 9.51 / 8.00 / 8.06
+     - 10.52 / 8.72 / 8.76
+     - 9.33 / 7.77 / 8.06
    * - tile spread with the SRAM pins / tile means, slow (ns)
-     - 0.605 / 0.038
-     - 0.688 / 0.114
-     - 0.747 / 0.132
+     - 0.389 / 0.108
+     - 0.373 / 0.086
+     - 0.529 / 0.094
    * - setup at slow, func and mbist (ns)
-     - +0.591
-     - +0.244
-     - +0.605
+     - +0.632
+     - +0.319
+     - +0.663
    * - hold at fast / slow (ns)
-     - +0.020 / +0.144
-     - +0.006 / +0.089
-     - +0.013 / +0.100
+     - +0.017 / +0.117
+     - +0.015 / +0.137
+     - +0.017 / +0.077
    * - clock skew (sign-off, ns)
-     - 0.343
-     - 0.417
-     - 0.433
+     - 0.287
+     - 0.277
+     - 0.349
    * - mean ``clk`` latency at slow (ns)
-     - 2.278
-     - 2.376
-     - 2.415
+     - 2.358
+     - 2.346
+     - 2.337
    * - hold repair delay cells (at most 453)
-     - 337
-     - 359
-     - 451
+     - 360
+     - 419
+     - 431
    * - static drop, worst rail (VDD)
-     - 1.361%
-     - 1.443%
-     - 1.104%
+     - 1.317%
+     - 1.434%
+     - 1.086%
    * - utilization
-     - 51.14%
-     - 51.42%
-     - 51.54%
+     - 51.16%
+     - 51.35%
+     - 51.43%
 
 In a fresh clone of commit 21bf06e, ``make signoff THREADS=8`` rebuilt the
-three levels equal to their layout digests and signed each off (SIGNOFF PASS,
-31 checks at each level), and the three ``--release`` runs gave SIGNOFF PASS
-with 31 checks and nothing open (``runs/release-2.2.rst``).
+first layouts of release 2.2 (commits 1fe714a and 87574db) equal to their
+layout digests and signed each off, and the three ``--release`` runs gave
+SIGNOFF PASS with nothing open (``runs/release-2.2.rst``). The layouts of
+commit 4eda8d4 have not been through a fresh-clone ``make signoff`` or a
+``--release`` run.
 
 Known weaknesses
 ----------------
 
-* The 3:1 outline meets its clock network goal, 7.82 mW against 8.06 mW,
-  only with its leaf buffers above the leaf level sized for power: with the
-  registers' sizes throughout, as at 4:1, the mends' placement gave it
-  8.24 mW. That sizing costs it 0.13 ns of latency (2.415 ns), widens its
-  spread within a tile to 0.747 ns and its sign-off skew to 0.433 ns, within
-  0.45 ns by 17 ps (``runs/mend-01.rst``).
-* Setup at 125 MHz is +0.244 ns against +0.25 ns, on a path from
-  ``echo_tvalid`` that the layout's own timing gave +0.27 ns.
-* The 125 MHz grade's clock network power, 8.74 mW, meets its 8.76 mW goal by
-  0.03 mW. Hold at fast is +0.006 ns at 125 MHz, +0.013 ns in the 3:1
-  outline and +0.020 ns at 115 MHz. The ECO stage repairs hold to 15 ps at
-  fast on its own extraction, and sign-off's reads up to 10 ps less.
-* The ECO stage's power recovery was taken back whole at all three levels,
-  since its own estimate ended under the setup floor, so the cells on paths
-  with slack keep the sizes of the repairs.
+* The clock network goals leave little room at 115 and 125 MHz: 8.00 mW
+  against 8.06 mW and 8.72 mW against 8.76 mW. The 125 MHz grade meets its
+  goal only with the top level of its leaf trees sized for power, which puts
+  its mean latency at 2.346 ns, 12 ps over its figure before the mends; with
+  no leaf level so sized it took 8.769 mW for 2.316 ns (``runs/mend-02.rst``).
+* Hold at fast is +0.015 ns at 125 MHz, +0.017 ns in the 3:1 outline and
+  +0.017 ns at 115 MHz. The ECO stage repairs hold to 15 ps at fast on its
+  own extraction, and sign-off's read up to 20 ps less at a ``scan_in`` port
+  in one trial (-0.005 ns), which the release layouts do not show.
+* The ECO stage's power recovery resized 1,902 cells at 115 MHz and 1,367 in
+  the 3:1 outline, and found nothing to give back at 125 MHz, where the
+  repairs aim at +0.28 ns and an FFT multiplier path ends at +0.273 ns on the
+  layout's own extraction.
 * Sign-off extracts the trunk rule's nets at the default width. The
   always-on trunk now keeps the default width for that reason, while the
   switched trunk and H-tree keep the rule, where both timings agreed within
@@ -186,10 +195,13 @@ Known weaknesses
 * ``ID`` and ``IDCODE`` do not tell an RTL 3 part from an RTL 2 part, or the
   3:1 part from the 4:1 part; the release does.
 * The clock report's spread within a tile, which counts the SRAMs' clock
-  pins, is 0.605, 0.688 and 0.747 ns at slow against 0.35 ns, because the
-  SRAMs' BIST clock pins hang two levels up to keep hold repair near 453
-  delay cells. Sign-off's clock skew stays within 0.45 ns. Gates aimed at
-  their SRAMs' clocks instead kept the 115 MHz level within both targets but
-  not the other two (``runs/power-01.rst``).
+  pins, is 0.389, 0.373 and 0.529 ns at slow against 0.35 ns, because the
+  SRAMs' BIST clock pins hang two levels up, behind a buffer of their own, to
+  keep the hold of the BIST inputs with hold repair under 453 delay cells.
+  Sign-off's clock skew stays within 0.45 ns.
 * The mean ``clk`` latency stays above 1.8 ns at every level
   (``signoff/pending``).
+* ``make bench-mbist-crossing`` models a first stage that goes metastable as
+  one that resolves at random when its input changed within 50 ps of the
+  edge, with no hold window and no late resolution, and its skewed run delays
+  every synchronizer's input, not only the clamp's done and fail.
