@@ -28,12 +28,12 @@ proc inner_pin {iterm} {
 }
 
 # Smallest buffer for the pins of a group and their wire: of leaf_buffer_loads where the group holds a
-# register's or an SRAM's clock pin or stands in a leaf tree below leaf_inner_level (or at any level where
-# that is none), else of leaf_inner_buffer_loads
-proc leaf_master {items level} {
+# register's or an SRAM's clock pin or stands in a leaf tree below the tree's lowest inner level (or at any
+# level where that is none), else of leaf_inner_buffer_loads
+proc leaf_master {items level {lowest none}} {
     set load 0.0
     set limits $::leaf_inner_buffer_loads
-    if {$level ne "" && ($::leaf_inner_level eq "none" || $level < $::leaf_inner_level)} {
+    if {$level ne "" && ($lowest eq "none" || $level < $lowest)} {
         set limits $::leaf_buffer_loads
     }
     foreach item $items {
@@ -54,9 +54,9 @@ proc leaf_master {items level} {
 }
 
 # Buffer that drives a group of pins from its centre. Returns the buffer and its input as an item.
-proc group_buffer {items name {level ""}} {
+proc group_buffer {items name {level ""} {lowest none}} {
     lassign [centroid $items] x y
-    set inst [new_buffer $name [leaf_master $items $level] $x $y]
+    set inst [new_buffer $name [leaf_master $items $level $lowest] $x $y]
     set net [new_net ${name}_net]
     move_pin [output_pin $inst] $net
     foreach item $items {
@@ -199,9 +199,10 @@ proc least_depth {items asked input_room} {
     error "no depth fits [llength $items] clock sinks"
 }
 
-# Tree from the root net down to the items, level by level from the registers. Items of level depth + 1
-# go onto the root cell's input net. Returns the buffers as {inst level}.
-proc build_leaves {items depth root_net input_net prefix} {
+# Tree from the root net down to the items, level by level from the registers, its buffers from level lowest
+# up of leaf_inner_buffer_loads where they drive only buffers and gates. Items of level depth + 1 go onto
+# the root cell's input net. Returns the buffers as {inst level}.
+proc build_leaves {items depth root_net input_net prefix lowest} {
     set created {}
     set current {}
     for {set level 0} {$level < $depth} {incr level} {
@@ -215,7 +216,7 @@ proc build_leaves {items depth root_net input_net prefix} {
         set index 0
         if {$count > 0} {
             foreach group [split_groups $current $count] {
-                lassign [group_buffer $group ${prefix}_${level}_$index $level] inst item
+                lassign [group_buffer $group ${prefix}_${level}_$index $level $lowest] inst item
                 lappend created [list $inst $level]
                 lappend next $item
                 incr index

@@ -260,6 +260,10 @@ set leaf_inner_buffer_loads {sg13g2_buf_4 0.100 sg13g2_buf_8 0.250 sg13g2_buf_16
 # slows every register below it, while a gate's subtree so sized only asks its gate in higher, so a level
 # sets the lowest that its clock network goal asks for (trials in runs/mend-02.rst).
 set leaf_inner_level none
+# Trees (tiles by name) whose lowest such level differs from leaf_inner_level. A tile whose registers see
+# the clock well before the latest tile's takes delay stages ahead of its tap, so that its trees can be sized
+# lower at no cost in latency.
+set leaf_inner_levels {}
 set clock_gate_delay 0.25
 set clock_level_delay 0.15
 set leaf_passes 4
@@ -349,9 +353,12 @@ switch -- $level {
         set setup_target [expr {$setup_floor + $setup_margin}]
         # West region of release 2.0's grade, x = 4.80 to 162.72 um
         set aon_west_frozen_width 157.92
-        # The leaf trees take the larger loads at their top level, for the clock network goal (trials in
-        # runs/mend-02.rst)
-        set leaf_inner_level 3
+        # For the clock network goal, the leaf trees of the tiles whose registers see the clock before the
+        # latest tile's take the larger loads: 0n and 3n at their top level, and 0s and 3s from level 2 up.
+        # Sized as for registers, these four tiles came 0.12 to 0.27 ns early and took delay stages; tiles 1
+        # and 2, which set the latency, keep their trees so sized (trials in runs/mend-02.rst).
+        set leaf_inner_level none
+        set leaf_inner_levels {0n 3 0s 2 3n 3 3s 2}
     }
     sas_former_3to1 {
         set setup_floor 0.50

@@ -411,7 +411,8 @@ proc build_roots {} {
         foreach item $items {
             dict set levels [lindex $item 0] [lindex $item 3]
         }
-        dict set ::leaf_cells $name [build_leaves $items $depth $root_net $input_net clk_leaf_$name]
+        set lowest [expr {[dict exists $::leaf_inner_levels $name] ? [dict get $::leaf_inner_levels $name] : $::leaf_inner_level}]
+        dict set ::leaf_cells $name [build_leaves $items $depth $root_net $input_net clk_leaf_$name $lowest]
     }
     assign_domains
     connect_supplies
@@ -461,7 +462,8 @@ foreach gate $gates {
 # macro. The collars' registers that drive the BIST inputs sit behind their collar's gate, whose subtree
 # reaches them about 0.3 ns before the SRAM's own leaf, and the BIST inputs ask 0.27 to 0.32 ns of hold at
 # fast. The buffer takes back part of that lead at slow, where it only widens the tile's spread, and less
-# at fast, where the hold is needed. The functional clock pins stay with the registers.
+# at fast, where the hold is needed. The functional clock pins stay with the registers unless the level
+# names macro_clock_buffer (below).
 set bist_clock_pins 0
 set bist_pins_of [dict create]
 dict for {name root} $roots {
