@@ -6,17 +6,18 @@ could still show done without the fail bits when ``rst_n`` fell in the setup
 window of its synchronizers, and the layouts of commits 1fe714a and 87574db
 were worse than the figures given before the mends (commit 5f1b37c) in setup
 at 125 MHz, mean ``clk`` latency and the spread within a tile. The RTL change
-is commit 91f2e69, and the flow changes are commits aae310c and 4eda8d4. All
-three levels were laid out again from commit 4eda8d4 (``make LEVEL=...
-final``, THREADS=4), and their final DEF and GDS digests are in
-``views/layout_digests.txt``.
+is commit 91f2e69, and the flow changes are commits aae310c, 4eda8d4 and
+6dff0e0. All three levels were laid out again from commit 6dff0e0 (``make
+LEVEL=... final``, THREADS=4); the 115 MHz and 3:1 layouts are those first
+built from commit 4eda8d4, to the same digests. Their final DEF and GDS
+digests are in ``views/layout_digests.txt``.
 
 .. image:: mend2_routed.png
    :alt: Routed 115 MHz 4:1 layout of commit 4eda8d4
    :width: 100%
 
 .. image:: mend2_125mhz_routed.png
-   :alt: Routed 125 MHz 4:1 layout of commit 4eda8d4
+   :alt: Routed 125 MHz 4:1 layout of commit 6dff0e0
    :width: 100%
 
 .. image:: mend2_3to1_routed.png
@@ -157,10 +158,30 @@ What each trial decided:
    The 125 MHz write path into ``A_DIN`` has about 0.3 ns of setup slack, so
    the 4:1 levels keep the SRAMs' clock pins with their registers.
 
-The release layouts are trial 7 at 115 MHz (no leaf level sized), trial 5 at
-125 MHz (the top leaf level sized) and trial 8 in the 3:1 outline (sized from
-level 2 up, SRAM clock buffers). Rebuilt in the build from commit 4eda8d4,
-each gave the DEF and GDS digests of its trial.
+8. Trial 5's 125 MHz layout (the top leaf level sized in every tile) kept a
+   mean latency of 2.346 ns, 12 ps over its figure before the mends. On its
+   extracted wires the tiles at the ends of the strip came early and the
+   ECO stage counted their delay stages: without them tiles 0n, 0s, 3n and
+   3s saw the clock 0.129, 0.266, 0.118 and 0.164 ns before tile 1s, and
+   tiles 1n, 2n and 2s within 0.034 ns of it. A tile that takes delay stages
+   can be sized for power at no cost in latency, so from commit 6dff0e0 a
+   level may set the lowest sized leaf level tile by tile
+   (``leaf_inner_levels``), and trials 9a to 9d sized only the four end tiles
+   and left tiles 1 and 2 as in trial 7. Trial 9a came latest although it
+   sized least: on its extracted wires tile 3s came 0.08 and 0.11 ns after
+   tiles 1s and 1n, which are sized as in 9c, and the ECO stage gave 0s,
+   1n and 1s a delay stage each, so the latencies of these four trials differ
+   by their routes at least as much as by their sizing. Trial 9c left the
+   widest margin on both figures, 39 uW under the clock network goal and
+   52 ps under the latency before the mends, and is the release layout at
+   125 MHz.
+
+The release layouts are trial 7 at 115 MHz (no leaf level sized), trial 9c at
+125 MHz (the end tiles sized) and trial 8 in the 3:1 outline (sized from
+level 2 up, SRAM clock buffers). The 115 MHz and 3:1 layouts were built from
+commit 4eda8d4 and rebuilt from commit 6dff0e0 to the same DEF and GDS
+digests; the 125 MHz layout was built from commit 6dff0e0. Each build gave
+the digests of its trial.
 
 .. list-table:: Trials, THREADS=4, sign-off slack, electrical, clocks and power with the clock report (slow)
    :header-rows: 1
@@ -440,6 +461,50 @@ each gave the DEF and GDS digests of its trial.
      - +0.663
      - +0.017
      - 431
+   * - 9a
+     - 125 MHz
+     - as 7, leaf sizing top level in 0n, 0s, 3n, 3s
+     - **8.799**
+     - **2.390**
+     - 0.450
+     - 0.140
+     - 0.362
+     - +0.342
+     - +0.015
+     - 400
+   * - 9b
+     - 125 MHz
+     - as 7, leaf sizing top level in 0n, 3n, 3s; level 2 up in 0s
+     - 8.755
+     - 2.275
+     - 0.420
+     - 0.104
+     - 0.308
+     - +0.342
+     - +0.019
+     - 399
+   * - 9c
+     - 125 MHz
+     - as 7, leaf sizing top level in 0n, 3n; level 2 up in 0s, 3s (release)
+     - 8.721
+     - 2.282
+     - 0.434
+     - 0.103
+     - 0.308
+     - +0.322
+     - +0.007
+     - 393
+   * - 9d
+     - 125 MHz
+     - as 7, leaf sizing level 2 up in 0n, 0s, 3n, 3s
+     - 8.658
+     - 2.318
+     - 0.438
+     - 0.118
+     - 0.371
+     - +0.389
+     - +0.009
+     - 391
 
 Sign-off of the release layouts
 -------------------------------
@@ -455,7 +520,12 @@ layout had not yet been committed (``make views-commit``):
    SIGNOFF FAIL sas_former_125mhz (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
 
 With the views committed the whole run gave SIGNOFF PASS with 30 checks at
-125 MHz, and SIGNOFF PASS with 30 checks in the 3:1 outline.
+125 MHz (the layout of trial 5), and SIGNOFF PASS with 30 checks in the 3:1
+outline. The 125 MHz layout of commit 6dff0e0 (trial 9c) then gave SIGNOFF
+PASS with 30 checks (``signoff run --record``), and the 115 MHz and 3:1
+layouts, rebuilt from commit 6dff0e0 to the digests of commit 4eda8d4, gave
+SIGNOFF PASS with 31 checks each in whole runs without ``--record``, their
+figures within 2% of their records. The table gives the release layouts.
 
 .. list-table::
    :header-rows: 1
@@ -473,55 +543,56 @@ With the views committed the whole run gave SIGNOFF PASS with 30 checks at
    * - total / clock network power (mW)
      - goals 62.9 / 8.06, 68.2 / 8.76, 62.4 / 8.06
      - 59.08 / 8.00
-     - 64.29 / 8.72
+     - 63.89 / 8.72
      - 58.68 / 7.77
    * - setup at slow (ns)
      - +0.50, +0.25, +0.50
      - +0.632
-     - +0.319
+     - +0.322
      - +0.663
    * - hold at fast / slow (ns)
      - met
      - +0.017 / +0.117
-     - +0.015 / +0.137
+     - +0.007 / +0.139
      - +0.017 / +0.077
    * - sign-off clock skew (ns)
      - at most 0.45
      - 0.287
-     - 0.277
+     - 0.308
      - 0.349
    * - mean ``clk`` latency at slow (ns)
      - 2.369, 2.334, 2.386 before the mends
      - 2.358
-     - **2.346**
+     - 2.282
      - 2.337
    * - spread within a tile / tile means, slow (ns)
      - 0.568, 0.710, 0.639 before the mends / at most 0.15
      - 0.389 / 0.108
-     - 0.373 / 0.086
+     - 0.434 / 0.103
      - 0.529 / 0.094
    * - hold repair delay cells
      - at most 453
      - 360
-     - 419
+     - 393
      - 431
    * - static drop, VDD
      - at most 1.6%
      - 1.317%, 15.8 mV
-     - 1.434%, 17.2 mV
+     - 1.484%, 17.8 mV
      - 1.086%, 13.0 mV
    * - utilization
      - 52%
      - 51.16%
-     - 51.35%
+     - 51.15%
      - 51.43%
 
 On each final netlist ``make verify`` passed 8 of 8 runs (reset, power
 cycle, memory test with and without the stuck cell, each broken copy
 failing), the chain flush passed with both broken chains failing, and the
 capture run compared 86, 89 and 92 loads with no mismatch, 499 of 499 gates
-at enable 0 and 1, and its four broken copies failing. The floorplan check
-passed at every stage. CI (``.ci/run`` in a fresh clone of 9668f93 without
+at enable 0 and 1, and its four broken copies failing; at 125 MHz they ran
+again on the netlist of commit 6dff0e0's layout with the same results. The
+floorplan check passed at every stage. CI (``.ci/run`` in a fresh clone of 9668f93 without
 the locked files, ``env -i`` and an empty HOME) ended ``22 passed, 0 failed``
 in about 22 minutes, with the MBIST crossing bench among them and the base
 digests renewed.
@@ -529,11 +600,14 @@ digests renewed.
 What failed or went unchecked
 -----------------------------
 
-* The 125 MHz mean latency, 2.346 ns, is 12 ps over its figure before the
-  mends. The clock network goal and that figure did not meet in one layout of
-  this RTL: no leaf level sized gave 8.769 mW and 2.316 ns, the top level
-  8.715 mW and 2.346 ns, level 2 up 8.443 mW and 2.431 ns.
-* The layouts of commit 4eda8d4 have not been rebuilt from a fresh clone by
+* The 125 MHz layout's hold at fast is +0.007 ns at sign-off, 8 ps under the
+  ECO stage's own +0.015 ns, at a BIST address input of the first ping SRAM,
+  and its spread within a tile is 0.434 ns against 0.373 ns in trial 5; both
+  are inside their limits and the figure before the mends (0.710 ns).
+* The 125 MHz latencies of trials 9a to 9d spread over 0.115 ns with nearly
+  the same sizing, so how much of trial 9c's margin the sizing gives and how
+  much its route gives was not separated.
+* The layouts of commit 6dff0e0 have not been rebuilt from a fresh clone by
   ``make signoff``, and no ``--release`` run was made on them.
 * A trial's hold at fast at a ``scan_in`` port read 20 ps less at sign-off
   than on the layout's own extraction (trial 5c), more than the 15 ps that

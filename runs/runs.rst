@@ -780,3 +780,43 @@ clocks and placement parasitics, so hold there is only a guide.
      - 0
      - 692,072
      - ``mend-02.rst``
+   * - mend-02, trial 9a, 125 MHz 4:1, end tiles' top level sized
+     - before 6dff0e0
+     - final; sign-off slack, electrical, clocks, power: clock network 8.799 mW over its goal, latency 2.390 ns
+     - +0.342
+     - 0.0
+     - +0.015
+     - 0
+     - not run
+     - not measured
+     - ``mend-02.rst``
+   * - mend-02, 125 MHz 4:1 (release 2.2, trial 9c)
+     - 6dff0e0
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.322
+     - 0.0
+     - +0.007
+     - 0
+     - 0
+     - 690,787
+     - ``mend-02.rst``
+   * - mend-02, 115 MHz 4:1, rebuilt to the digests of 4eda8d4
+     - 6dff0e0
+     - whole sign-off: SIGNOFF PASS, record within 2%
+     - +0.632
+     - 0.0
+     - +0.017
+     - 0
+     - 0
+     - 691,105
+     - ``mend-02.rst``
+   * - mend-02, 115 MHz 3:1, rebuilt to the digests of 4eda8d4
+     - 6dff0e0
+     - whole sign-off: SIGNOFF PASS, record within 2%
+     - +0.663
+     - 0.0
+     - +0.017
+     - 0
+     - 0
+     - 692,072
+     - ``mend-02.rst``

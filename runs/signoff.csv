@@ -20,19 +20,19 @@ sas_former_125mhz,bench_frame_close_cycles,57517
 sas_former_125mhz,bench_ping_cycles,2220
 sas_former_125mhz,bench_scatter_end_ns,93732
 sas_former_125mhz,bench_scatter_start_ns,85540
-sas_former_125mhz,cell_area_um2,699190
+sas_former_125mhz,cell_area_um2,690787
 sas_former_125mhz,core_area_um2,2.64014e+06
 sas_former_125mhz,die_area_um2,4.11495e+06
-sas_former_125mhz,excepted_endpoints,36248
+sas_former_125mhz,excepted_endpoints,36260
 sas_former_125mhz,exceptions,19
-sas_former_125mhz,hold_slack_ns,0.014633
+sas_former_125mhz,hold_slack_ns,0.007252
 sas_former_125mhz,max_delays_ns,8
 sas_former_125mhz,period_ns,8
-sas_former_125mhz,power_mw,64.2892
-sas_former_125mhz,setup_slack_ns,0.31919
+sas_former_125mhz,power_mw,63.8896
+sas_former_125mhz,setup_slack_ns,0.322118
 sas_former_125mhz,synth_cells,28801
-sas_former_125mhz,timed_endpoints,70788
-sas_former_125mhz,wire_length_um,3.7512e+06
+sas_former_125mhz,timed_endpoints,70794
+sas_former_125mhz,wire_length_um,3.69243e+06
 sas_former_3to1,bench_frame_close_cycles,57517
 sas_former_3to1,bench_ping_cycles,2220
 sas_former_3to1,bench_scatter_end_ns,101887
