@@ -807,8 +807,9 @@ through that layout's figures.
        115 MHz against the 1.45, 1.76 and 1.27 mW needed.
      - the derivation in the specification; sign-off ``clock_power_mw`` at
        each level against its goal: 8.00, 8.72 and 7.77 mW against 8.06, 8.76
-       and 8.06 mW, the 125 MHz grade with the top level of its leaf trees and
-       the 3:1 outline with its leaf trees from level 2 up sized for power
+       and 8.06 mW, the 125 MHz grade with the leaf trees of its four end
+       tiles and the 3:1 outline with its leaf trees from level 2 up sized for
+       power
    * - R51
      - With ``test_mode`` as test enable, a new placed gate is held open in
        capture, so its functional enable leaves scan test. A stuck-at-0 on a

@@ -945,11 +945,13 @@ protocol, laid out for ``clk`` at 8.0 ns. Its views are written by ``make views
 LEVEL=sas_former_125mhz`` into ``build/sas_former_125mhz/views``, and its LEF
 and Liberty models are committed in ``views/125mhz``. The LEF has the same
 pins and outline as the 115 MHz part's, and the same pins as releases 1.3 to
-1.5, so either grade fits the same place in the chip. Of the constraints and layout settings, only the periods, their
-uncertainties and bounds, and the repairs' setup target differ by grade. The
-layout figures below are those of release 2.2's layouts of both grades
-(commit 4eda8d4), from their sign-off runs and clock reports
-(``runs/mend-02.rst``).
+1.5, so either grade fits the same place in the chip. Of the constraints and
+layout settings, only the periods, their uncertainties and bounds, the
+repairs' setup target, the leaf trees' sizing for power and the always-on
+west region's width (157.92 um against 157.44 um, one site wider) differ by
+grade. The layout figures below are those of release 2.2's layouts of both
+grades (commit 6dff0e0; the 115 MHz layout is that of commit 4eda8d4), from
+their sign-off runs and clock reports (``runs/mend-02.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -975,22 +977,22 @@ layout figures below are those of release 2.2's layouts of both grades
      - the same nanoseconds, so 4.26, 3.76 and 6.82 ns are left inside
    * - mean ``clk`` latency at the registers, slow and fast (clock report)
      - 2.427 and 1.012 ns
-     - 2.427 and 0.983 ns
+     - 2.375 and 0.967 ns
    * - port skew
      - 0.15 ns
      - 0.15 ns
    * - total power in the workload's scatter window, clock network power
      - 59.1 mW, 8.00 mW
-     - 64.3 mW, 8.72 mW
+     - 63.9 mW, 8.72 mW
    * - static drop, VDD, VDD_SW and VSS
      - 1.317%, 0.252% and 0.198%
-     - 1.434%, 0.265% and 0.223%
+     - 1.484%, 0.261% and 0.217%
    * - pings a second, at 2,220 cycles a ping
      - about 51,800
      - about 56,300
 
-The grade's VDD drop, 17.2 mV at the same always-on trunk buffer, leaves the
-chip's VDD grid 2.5 mV of the 24 mV budget at 1.25 times, against 4.2 mV for
+The grade's VDD drop, 17.8 mV at the same always-on trunk buffer, leaves the
+chip's VDD grid 1.7 mV of the 24 mV budget at 1.25 times, against 4.2 mV for
 the 115 MHz part.
 
 The 3:1 outline

@@ -7,8 +7,10 @@ scatter window, with the same function, ports, registers, pins, outlines,
 macros, regions, grid, trunk, H-tree, taps, modes, test and timing limits as
 release 2.1, and two mends at the ports. ``ID`` stays 0x5A5F0002 and
 ``IDCODE`` 0x15AF0001. All three levels are laid out again from RTL 3, and
-their layout commit is 4eda8d4. Release 2.1 stays at commit 9835b7f, whose
-build gives its three layouts with the locked files of release 2.1 beside it.
+their layout commit is 6dff0e0 (the 115 MHz and 3:1 layouts were first
+built from commit 4eda8d4, to the same digests). Release 2.1 stays at commit
+9835b7f, whose build gives its three layouts with the locked files of release
+2.1 beside it.
 
 What changed
 ------------
@@ -69,7 +71,9 @@ What changed
   inputs is sized by a table of its own, for power (``buf_4`` up to 100 fF,
   ``_8`` up to 250 fF), at every level of a gate's subtree, and in the leaf
   trees from the level that the level's clock network goal asks for: none at
-  115 MHz, the top level at 125 MHz and level 2 up in the 3:1 outline.
+  115 MHz and level 2 up in the 3:1 outline. The 125 MHz grade sizes only
+  the leaf trees of its four end tiles, which come early and took delay
+  stages: tiles 0n and 3n at their top level, 0s and 3s from level 2 up.
 * Placement. ``test_mode`` keeps at most eight loads on its port, and behind
   its clamp it runs on a line of four ``sg13g2_buf_16`` to the bank read
   gates, kept from the repairs.
@@ -93,7 +97,7 @@ Sign-off
 --------
 
 ``signoff run --record`` gave SIGNOFF PASS with 30 checks passed at each
-level. The layouts are those of commit 4eda8d4 (``THREADS=4``), and the
+level. The layouts are those of commit 6dff0e0 (``THREADS=4``), and the
 floorplan check passed after every stage. The netlist runs (reset, power
 cycle, memory test with and without its stuck cell), the chain flush and the
 capture run passed on each final netlist, and every broken copy of them
@@ -108,7 +112,7 @@ failed as it must.
      - 115 MHz, 3:1
    * - total power, release 2.1 / release 2.2 / goal (mW)
      - 68.37 / 59.08 / 62.9
-     - 74.17 / 64.29 / 68.2
+     - 74.17 / 63.89 / 68.2
      - 67.91 / 58.68 / 62.4
    * - clock network power (mW)
      - 9.51 / 8.00 / 8.06
@@ -116,42 +120,42 @@ failed as it must.
      - 9.33 / 7.77 / 8.06
    * - tile spread with the SRAM pins / tile means, slow (ns)
      - 0.389 / 0.108
-     - 0.373 / 0.086
+     - 0.434 / 0.103
      - 0.529 / 0.094
    * - setup at slow, func and mbist (ns)
      - +0.632
-     - +0.319
+     - +0.322
      - +0.663
    * - hold at fast / slow (ns)
      - +0.017 / +0.117
-     - +0.015 / +0.137
+     - +0.007 / +0.139
      - +0.017 / +0.077
    * - clock skew (sign-off, ns)
      - 0.287
-     - 0.277
+     - 0.308
      - 0.349
    * - mean ``clk`` latency at slow (ns)
      - 2.358
-     - 2.346
+     - 2.282
      - 2.337
    * - hold repair delay cells (at most 453)
      - 360
-     - 419
+     - 393
      - 431
    * - static drop, worst rail (VDD)
      - 1.317%
-     - 1.434%
+     - 1.484%
      - 1.086%
    * - utilization
      - 51.16%
-     - 51.35%
+     - 51.15%
      - 51.43%
 
 In a fresh clone of commit 21bf06e, ``make signoff THREADS=8`` rebuilt the
 first layouts of release 2.2 (commits 1fe714a and 87574db) equal to their
 layout digests and signed each off, and the three ``--release`` runs gave
 SIGNOFF PASS with nothing open (``runs/release-2.2.rst``). The layouts of
-commit 4eda8d4 have not been through a fresh-clone ``make signoff`` or a
+commit 6dff0e0 have not been through a fresh-clone ``make signoff`` or a
 ``--release`` run.
 
 Known weaknesses
@@ -159,17 +163,17 @@ Known weaknesses
 
 * The clock network goals leave little room at 115 and 125 MHz: 8.00 mW
   against 8.06 mW and 8.72 mW against 8.76 mW. The 125 MHz grade meets its
-  goal only with the top level of its leaf trees sized for power, which puts
-  its mean latency at 2.346 ns, 12 ps over its figure before the mends; with
-  no leaf level so sized it took 8.769 mW for 2.316 ns (``runs/mend-02.rst``).
-* Hold at fast is +0.015 ns at 125 MHz, +0.017 ns in the 3:1 outline and
+  goal only with the leaf trees of its four end tiles sized for power; with
+  no leaf level so sized it took 8.769 mW (``runs/mend-02.rst``). Its
+  latency moved by up to 0.115 ns between trials of nearly the same sizing,
+  with the routes.
+* Hold at fast is +0.007 ns at 125 MHz, +0.017 ns in the 3:1 outline and
   +0.017 ns at 115 MHz. The ECO stage repairs hold to 15 ps at fast on its
-  own extraction, and sign-off's read up to 20 ps less at a ``scan_in`` port
-  in one trial (-0.005 ns), which the release layouts do not show.
-* The ECO stage's power recovery resized 1,902 cells at 115 MHz and 1,367 in
-  the 3:1 outline, and found nothing to give back at 125 MHz, where the
-  repairs aim at +0.28 ns and an FFT multiplier path ends at +0.273 ns on the
-  layout's own extraction.
+  own extraction; sign-off reads 8 ps less at 125 MHz, at a BIST address
+  input of the first ping SRAM, and read up to 20 ps less at a ``scan_in``
+  port in one trial (-0.005 ns).
+* The ECO stage's power recovery resized 1,902 cells at 115 MHz, 2,059 at
+  125 MHz and 1,367 in the 3:1 outline.
 * Sign-off extracts the trunk rule's nets at the default width. The
   always-on trunk now keeps the default width for that reason, while the
   switched trunk and H-tree keep the rule, where both timings agreed within
@@ -195,7 +199,7 @@ Known weaknesses
 * ``ID`` and ``IDCODE`` do not tell an RTL 3 part from an RTL 2 part, or the
   3:1 part from the 4:1 part; the release does.
 * The clock report's spread within a tile, which counts the SRAMs' clock
-  pins, is 0.389, 0.373 and 0.529 ns at slow against 0.35 ns, because the
+  pins, is 0.389, 0.434 and 0.529 ns at slow against 0.35 ns, because the
   SRAMs' BIST clock pins hang two levels up, behind a buffer of their own, to
   keep the hold of the BIST inputs with hold repair under 453 delay cells.
   Sign-off's clock skew stays within 0.45 ns.
