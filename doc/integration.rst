@@ -879,19 +879,19 @@ bit.
      - as ECO 1
      - 115 MHz
      - release 2.2: (release 2.2's last commit, given in
-       ``runs/release-2.2.rst``), layout ``4eda8d4``
+       ``runs/release-2.2.rst``), layout ``6dff0e0``
    * - RTL 3, release 2.2
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 125 MHz
-     - release 2.2, layout ``4eda8d4``
+     - release 2.2, layout ``6dff0e0``
    * - RTL 3 in the 3:1 outline, release 2.2
      - 0x5A5F0002
      - 0x15AF0001
      - as ECO 1
      - 115 MHz
-     - release 2.2, layout ``4eda8d4``
+     - release 2.2, layout ``6dff0e0``
 
 The interface specification gives ``DROP_COUNT`` in full. Every part reads
 ``IDCODE`` 0x15AF0001, so the TAP tells no part from another, and ``ID`` tells

@@ -151,12 +151,10 @@ failed as it must.
      - 51.15%
      - 51.43%
 
-In a fresh clone of commit 21bf06e, ``make signoff THREADS=8`` rebuilt the
-first layouts of release 2.2 (commits 1fe714a and 87574db) equal to their
-layout digests and signed each off, and the three ``--release`` runs gave
-SIGNOFF PASS with nothing open (``runs/release-2.2.rst``). The layouts of
-commit 6dff0e0 have not been through a fresh-clone ``make signoff`` or a
-``--release`` run.
+In a fresh clone of commit 4c4e60f, ``make signoff THREADS=4`` rebuilt the
+three layouts equal to their layout digests and signed each off, with the
+netlist runs, the chain flush and the benches, and the three ``--release``
+runs gave SIGNOFF PASS with nothing open (``runs/release-2.2.rst``).
 
 Known weaknesses
 ----------------

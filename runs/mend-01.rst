@@ -383,5 +383,5 @@ What failed or went unchecked
 * In a fresh clone of 66324bf, ``make final`` and ``make
   layout-digests-check`` at THREADS=8 gave the digests of the layouts of
   1fe714a at all three levels. The fresh-clone ``make signoff`` and the
-  ``--release`` runs of the release layouts (the 3:1 one of 87574db) are in
-  ``runs/release-2.2.rst``.
+  ``--release`` runs of these layouts (the 3:1 one of 87574db) are in
+  ``runs/release-2.2.rst`` as of commit 8861de3.

@@ -607,8 +607,9 @@ What failed or went unchecked
 * The 125 MHz latencies of trials 9a to 9d spread over 0.115 ns with nearly
   the same sizing, so how much of trial 9c's margin the sizing gives and how
   much its route gives was not separated.
-* The layouts of commit 6dff0e0 have not been rebuilt from a fresh clone by
-  ``make signoff``, and no ``--release`` run was made on them.
+* The fresh-clone ``make signoff`` and the three ``--release`` runs of these
+  layouts are in ``runs/release-2.2.rst``; this record does not repeat
+  them.
 * A trial's hold at fast at a ``scan_in`` port read 20 ps less at sign-off
   than on the layout's own extraction (trial 5c), more than the 15 ps that
   the ECO stage keeps. The release layouts keep +0.015 to +0.017 ns of hold at
