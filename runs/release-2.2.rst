@@ -101,7 +101,10 @@ CI
 
 ``.ci/run`` in fresh clones without the locked files, as ``env -i
 HOME=<empty folder> PATH=...``: on commit 4c4e60f, 22 passed, 0 failed, exit
-0, in 20 min, beside the fresh-clone build.
+0, in 20 min, beside the fresh-clone build; on commit 88e1b73, the release
+record, 22 passed, 0 failed, exit 0, in 18 min 20 s. Release 2.2's release
+commit is the one that adds this line (``git log -1 --
+runs/release-2.2.rst``).
 
 Sign-off figures
 ----------------
